@@ -1,0 +1,111 @@
+Verification
+============
+
+The design is verified against the reference model in ``model/``, which is
+written from the interface document and nothing else. The model generates the
+scenarios in ``tests/cases/``: what the bench drives, and the weave maps and
+register values that it must see. The self-checking top-level bench in
+``tb/`` drives the ports only and compares every map beat and every ring read
+with the model's values.
+
+Test pictures
+-------------
+
+Bench and model draw the same synthetic pictures from one integer function,
+so that no picture data has to be stored. A source picture has a 10-bit
+identifier k. Its sample at column X and frame line Y is:
+
+* u = (X + 5k) mod 64
+* tri = 6 (31 - (u mod 32)) if u >= 32, else 6 (u mod 32)
+* h = (X x 2654435761) xor (Y x 40503) xor (k x 97), in unsigned 32-bit arithmetic
+* v(k, X, Y) = tri + (Y mod 64) / 2 + ((h >> 13) mod 8) + 8
+
+v lies in 8 to 232. The picture pans by 5 pixels for each step of k, so a
+weave of two different pictures combs, while a weave of the two fields of one
+picture stays below the default comb threshold 0.
+
+A field of picture k with parity p holds v(k, X, 2i + p) at line i. On the
+stream, the 10-bit luma of that sample is 4 v + ((X + i) mod 4), so that the
+two dropped bits change. A ticker replaces the bottom region row (field lines
+i >= 3 H/4) of the three fields by pictures 512 + t of its own, which move at
+every field even when the rest of the picture is film.
+
+Scenario files
+--------------
+
+A scenario is a text file of 32-bit hexadecimal words, one per line, read by
+``$readmemh``. The first word of each command is its opcode in bits [31:28].
+
+.. list-table::
+   :header-rows: 1
+
+   * - Opcode
+     - Command
+     - Words
+   * - 0x1
+     - Field. [15:0] line period in cycles, [19:16] error, [27:20] error line. Word 2: [31:22] picture of field n, [21:12] picture of field n-1, [11:2] picture of field n-2, [1] parity of field n, [0] ticker on. Word 3: [31:22], [21:12], [11:2] ticker pictures of fields n, n-1 and n-2
+     - 3
+   * - 0x2
+     - Idle. [27:0] cycles with no beat offered
+     - 1
+   * - 0x3
+     - Ring write. [23:16] address, [15:0] data, [27] no wait. Waits until the frame has come back, unless [27] is set
+     - 1
+   * - 0x4
+     - Ring read. [23:16] address, [15:0] expected data. Waits for the frame and checks it
+     - 1
+   * - 0x5
+     - Core reset. [15:0] length in ``core_clk`` cycles
+     - 1
+   * - 0x6
+     - Ring reset. [15:0] length in ``ring_clk`` cycles
+     - 1
+   * - 0x7
+     - Expect map. The next 33 words are the map beats, in order. The map is queued for the map monitor, and the command does not wait
+     - 34
+   * - 0x8
+     - Drain. Waits until every queued map has arrived, at most 20,000 ``core_clk`` cycles
+     - 1
+   * - 0x9
+     - Map backpressure. [15:0] cycles per map beat (0 or 1: ``map_ready`` held high)
+     - 1
+   * - 0xA
+     - Mark. Prints ``FIGURE NAME_ns T`` with the simulation time T in ns and NAME from [3:0]: 0 ``load_start``, 1 ``load_end``, 2 ``idle_start``, 3 ``idle_end``
+     - 1
+   * - 0xB
+     - Poll. [23:16] address, [15:0] value. Reads the register until it returns the value, at most 200 reads
+     - 1
+   * - 0xF
+     - End of scenario. Drains, waits 5,000 cycles for any unexpected map beat, then passes
+     - 1
+
+Error codes of a field command: 0 none; 1 short line (line [27:20] is 64
+beats short); 2 long line (line [27:20] runs 1 beat past W without
+``s_axis_tlast``, then the field stops); 3 early start (the field stops after
+line [27:20], and the next field follows at once); 4 no start of field (the
+first beat has ``s_axis_tuser[0]`` = 0).
+
+A field command offers each line as one burst of W beats, each beat held until
+taken, then idles to the end of the line period counted from the line's first
+offered beat. A map monitor runs beside the scenario and compares each map beat, as it
+arrives, with the oldest queued map. A beat that arrives with no map queued
+fails the run. The monitor measures the cycles from the last beat of each
+field to its ``map_last`` beat, and the field commands measure the cycles from
+the first offered beat of each line to its last accepted beat. The workload
+run prints the largest of each as ``FIGURE map_latency_cycles N`` and
+``FIGURE line_cycles N``.
+
+The bench is also the ring: it drives ``ring_in`` as the previous analyzer
+and takes ``ring_out`` as the next one, where each frame returns with the
+done bit set. Frames addressed to other analyzers (hop count above 0) pass
+through with the hop count less one. A ring reset drops the frames in flight,
+so the bench forgets its outstanding frames when it resets the ring.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
