@@ -49,10 +49,10 @@ A scenario is a text file of 32-bit hexadecimal words, one per line, read by
      - Idle. [27:0] cycles with no beat offered
      - 1
    * - 0x3
-     - Ring write. [23:16] address, [15:0] data, [27] no wait. Waits until the frame has come back, unless [27] is set
+     - Ring write. [23:16] address, [15:0] data, [27] no wait, [26] done, [25:24] hop count. Waits until the frame has come back, unless [27] is set. A frame with done set or a hop count above 0 is for another analyzer and must come back unchanged, apart from the hop count, which is one less when done is clear
      - 1
    * - 0x4
-     - Ring read. [23:16] address, [15:0] expected data. Waits for the frame and checks it
+     - Ring read. [23:16] address, [15:0] expected data, [26] done, [25:24] hop count. Waits for the frame and checks it. A frame for another analyzer carries [15:0] in beats 2 and 3 and must come back unchanged, as for a write
      - 1
    * - 0x5
      - Core reset. [15:0] length in ``core_clk`` cycles
@@ -75,6 +75,12 @@ A scenario is a text file of 32-bit hexadecimal words, one per line, read by
    * - 0xB
      - Poll. [23:16] address, [15:0] value. Reads the register until it returns the value, at most 200 reads
      - 1
+   * - 0xC
+     - Both resets. [15:0] length in ``ring_clk`` cycles. ``core_rst_n`` and ``ring_rst_n`` are asserted together and released together
+     - 1
+   * - 0xD
+     - Ring write during a field. [15:0] line. Word 2: [23:16] address, [15:0] data. The write is issued without waiting when the next field command starts that line. Several may be queued, and they are issued in order
+     - 2
    * - 0xF
      - End of scenario. Drains, waits 5,000 cycles for any unexpected map beat, then passes
      - 1
