@@ -115,3 +115,23 @@ Runs
 
    * - Run
      - What it covers
+   * - ``workload``
+     - Fields of W = 1,920 and H = 8 at the 1080i line period of 2,400 cycles: 3:2 film until the frame locks, 2:2 film, video, and 2:2 film with a ticker. It prints the marks and the figures ``line_cycles`` and ``map_latency_cycles``
+   * - ``core_reset``
+     - Minimum-length core resets in mid-field and between fields, at every core cycle offset of a configuration transfer and during a field of H = 320, then a new lock. Registers start from random values
+   * - ``ring_reset``
+     - Ring resets alone, in mid-traffic, during a held-back map and at every ring cycle offset of a configuration transfer, with the defaults committed by the ring. Registers start from random values
+   * - ``both_resets``
+     - Both resets together, and one after the other in either order, then fields on the defaults at W = 1,920. Registers start from random values
+   * - ``ring``
+     - Reset values, unused and read-only addresses, masking and clamping of every register, write-1-to-clear of ``ERRORS``, frames for other analyzers, back-to-back frames, and a ring reset at every beat of a frame
+   * - ``backpressure``
+     - Map backpressure from 2 to 400 cycles per beat, which holds off the next field
+   * - ``errors``
+     - Short and long lines, early starts, a missing start of field, repeated parity, discarded beats after a line length error, and the first field after a core reset
+   * - ``drain``
+     - Fields of W = 1,920 followed by long idle times, so that each map comes out with no field behind it
+   * - ``commits``
+     - Writes without a commit, commits during a field, three commits within one field, a commit before an early start, and commits that wait behind a held-back map
+   * - ``narrow``
+     - 3:2 film at W = 128 and H = 8 until the frame locks, then fields of H = 64
