@@ -332,9 +332,10 @@ are:
 * ms = min(255, (word 6 x m) >> (L + 9))
 * zs = min(255, (word 7 x m) >> (L + 9))
 
-The frame entry uses the sums of S_next, S_prev, word 6 and word 7 over all
-32 regions, with each shift 5 larger. The normalization always uses the
-geometry of the field that was measured.
+The frame entry's cn and cp use the sums of S_next and S_prev over all 32
+regions, with each shift 5 larger. Its ms and zs are the means of the 32
+region values, floor((sum of the region values) / 32). The normalization
+always uses the geometry of the field that was measured.
 
 Cadence matcher
 ---------------
@@ -475,9 +476,9 @@ Frame entry:
    * - [15:12]
      - Field count f mod 16
    * - [23:16]
-     - Frame cn
+     - Frame ms
    * - [31:24]
-     - Frame cp
+     - Frame zs
 
 Register ring
 -------------

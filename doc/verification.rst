@@ -105,7 +105,20 @@ The bench is also the ring: it drives ``ring_in`` as the previous analyzer
 and takes ``ring_out`` as the next one, where each frame returns with the
 done bit set. Frames addressed to other analyzers (hop count above 0) pass
 through with the hop count less one. A ring reset drops the frames in flight,
-so the bench forgets its outstanding frames when it resets the ring.
+so the bench forgets its outstanding frames when it resets the ring. The bench
+uses the reserved bits [5:2] of beat 0 as a sequence number and checks it on
+return, which also checks the order of frames. It holds ``ring_out_ready``
+low one ring cycle in eight, and frames with an odd sequence number leave one
+idle cycle before beat 2.
+
+Each field takes its geometry from the last ``WIDTH`` and ``HEIGHT`` writes to
+this analyzer that a commit followed, with the reset values after a ring
+reset. The generator checks that this agrees with the model at every field.
+Inside a field, every line after the first must end by
+max(first offered beat, end of the previous line + 33) + W - 1, which holds
+the line flush to its 32 cycles. A core reset drops a partly received map.
+Writes of opcode 0xD for lines that the field never reaches are issued at the
+end of the field.
 
 Runs
 ----

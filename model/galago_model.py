@@ -215,7 +215,8 @@ def normalize(stats, config):
 
     totals = stats.sum(axis=0)
     metrics.append((scale(totals[0:3].sum(), bits + 11), scale(totals[3:6].sum(), bits + 11),
-                    scale(totals[6], bits + 14), scale(totals[7], bits + 14)))
+                    sum(metric[2] for metric in metrics) // REGIONS,
+                    sum(metric[3] for metric in metrics) // REGIONS))
     return metrics
 
 
@@ -320,9 +321,9 @@ def map_words(metrics, film, runs, cadence, parity, parity_error, field, config)
         words.append(choice | int(film[region]) << 2 | runs[region] << 4
                      | cn << 8 | cp << 16 | ms << 24)
 
-    cn, cp = metrics[REGIONS][0], metrics[REGIONS][1]
+    ms, zs = metrics[REGIONS][2], metrics[REGIONS][3]
     words.append(cadence.state_word() | int(parity_error) << 9 | parity << 10
-                 | (field % 16) << 12 | cn << 16 | cp << 24)
+                 | (field % 16) << 12 | ms << 16 | zs << 24)
 
     assert all(0 <= word < 1 << 32 for word in words)
     return words

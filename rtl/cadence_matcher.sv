@@ -38,6 +38,7 @@ module cadence_matcher
   localparam logic [2:0] TAG_CP = 3'd2;
   localparam logic [2:0] TAG_FRAME_CN = 3'd3;
   localparam logic [2:0] TAG_FRAME_CP = 3'd4;
+  localparam logic [2:0] TAG_ZS = 3'd5;
 
   // Memory map: region words at {slot, region}, frame words at 320 + slot, run counts at 336 + group
   localparam logic [4:0] FRAME_BASE = 5'b10100;
@@ -56,7 +57,6 @@ module cadence_matcher
   logic [4:0]  stats_region;
   logic [2:0]  stats_word;
   logic [22:0] word_value;
-  logic        word_over;
 
   logic [10:0] area;
   logic [10:0] area_smear;
@@ -71,32 +71,26 @@ module cadence_matcher
   logic [3:0]  length;
 
   logic [22:0] sum_next;
-  logic        sum_next_over;
   logic [22:0] sum_prev;
-  logic        sum_prev_over;
   logic [22:0] frame_next;
-  logic        frame_next_over;
   logic [22:0] frame_prev;
-  logic        frame_prev_over;
-  logic [23:0] region_add;
-  logic [23:0] frame_add;
+  logic [22:0] region_add;
+  logic [22:0] frame_add;
 
-  logic [3:0]  issue;
+  logic [4:0]  issue;
+  logic [22:0] zs_operand;
   logic        last_region;
   logic [4:0]  write_region;
   logic [22:0] operand;
-  logic        operand_over;
   logic        operand_valid;
   logic [2:0]  operand_tag;
   logic [4:0]  operand_shift;
   logic [26:0] partial_low;
   logic [26:0] partial_high;
-  logic        partial_over;
   logic        partial_valid;
   logic [2:0]  partial_tag;
   logic [4:0]  partial_shift;
   logic [30:0] product;
-  logic        product_over;
   logic        product_valid;
   logic [2:0]  product_tag;
   logic [4:0]  product_shift;
@@ -105,6 +99,9 @@ module cadence_matcher
   logic [7:0]  cn_byte;
   logic [7:0]  cp_byte;
   logic [7:0]  ms_byte;
+  logic [7:0]  zs_byte;
+  logic [12:0] frame_ms_sum;
+  logic [12:0] frame_zs_sum;
   logic        write_history;
   logic        write_frame;
 
@@ -226,7 +223,6 @@ module cadence_matcher
   assign stats_region = stats_index[7:3];
   assign stats_word = stats_index[2:0];
   assign word_value = stats_data[22:0];
-  assign word_over = |stats_data[31:23];
 
   // Normalization constants
 
@@ -276,44 +272,36 @@ module cadence_matcher
     end
   end
 
-  // Region and frame sums, kept to 23 bits with an overflow flag since every larger sum saturates
+  // Region and frame sums fit 23 bits: a region's comb sum is at most 195,120 and its SAD sum 8,262,000
 
-  assign region_add = (stats_word <= 3'd2) ? {1'b0, sum_next} + {1'b0, word_value} : {1'b0, sum_prev} + {1'b0, word_value};
-  assign frame_add = (stats_word == 3'd3) ? {1'b0, frame_next} + {1'b0, sum_next} : {1'b0, frame_prev} + {1'b0, sum_prev};
+  assign region_add = ((stats_word <= 3'd2) ? sum_next : sum_prev) + word_value;
+  assign frame_add = (stats_word == 3'd3) ? frame_next + sum_next : frame_prev + sum_prev;
 
   always_ff @(posedge clk) begin
     if (stats_valid) begin
       case (stats_word)
         3'd0: begin
           sum_next <= word_value;
-          sum_next_over <= word_over;
         end
         3'd1, 3'd2: begin
-          sum_next <= region_add[22:0];
-          sum_next_over <= sum_next_over | word_over | region_add[23];
+          sum_next <= region_add;
         end
         3'd3: begin
           sum_prev <= word_value;
-          sum_prev_over <= word_over;
           if (stats_region == 5'd0) begin
             frame_next <= sum_next;
-            frame_next_over <= sum_next_over;
           end else begin
-            frame_next <= frame_add[22:0];
-            frame_next_over <= frame_next_over | sum_next_over | frame_add[23];
+            frame_next <= frame_add;
           end
         end
         3'd4, 3'd5: begin
-          sum_prev <= region_add[22:0];
-          sum_prev_over <= sum_prev_over | word_over | region_add[23];
+          sum_prev <= region_add;
         end
         3'd6: begin
           if (stats_region == 5'd0) begin
             frame_prev <= sum_prev;
-            frame_prev_over <= sum_prev_over;
           end else begin
-            frame_prev <= frame_add[22:0];
-            frame_prev_over <= frame_prev_over | sum_prev_over | frame_add[23];
+            frame_prev <= frame_add;
           end
         end
         default: ;
@@ -323,44 +311,48 @@ module cadence_matcher
 
   // Shared multiplier
 
-  // Hold ms from word 6 for one more cycle until m is complete, then load cn and cp, then the two frame sums after region 31
+  // Hold word 7 until its product is issued after cn and cp
+  always_ff @(posedge clk) begin
+    if (stats_valid && stats_word == 3'd7) begin
+      zs_operand <= word_value;
+    end
+  end
+
+  // Hold ms from word 6 for one more cycle until m is complete, then load cn, cp and zs, then the two frame sums after region 31
   always_ff @(posedge clk) begin
     if (stats_valid && stats_word == 3'd6) begin
       operand <= word_value;
-      operand_over <= word_over;
       operand_tag <= TAG_MS;
       operand_shift <= 5'(length) + 5'd9;
       write_region <= stats_region;
     end else if (issue[1]) begin
       operand <= sum_next;
-      operand_over <= sum_next_over;
       operand_tag <= TAG_CN;
       operand_shift <= 5'(length) + 5'd6;
     end else if (issue[2]) begin
       operand <= sum_prev;
-      operand_over <= sum_prev_over;
       operand_tag <= TAG_CP;
       operand_shift <= 5'(length) + 5'd6;
     end else if (issue[3]) begin
+      operand <= zs_operand;
+      operand_tag <= TAG_ZS;
+      operand_shift <= 5'(length) + 5'd9;
+    end else if (issue[4]) begin
       operand <= frame_next;
-      operand_over <= frame_next_over;
       operand_tag <= TAG_FRAME_CN;
       operand_shift <= 5'(length) + 5'd11;
     end else if (operand_valid && operand_tag == TAG_FRAME_CN) begin
       operand <= frame_prev;
-      operand_over <= frame_prev_over;
       operand_tag <= TAG_FRAME_CP;
     end
 
     // Split the product by scale nibble to keep each stage short
     partial_low <= operand * scale[3:0];
     partial_high <= operand * scale[7:4];
-    partial_over <= operand_over;
     partial_tag <= operand_tag;
     partial_shift <= operand_shift;
 
     product <= {4'd0, partial_low} + {partial_high, 4'd0};
-    product_over <= partial_over;
     product_tag <= partial_tag;
     product_shift <= partial_shift;
   end
@@ -369,7 +361,7 @@ module cadence_matcher
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      issue <= 4'd0;
+      issue <= 5'd0;
       operand_valid <= 1'b0;
       partial_valid <= 1'b0;
       product_valid <= 1'b0;
@@ -377,7 +369,8 @@ module cadence_matcher
       issue[0] <= stats_valid & (stats_word == 3'd6);
       issue[1] <= issue[0];
       issue[2] <= issue[1];
-      issue[3] <= issue[2] & last_region;
+      issue[3] <= issue[2];
+      issue[4] <= issue[3] & last_region;
       operand_valid <= (|issue) | (operand_valid && operand_tag == TAG_FRAME_CN);
       partial_valid <= operand_valid;
       product_valid <= partial_valid;
@@ -386,12 +379,13 @@ module cadence_matcher
 
   // Shift by L + 6, L + 9 for ms, and 5 more for the frame, then saturate
   assign shifted = product >> product_shift;
-  assign metric = (product_over || shifted[30:8] != 23'd0) ? 8'd255 : shifted[7:0];
+  assign metric = (shifted[30:8] != 23'd0) ? 8'd255 : shifted[7:0];
 
   always_ff @(posedge clk) begin
     if (product_valid) begin
       case (product_tag)
         TAG_MS:       ms_byte <= metric;
+        TAG_ZS:       zs_byte <= metric;
         TAG_CN:       cn_byte <= metric;
         TAG_FRAME_CN: cn_byte <= metric;
         default:      cp_byte <= metric;
@@ -404,8 +398,21 @@ module cadence_matcher
       write_history <= 1'b0;
       write_frame <= 1'b0;
     end else begin
-      write_history <= product_valid & (product_tag == TAG_CP);
+      write_history <= product_valid & (product_tag == TAG_ZS);
       write_frame <= product_valid & (product_tag == TAG_FRAME_CP);
+    end
+  end
+
+  // Frame ms and zs are the means of the region values
+  always_ff @(posedge clk) begin
+    if (write_history) begin
+      if (write_region == 5'd0) begin
+        frame_ms_sum <= {5'd0, ms_byte};
+        frame_zs_sum <= {5'd0, zs_byte};
+      end else begin
+        frame_ms_sum <= frame_ms_sum + {5'd0, ms_byte};
+        frame_zs_sum <= frame_zs_sum + {5'd0, zs_byte};
+      end
     end
   end
 
@@ -439,7 +446,7 @@ module cadence_matcher
     mem_enable = 1'b0;
     mem_write = 1'b0;
     mem_address = {slot[3:0], read_entry[4:0]};
-    mem_write_data = {8'd0, ms_byte, cp_byte, cn_byte};
+    mem_write_data = write_frame ? {frame_zs_sum[12:5], frame_ms_sum[12:5], cp_byte, cn_byte} : {zs_byte, ms_byte, cp_byte, cn_byte};
     if (write_history) begin
       mem_enable = 1'b1;
       mem_write = 1'b1;
@@ -641,7 +648,7 @@ module cadence_matcher
   end
 
   assign region_entry = {word_ms, word_cp, word_cn, run_new, 1'b0, film, decision};
-  assign frame_entry = {word_cp, word_cn, field_number[3:0], 1'b0, field_parity, parity_error, count, phase, mode};
+  assign frame_entry = {captured[31:24], word_ms, field_number[3:0], 1'b0, field_parity, parity_error, count, phase, mode};
 
   assign entry_valid = state == S_OFFER;
   assign entry_last = entry == 6'd32;

@@ -216,9 +216,10 @@ module region_stats (
 
   // Write each hold back in pairs of words. A pair is read twice, then
   // written twice, so that each write finds the capture register holding its
-  // own word. The first line of a region row only writes. The search hold
-  // goes first when both wait, because a comb job that waited for it still
-  // ends before the next comb handoff, while the reverse order can overrun.
+  // own word. The first line of a region row only writes. A job starts in
+  // the cycle after its handoff, and the search hold goes first when both
+  // wait, so that at 16 beats per region every job ends by the next handoff
+  // of its own stream.
   logic [1:0] pair;
   logic [1:0] unit_step;
   logic       serve_first;
@@ -232,8 +233,8 @@ module region_stats (
   assign job_done = serving && unit_done && pair == (serve_search ? 2'd0 : 2'(COMB_WORDS / 2 - 1));
   assign comb_release = job_done && !serve_search;
   assign search_release = job_done && serve_search;
-  assign comb_waiting = comb_full && !(serving && !serve_search);
-  assign search_waiting = search_full && !(serving && serve_search);
+  assign comb_waiting = comb_handoff || (comb_full && !(serving && !serve_search));
+  assign search_waiting = search_handoff || (search_full && !(serving && serve_search));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -76,14 +76,16 @@ module stream_in
   assign width_less = cfg_width - 4'd1;
   assign height_less = cfg_height - 8'd1;
 
-  // Skid buffer, head in slot 0
-  logic [32:0] slot [2];
+  // Skid buffer, head in slot 0. It keeps only the eight luma bits of each
+  // field that the front end uses.
+  logic [26:0] slot [2];
+  logic [26:0] incoming;
   logic [1:0]  count;
   logic        push;
   logic        pop;
   logic [1:0]  count_next;
   logic        head_valid;
-  logic [29:0] head_data;
+  logic [23:0] head_data;
   logic        head_sof;
   logic        head_parity;
   logic        head_last;
@@ -91,16 +93,17 @@ module stream_in
   assign push = s_axis_tvalid && s_axis_tready;
   assign count_next = count + 2'(push) - 2'(pop);
   assign head_valid = count != 2'd0;
+  assign incoming = {s_axis_tlast, s_axis_tuser, s_axis_tdata[29:22], s_axis_tdata[19:12], s_axis_tdata[9:2]};
   assign {head_last, head_parity, head_sof, head_data} = slot[0];
 
   always_ff @(posedge clk) begin
     if (pop && count == 2'd2) begin
       slot[0] <= slot[1];
     end else if (push && (count == 2'd0 || (pop && count == 2'd1))) begin
-      slot[0] <= {s_axis_tlast, s_axis_tuser, s_axis_tdata};
+      slot[0] <= incoming;
     end
     if (push && (count == 2'd1 ? !pop : count == 2'd2)) begin
-      slot[1] <= {s_axis_tlast, s_axis_tuser, s_axis_tdata};
+      slot[1] <= incoming;
     end
   end
 
@@ -373,9 +376,9 @@ module stream_in
 
   always_ff @(posedge field_clk) begin
     if (take) begin
-      luma_n <= head_data[9:2];
-      luma_f1 <= head_data[19:12];
-      luma_f2 <= head_data[29:22];
+      luma_n <= head_data[7:0];
+      luma_f1 <= head_data[15:8];
+      luma_f2 <= head_data[23:16];
     end
   end
 

@@ -1,0 +1,119 @@
+Design review
+=============
+
+The plan was reviewed against the block implementation specification by
+readers who had no part in it, each working concrete cases through it. Every
+finding below was fixed in the plan before the RTL was written, or is listed
+as open. The covering test is a bench run (``+test=NAME``), a flow check or a
+sign-off check.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - W = 1,920: the current pixel trails the live n-2 tap by 16 beats, so the last segment of line 538 waits for beats of the next field, and the map waits 55,000 cycles or deadlocks
+     - high
+     - After each ``s_axis_tlast`` the front end steps SEARCH_REACH more times with the taps beyond the line masked, and the segment carries its line and region
+     - ``drain``: one field, 20,000 idle cycles, map within 4,000 cycles, region 31 checked; fields of H = 8 at the 1080i line period
+   * - DR-2
+     - The field gate closes after a field, and the first beat of the next field reaches a skid buffer and start-of-field detector that get no clock
+     - high
+     - Skid buffer, ``s_axis_tready``, start-of-field detection and every root gate's enable register run on the free clock
+     - ``drain``: 10,000 idle cycles, then two fields checked, on RTL and both netlists (gatesim)
+   * - DR-3
+     - Memories start random in gate simulation, so the first field after reset adds to garbage, and a core reset at line 300 leaves partial sums behind
+     - high
+     - The first line of each region row writes its partial sums. History and lock state have valid bits in registers that a core reset clears
+     - ``core_reset``: reset at line 300 of a 320-line field, then twelve fields checked; gatesim from random and all-ones starts
+   * - DR-4
+     - The ring could not refuse a beat, so it took beats during reset, and a reset after two beats of a frame left the next node splicing two frames
+     - high
+     - ``ring_in_ready`` and ``ring_out_ready``, registered and low in reset, and a ``start`` bit that lets a node drop an incomplete frame
+     - ``ring``: a bench model of the next node, this node reset at each beat of a frame and during back-to-back frames
+   * - DR-5
+     - W = 1,280 programmed: a core reset alone returns the core to 1,920 while the register file reads 1,280, and a ring reset could change the bus under a capture
+     - medium
+     - The register file is the master copy, a commit loads a holding register with no reset, the core captures on the synchronized rising edge, and the ring commits on its own when either domain leaves reset
+     - ``core_reset``, ``ring_reset``, ``both_resets``: resets at the minimum length at each cycle offset of a transfer, then readback and a field checked
+   * - DR-6
+     - ``set_max_delay -datapath_only`` is not valid OpenSTA, so no mode could be timed
+     - high
+     - ``set_max_delay -ignore_clock_latency 12.35`` with ``set_false_path -hold`` on every crossing and on both reset inputs, each with a comment
+     - CI: the flow to global placement and ``signoff run --early`` in both modes
+   * - DR-7
+     - Yosys ties the test enable of the clock gates that it adds low, so scan shift drops bits behind them
+     - medium
+     - The scan step connects the test enable of every ``sdlclkp`` to ``scan_en``
+     - Scan shift simulation through every chain of the final netlist (not built yet)
+   * - DR-8
+     - About 6,500 core registers in seven chains against about 300 ring registers cannot be balanced within 10% across eight chains
+     - medium
+     - Seven core chains balanced within 10%, one shorter ring chain
+     - CI floorplan and scan check, chain lengths after stitching (not built yet)
+   * - DR-9
+     - Sign-off's utilization counts taps, so an outline sized from cells and macros alone reads 46.9% instead of 46%
+     - medium
+     - The core is sized from cells, taps and macros, with a die margin for the macros' tied-off port-1 pins
+     - CI floorplan check, utilization after tap insertion
+   * - DR-10
+     - The comb units read only line y-1 of field n-1 and the live line, so ``u_mid_b`` was read by nothing and half the woven lines were never scored
+     - medium
+     - Each comb unit scores two triplets per pixel, and ``u_mid_b`` supplies the line above when field n is the top field
+     - The reference model checks that every interior woven line is scored once per comb unit, and every run compares the comb metrics
+   * - DR-11
+     - A DMA that drives only the start-of-field bit leaves parity at 0, so every bottom field is woven one line off
+     - medium
+     - Kept: TUSER is two bits, the interface requires parity, and a parity that does not alternate sets ``PARITY`` and marks the map
+     - ``errors``: a repeated parity, the ``ERRORS`` register and the frame entry's flag
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SR-1
+     - ``dout0`` goes unknown 1 ns after the rising edge that captures it. A capture register clocked 1.3 ns after the macro's ``clk0`` (an extra gate) gains setup, shows ample hold against data launched half a period earlier, and samples invalid data in silicon
+     - high
+     - Every ``dout0`` capture register sits beside its macro on the macro's own gated clock, with no further gate. On the final layout a timing script checks at every corner that capture clock arrival plus hold time is earlier than ``clk0`` arrival plus the derated 1 ns and the wire delay
+     - The capture-skew script on the routed database (not built yet)
+   * - SR-2
+     - Two commits in one field: the holding register must stay stable for the first, so the second is either lost for good or mixed into the first
+     - medium
+     - Each commit loads a snapshot. When the transfer is free the newest unsent snapshot is loaded into the holding register and sent, so the last commit always takes effect, complete
+     - ``commits``: two commits in one field, then readback and the next field checked
+   * - SR-3
+     - A field shorter than the applied height: the next start of field arrives while the core expects more lines, and a commit of the right height waits for a between-fields point that never comes
+     - medium
+     - An early start of field abandons the old field with ``EARLY_SOF`` and no map, and a waiting commit is applied before the new field's first beat is taken
+     - ``commits`` and ``errors``: a short field with a commit of its height, the next field checked
+   * - SR-4
+     - A commit of W = 1,280 captured after the last pixel but before the end-of-field work changes the normalization of the field being finished
+     - medium
+     - Between fields means no field in progress, pipeline drained, end-of-field work and map finished. Commits are applied only then
+     - ``commits``: a commit during a field, whose map uses the old geometry and the next field the new one
+   * - SR-5
+     - After a core reset the DMA's waiting beat is taken before the ring's automatic commit arrives, so the first field runs on the defaults
+     - medium
+     - After a core reset ``s_axis_tready`` stays low until the automatic commit has been applied. A ring held in reset therefore also holds off the stream
+     - ``core_reset``: a field offered from the first cycle after each reset, checked against the committed configuration
+   * - SR-6
+     - Top field: field n line H-1 was never scored although both its neighbours exist, and comb counts from one stream line fell into two region rows
+     - medium
+     - A top field's last stream line also scores (F1[y-1], FX[y], F1[y]), and every comb count belongs to the region row of its stream line
+     - Every run compares the comb metrics of both parities with the model

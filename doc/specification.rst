@@ -1,0 +1,200 @@
+Galago-IVTC block specification
+===============================
+
+Galago-IVTC is the field-matching inverse-telecine analyzer of a 1080i
+contribution encoder. The encoder places four of them, one per input. Each
+receives fields n, n-1 and n-2 co-sited on one stream, scores combing and a
+motion-compensated field difference, gathers the scores in 32 regions, tracks
+3:2 and 2:2 cadence over ten fields and sends the weaver a 33-entry weave map
+for field n-1. It is one flat hard block, ``galago_ivtc``, on sky130hd with
+seven sky130 SRAM macros.
+
+What is seen at the ports and registers is given in the interface document.
+The units, instances and signals between them are in the microarchitecture
+document.
+
+Targets
+-------
+
+All timing targets hold at ss, 1.60 V, 100 C with 5% on-chip variation, and
+hold is also checked at ff, 1.95 V, -40 C.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+   * - Core clock ``core_clk``
+     - 81 MHz (12.35 ns), three times the 27 MHz studio reference
+   * - Ring clock ``ring_clk``
+     - 25 MHz (40 ns), asynchronous to the core clock
+   * - Uncertainty
+     - 0.37 ns setup, 50 ps hold
+   * - Stream input and output delay
+     - 4.9 ns
+   * - Weave map input and output delay
+     - 5.6 ns
+   * - Ring input and output delay
+     - 18 ns of 40 ns
+   * - Other ports
+     - 45% of the period of their clock
+   * - Throughput
+     - One pixel per cycle: a 1,920-pixel line is taken in 1,920 cycles of the 2,400-cycle line period
+   * - Map latency
+     - The map for field n-1 leaves within 4,000 cycles of the last pixel of field n
+   * - Starting utilization
+     - 46% of the core (standard cells, taps and macros)
+   * - Static IR drop
+     - 3% of the supply on each rail, with 5 mW for each SRAM macro
+   * - Idle standard-cell power
+     - At most 15% of full load, with no field streaming
+   * - Net capacitance from global routing
+     - Within 10% of extracted for 90% of nets longer than 100 um
+   * - Post-CTS slack of the 100 worst endpoints
+     - Within 0.4 ns of routed, extracted slack
+
+Size
+----
+
+The size moves most with ``SEARCH_WIDTH``, the number of horizontal search
+offsets, which is odd and may lie from 25 to 41. It sets the number of
+accumulators (3 x ``SEARCH_WIDTH``) and the minimum tree. It is set once,
+after the first synthesis, to the value whose placed cell count comes nearest
+36,000, and stays fixed from then on. Throughput does not depend on it.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``core_clk``
+     - ``ring_clk``
+     - Case analysis
+   * - ``func``
+     - 12.35 ns
+     - 40 ns
+     - ``scan_en`` = 0, ``scan_mode`` = 0
+   * - ``shift``
+     - 40 ns
+     - 40 ns
+     - ``scan_en`` = 1, ``scan_mode`` = 1
+
+The two clocks are asynchronous in every mode, and no clock groups are
+declared. Every crossing and both reset inputs are bounded by
+``set_max_delay -ignore_clock_latency 12.35`` with ``set_false_path -hold`` on
+the same paths. Only two-stage synchronizers on single request and acknowledge
+bits cross, and the buses that they qualify are held stable by a four-phase
+handshake. In ``scan_mode`` the reset synchronizers are bypassed so that the
+tester drives the resets directly.
+
+The clock enters on the west edge and is buffered to the middle of the band
+between the macro rows, where the four root gates sit. The search gate serves
+the search array, the field gate the line store, comb units and counters, the
+statistics gate the statistics unit, and the end-of-field gate the cadence
+matcher and weave map. Each gate's enable is a register on the free clock, so
+the latch of the gate sees a full cycle less the gate's own insertion delay.
+
+Scan
+----
+
+Every register is a scan flop. There are eight chains: seven on ``core_clk``,
+balanced within 10%, and one shorter chain on ``ring_clk``. Chains do not
+cross clock domains, and none ends on a synchronizer's first stage. They are
+stitched by placement after global placement. Every clock gate, including
+those that synthesis adds, has its test enable driven by ``scan_en``.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle, wider than tall, sized from the first
+synthesis so that standard cells, taps and macros fill 46% of the core. The
+die leaves a margin of at least 10 um round the core, because the tied-off
+port-1 pins of several macros face the core edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Position
+     - Macro
+     - Orientation
+     - Pins face
+   * - North row, west
+     - ``u_line_store/u_mid_a``
+     - MY
+     - east channel and south
+   * - North row, centre
+     - ``u_line_store/u_cur``
+     - R0
+     - west channel and south
+   * - North row, east
+     - ``u_line_store/u_old_a``
+     - R0
+     - west channel and south
+   * - South row, west
+     - ``u_line_store/u_mid_b``
+     - R180
+     - east channel and north
+   * - South row, centre
+     - ``u_line_store/u_old_b``
+     - MX
+     - west channel and north
+   * - South row, east
+     - ``u_cadence/u_sram``
+     - MX
+     - west channel and north
+   * - East edge, lower band
+     - ``u_region_stats/u_sram``
+     - MX
+     - west and north
+
+The macros of each row are flush with the north or south core edge, with
+60 um channels between them. The band between the rows carries the data flow
+from west to east: the input stage at the west edge, the comb units between
+the two field n-1 buffers, the search array between ``u_cur``, ``u_old_a``
+and ``u_old_b``, then the statistics, cadence and map logic near their macros
+and the east edge. The north-east corner holds the ring node below the ring
+pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports
+   * - West
+     - ``core_clk``, ``core_rst_n``, ``s_axis_*``, and south of them ``scan_en``, ``scan_mode``, ``scan_in``
+   * - East
+     - ``map_*`` and ``scan_out``, above the statistics macro
+   * - North
+     - ``ring_*``, ``ring_clk``, ``ring_rst_n``, above the north-east corner
+
+Signals route on met1 to met4. The power grid uses met1 rails, met4 vertical
+straps and met5 horizontal straps, and the macros' met4 supply pins are joined
+to met5 in a macro grid. The block's supply pins are the met5 straps. The IR
+analysis feeds them only at their west and east ends, where the encoder's grid
+joins the block.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - Accumulate step
+     - 12.35 - 0.37 uncertainty - 0.6 OCV - 0.72 clock to output - 0.47 scan setup = 10.2 ns
+   * - SRAM read to first register
+     - Half a period, 6.17 ns, less the macro's 0.58 ns (0.53 typical plus 10%)
+   * - Stream input
+     - 12.35 - 4.9 = 7.45 ns inside, first register within 200 um of the west edge
+   * - Map output
+     - 12.35 - 5.6 = 6.75 ns inside, output registers within 200 um of the east edge
+   * - Ring ports
+     - 40 - 18 = 22 ns inside
+   * - Crossings and reset inputs
+     - 12.35 ns, ignoring clock latency
+
+The SRAM figures rest on the kit's typical-only models, so they are
+estimates.
