@@ -159,9 +159,16 @@ module stream_in
           if (between_fields && !cfg_hold) begin
             state_next = START;
           end
-        end else if (head_valid) begin
-          drop = 1'b1;
-          no_sof = !discard;
+        end else begin
+          if (head_valid) begin
+            drop = 1'b1;
+            no_sof = !discard;
+          end
+          // A start arriving now is the next head: open the gates at once so
+          // that it is taken in the next cycle, like every later beat
+          if (push && s_axis_tuser[0] && between_fields && !cfg_hold) begin
+            state_next = START;
+          end
         end
       end
       START, LINE: begin
@@ -321,12 +328,13 @@ module stream_in
   end
 
   // Root gate enables
+  // Open every gate during reset, so that each gated register sees clock edges while its reset is held
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      field_clk_en <= 1'b0;
-      search_clk_en <= 1'b0;
-      stats_clk_en <= 1'b0;
-      eof_clk_en <= 1'b0;
+      field_clk_en <= 1'b1;
+      search_clk_en <= 1'b1;
+      stats_clk_en <= 1'b1;
+      eof_clk_en <= 1'b1;
     end else begin
       field_clk_en <= state_next != IDLE;
       search_clk_en <= state_next != IDLE;

@@ -13,6 +13,12 @@ name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 
+# The SRAM views limit address and mask slew to 0.04 ns, which no driver meets
+# at the slow corner. These pins are held to the SDC's max transition instead.
+[[timing.macro_pin]]
+name = ["*.u_macro/addr0", "*.u_macro/addr1", "*.u_macro/wmask0"]
+reason = "SRAM Liberty pin limit of 0.04 ns, below any slow-corner driver"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -20,3 +26,10 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# Scan is stitched after placement: functional mode holds the test inputs low
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains and the clock gates' test enables are connected by the scan step after global placement"

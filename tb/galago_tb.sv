@@ -54,7 +54,7 @@ module galago_tb;
 
   // Design ports
   logic        core_clk = 1'b0;
-  logic        core_rst_n = 1'b0;
+  logic        core_rst_n = 1'b1;
   logic [29:0] s_axis_tdata = '0;
   logic [1:0]  s_axis_tuser = '0;
   logic        s_axis_tlast = 1'b0;
@@ -65,7 +65,7 @@ module galago_tb;
   logic        map_ready = 1'b1;
   logic        map_last;
   logic        ring_clk = 1'b0;
-  logic        ring_rst_n = 1'b0;
+  logic        ring_rst_n = 1'b1;
   logic [7:0]  ring_in_data = '0;
   logic        ring_in_start = 1'b0;
   logic        ring_in_valid = 1'b0;
@@ -160,8 +160,6 @@ module galago_tb;
   bit          aligned_core = 1'b0;
 
   // Protocol checker state
-  bit          core_reset_seen = 1'b0;
-  bit          ring_reset_seen = 1'b0;
   bit          map_stalled = 1'b0;
   logic [31:0] held_map_data = '0;
   logic        held_map_last = 1'b0;
@@ -488,7 +486,7 @@ module galago_tb;
   // Protocol checker, core domain
   always @(posedge core_clk) begin
     core_cycles_checked++;
-    if (!core_rst_n && core_reset_seen) begin
+    if (!core_rst_n) begin
       if (s_axis_tready) protocol_error("s_axis_tready high during core reset");
       if (map_valid) protocol_error("map_valid high during core reset");
     end
@@ -502,7 +500,6 @@ module galago_tb;
         protocol_error($sformatf("map beat changed while stalled: 0x%08h last %0d to 0x%08h last %0d",
                                  held_map_data, held_map_last, map_data, map_last));
     end
-    core_reset_seen <= !core_rst_n;
     map_stalled <= core_rst_n && map_valid && !map_ready;
     held_map_data <= map_data;
     held_map_last <= map_last;
@@ -511,7 +508,7 @@ module galago_tb;
   // Protocol checker, ring domain
   always @(posedge ring_clk) begin
     ring_cycles_checked++;
-    if (!ring_rst_n && ring_reset_seen) begin
+    if (!ring_rst_n) begin
       if (ring_in_ready) protocol_error("ring_in_ready high during ring reset");
       if (ring_out_valid) protocol_error("ring_out_valid high during ring reset");
     end
@@ -525,7 +522,6 @@ module galago_tb;
         protocol_error($sformatf("ring beat changed while stalled: 0x%02h start %0d to 0x%02h start %0d",
                                  held_ring_data, held_ring_start, ring_out_data, ring_out_start));
     end
-    ring_reset_seen <= !ring_rst_n;
     ring_stalled <= ring_rst_n && ring_out_valid && !ring_out_ready;
     held_ring_data <= ring_out_data;
     held_ring_start <= ring_out_start;
@@ -971,7 +967,10 @@ module galago_tb;
       end
     join_none
 
-    // Hold both resets from time 0 with the clocks running
+    // Assert both resets just after time 0, so that their falling edges reach every register, then hold them with the clocks running
+    #1;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
     fork
       begin
         repeat (CORE_RESET_START) @(negedge core_clk);

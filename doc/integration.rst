@@ -1,0 +1,85 @@
+Integration notes
+=================
+
+Galago-IVTC is one of four analyzers of the encoder, one per input. Each is
+the same hard block, with its stream and weave map on its own DMA and weaver,
+and the four register rings joined in one daisy chain. This page gives what
+you need to connect one.
+
+Stream
+------
+
+The frame-store DMA must drive parity on ``s_axis_tuser[1]`` on the first
+beat of every field, and the parity must alternate from field to field. A
+DMA that drives only the start-of-field bit leaves parity at 0, so every bottom
+field is woven one line off and every second field sets the ``PARITY`` error.
+
+Lines and fields need these gaps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gap
+     - Minimum
+     - Reason
+   * - Between the last beat of a line and the first beat of the next
+     - None. The block holds ``s_axis_tready`` low for the line flush, at most 32 cycles
+     - The search array steps SEARCH_REACH (16) more times after each line
+   * - Between the last beat of a field and the first beat of the next
+     - None. The block holds ``s_axis_tready`` low until the map has been taken, under 4,000 cycles with ``map_ready`` held high
+     - End-of-field work and map
+
+The 1080i line period (2,400 cycles for 1,920 pixels) and vertical blanking
+(about 54,000 cycles) leave ample room, so a DMA that sends each line in one
+burst is never stalled inside a line.
+
+Weave map
+---------
+
+The weaver can hold ``map_ready`` low for as long as it needs. The next field
+then waits, so a weaver that stalls for longer than the vertical blanking
+stalls the DMA.
+
+Register ring
+-------------
+
+The four analyzers are chained ``ring_out`` to ``ring_in``. A frame reaches
+the analyzer whose position on the ring equals its hop count, counted from 0
+at the first analyzer after the host. After a core reset an analyzer holds
+off its stream until the ring has re-sent the last committed configuration,
+so a ring held in reset also holds off the stream.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+   * - ``core_rst_n``
+     - 4 ``core_clk`` cycles (49.4 ns)
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles (160 ns)
+
+Both clocks must run during their reset. The resets can be asserted in any
+order and at any time. In test mode (``scan_mode`` = 1) the reset
+synchronizers are bypassed, and the tester drives both resets directly.
+
+Power
+-----
+
+The block's supply pins are the met5 horizontal straps of ``VPWR`` and
+``VGND``. The encoder's grid joins them at their west and east ends only, and
+the IR-drop figures of this block assume exactly that feed. Signals use met1
+to met4, so the encoder can route met5 over the block only where it does not
+cross those straps. The block's static drop limit is 3% of the supply on each
+rail. A level above this block must leave its own drop out of that share, since
+the two drops add.
+
+Test
+----
+
+``scan_en`` and ``scan_mode`` must be held low in functional use. There are
+eight scan chains, ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 6 on
+``core_clk`` and chain 7 on ``ring_clk``. Shift both clocks at 25 MHz.
