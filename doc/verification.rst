@@ -24,11 +24,17 @@ v lies in 8 to 232. The picture pans by 5 pixels for each step of k, so a
 weave of two different pictures combs, while a weave of the two fields of one
 picture stays below the default comb threshold 0.
 
+Pictures 768 and above are picture 0 moved: with d = k - 768,
+v(k, X, Y) = v(0, X + (d mod 64), Y + 2 (d / 64)). A field of picture
+768 + 64 r + c is then field line i + r of picture 0 from column c on, so
+that field n of picture 768 + 64 (r + dy) + c + dx matches field n-2 of
+picture 768 + 64 r + c exactly at the search offset (dy, dx), with a SAD of 0.
+
 A field of picture k with parity p holds v(k, X, 2i + p) at line i. On the
 stream, the 10-bit luma of that sample is 4 v + ((X + i) mod 4), so that the
 two dropped bits change. A ticker replaces the bottom region row (field lines
-i >= 3 H/4) of the three fields by pictures 512 + t of its own, which move at
-every field even when the rest of the picture is film.
+i >= 3 H/4) of the three fields by pictures 512 + (t mod 256) of its own,
+which move at every field even when the rest of the picture is film.
 
 Scenario files
 --------------
@@ -43,7 +49,7 @@ A scenario is a text file of 32-bit hexadecimal words, one per line, read by
      - Command
      - Words
    * - 0x1
-     - Field. [15:0] line period in cycles, [19:16] error, [27:20] error line. Word 2: [31:22] picture of field n, [21:12] picture of field n-1, [11:2] picture of field n-2, [1] parity of field n, [0] ticker on. Word 3: [31:22], [21:12], [11:2] ticker pictures of fields n, n-1 and n-2
+     - Field. [15:0] line period in cycles, [19:16] error, [27:20] error line. Word 2: [31:22] picture of field n, [21:12] picture of field n-1, [11:2] picture of field n-2, [1] parity of field n, [0] ticker on. Word 3: [31:22], [21:12], [11:2] ticker pictures of fields n, n-1 and n-2, [1:0] gap g: when above 0, ``s_axis_tvalid`` is held low for g cycles after each beat x of line i with (x + i) mod 7 = 3, except the last beat of the line, and the line may end later by the sum of its gaps
      - 3
    * - 0x2
      - Idle. [27:0] cycles with no beat offered
@@ -67,7 +73,7 @@ A scenario is a text file of 32-bit hexadecimal words, one per line, read by
      - Drain. Waits until every queued map has arrived, at most 20,000 ``core_clk`` cycles
      - 1
    * - 0x9
-     - Map backpressure. [15:0] cycles per map beat (0 or 1: ``map_ready`` held high)
+     - Backpressure. [15:0] cycles per map beat (0 or 1: ``map_ready`` held high), [23:16] ring stall s: when above 0, ``ring_out_ready`` is also held low for the first s ring cycles of every 32
      - 1
    * - 0xA
      - Mark. Prints ``FIGURE NAME_ns T`` with the simulation time T in ns and NAME from [3:0]: 0 ``load_start``, 1 ``load_end``, 2 ``idle_start``, 3 ``idle_end``
@@ -81,6 +87,9 @@ A scenario is a text file of 32-bit hexadecimal words, one per line, read by
    * - 0xD
      - Ring write during a field. [15:0] line. Word 2: [23:16] address, [15:0] data. The write is issued without waiting when the next field command starts that line. Several may be queued, and they are issued in order
      - 2
+   * - 0xE
+     - Core reset during a field. [15:0] line, [27:16] length in ``core_clk`` cycles, at least 4. The next field command asserts ``core_rst_n`` at the start of that line, in place of its first offered beat, and ends the field after the reset. The field gives no map
+     - 1
    * - 0xF
      - End of scenario. Drains, waits 5,000 cycles for any unexpected map beat, then passes
      - 1
@@ -131,20 +140,20 @@ Runs
    * - ``workload``
      - Fields of W = 1,920 and H = 8 at the 1080i line period of 2,400 cycles: 3:2 film until the frame locks, 2:2 film, video, and 2:2 film with a ticker. It prints the marks and the figures ``line_cycles`` and ``map_latency_cycles``
    * - ``core_reset``
-     - Minimum-length core resets in mid-field and between fields, at every core cycle offset of a configuration transfer and during a field of H = 320, then a new lock. Registers start from random values
+     - Minimum-length core resets in mid-field and between fields, at every core cycle offset of a configuration transfer, at the start of lines 1 to 7 while the statistics of the line before are written back (line periods of 128 to 160 cycles), and at line 300 of a field of H = 320, followed by a field of H = 320 and twelve fields of 3:2 film that lock again. Registers start from random values
    * - ``ring_reset``
      - Ring resets alone, in mid-traffic, during a held-back map and at every ring cycle offset of a configuration transfer, with the defaults committed by the ring. Registers start from random values
    * - ``both_resets``
      - Both resets together, and one after the other in either order, then fields on the defaults at W = 1,920. Registers start from random values
    * - ``ring``
-     - Reset values, unused and read-only addresses, masking and clamping of every register, write-1-to-clear of ``ERRORS``, frames for other analyzers, back-to-back frames, and a ring reset at every beat of a frame
+     - Reset values, unused and read-only addresses, masking and clamping of every register, write-1-to-clear of ``ERRORS``, frames for other analyzers, back-to-back frames, reads of every address 0x00 to 0xFF while every register holds a value other than 0 (all four error bits, a locked cadence, a commit in flight), writes of 0xFFFF to every unused address, then every address read again, back-to-back frames while the ring stalls for 2 to 9 cycles, and a ring reset at every beat of a frame
    * - ``backpressure``
      - Map backpressure from 2 to 400 cycles per beat, which holds off the next field
    * - ``errors``
      - Short and long lines, early starts, a missing start of field, repeated parity, discarded beats after a line length error, and the first field after a core reset
    * - ``drain``
-     - Fields of W = 1,920 followed by long idle times, so that each map comes out with no field behind it
+     - Fields of W = 1,920 followed by long idle times, so that each map comes out with no field behind it, then one field of W = 1,024 and H = 256 (q = 512) with lines back to back and comb thresholds of 0, whose statistics sums reach 18 bits
    * - ``commits``
      - Writes without a commit, commits during a field, three commits within one field, a commit before an early start, and commits that wait behind a held-back map
    * - ``narrow``
-     - 3:2 film at W = 128 and H = 8 until the frame locks, then fields of H = 64
+     - 3:2 film at W = 128 and H = 8 until the frame locks, then fields of H = 64. At H = 8: comb, clean and motion thresholds of 0x18, 0x24, 0x42 and 0x81 on pans of 1 to 8 steps, whose comb scores reach 184, with gaps of 0 to 3 cycles inside the lines; ``LOCK`` of 0x537 and 0xACE with 3:2 and 2:2 film until the frame locks and the regions turn film, then video until it unlocks; and moved pictures with lines back to back and gaps of 0 to 3 cycles, where field n is field n-2 moved by each of the 99 search offsets

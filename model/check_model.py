@@ -52,6 +52,8 @@ def region_maps(height, width):
 
 
 def picture_scalar(k, x, y):
+    if k >= 768:
+        k, x, y = 0, x + (k - 768) % 64, y + 2 * ((k - 768) // 64)
     u = (x + 5 * k) % 64
     tri = 6 * (31 - u % 32) if u >= 32 else 6 * (u % 32)
     h = ((x * 2654435761) ^ (y * 40503) ^ (k * 97)) & 0xFFFFFFFF
@@ -71,6 +73,10 @@ test("v range", (min(picture_scalar(k, x, y) for k, x, y in points) >= 8,
 luma = test_pictures.field_luma(3, 1, 128, 8)
 test("dropped bits of the luma", luma[2, 5] & 3, (5 + 2) % 4)
 test("luma reduction", luma >> 2, test_pictures.field_samples(3, 1, 128, 8))
+moved = test_pictures.moved(5, 3)
+test("moved picture id", moved, 768 + 3 * 64 + 5)
+test("moved picture is picture 0 moved", all(int(test_pictures.picture(moved, x, y)) == picture_scalar(0, x + 5, y + 6)
+                                            for _, x, y in points[:200]), True)
 ticker = test_pictures.field_samples(3, 0, 128, 8, ticker=514)
 test("ticker rows", (ticker[6:] == test_pictures.field_samples(514, 0, 128, 8)[6:]).all()
      and (ticker[:6] == test_pictures.field_samples(3, 0, 128, 8)[:6]).all(), True)
@@ -124,6 +130,13 @@ field_2[0] = 0
 minimum, zero = gm.mcd_segments(field_n, field_2)
 test("line 1 matches line 0 above", (minimum[1].tolist(), zero[1].tolist()), ([0] * 8, [160] * 8))
 test("line 2 finds no match", minimum[2].tolist(), [160] * 8)
+
+# Field n is field n-2 moved by (dy, dx) = (-1, -9): the minimum is 0 wherever that offset is kept
+field_n = test_pictures.field_samples(test_pictures.moved(11, 0), 0, 128, 8)
+field_2 = test_pictures.field_samples(test_pictures.moved(20, 1), 0, 128, 8)
+minimum, zero = gm.mcd_segments(field_n, field_2)
+test("moved pictures match at (-1, -9)", (minimum[1:, 1:] == 0).all(), True)
+test("no match where (-1, -9) is excluded", bool((minimum[0] > 0).all() and (minimum[:, 0] > 0).all()), True)
 
 print("normalization")
 test("q = 2", gm.normalization_constants(2), (2, 255))

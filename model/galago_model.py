@@ -342,13 +342,14 @@ class Field:
     """One field command of a scenario."""
 
     def __init__(self, pictures, parity, tickers=None, error=ERROR_NONE, error_line=0,
-                 line_period=160):
+                 line_period=160, reset_line=None):
         self.pictures = tuple(pictures)
         self.parity = parity
         self.tickers = tuple(tickers) if tickers else None
         self.error = error
         self.error_line = error_line
         self.line_period = line_period
+        self.reset_line = reset_line
 
     def lumas(self, config):
         return test_pictures.stream_fields(self.pictures, self.parity, config.width,
@@ -516,6 +517,12 @@ class Galago:
         if command.error == ERROR_EARLY:
             assert command.error_line < config.height - 1
             self.partial = command
+            return None
+
+        # A core reset at the start of a line ends the field without a map
+        if command.reset_line is not None:
+            assert 1 <= command.reset_line < config.height
+            self.core_reset()
             return None
 
         words = field_map(command.lumas(config), command.parity, config, self.cadence,

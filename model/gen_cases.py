@@ -4,7 +4,7 @@
 import argparse
 import sys
 import time
-from itertools import count
+from itertools import count, cycle
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -20,7 +20,7 @@ GENERATOR = "model/gen_cases.py"
 OP_FIELD, OP_IDLE, OP_WRITE, OP_READ = 0x1, 0x2, 0x3, 0x4
 OP_CORE_RESET, OP_RING_RESET, OP_EXPECT, OP_DRAIN = 0x5, 0x6, 0x7, 0x8
 OP_BACKPRESSURE, OP_MARK, OP_POLL, OP_BOTH_RESETS = 0x9, 0xA, 0xB, 0xC
-OP_FIELD_WRITE, OP_END = 0xD, 0xF
+OP_FIELD_WRITE, OP_FIELD_RESET, OP_END = 0xD, 0xE, 0xF
 
 MARKS = {"load_start": 0, "load_end": 1, "idle_start": 2, "idle_end": 3}
 
@@ -29,6 +29,7 @@ RING_FRAME_CYCLES = 30
 MAP_CYCLES = 1000
 STATUS_SETTLE = 300
 
+REGISTERS = (ID, COMMIT) + gm.CONFIG_ADDRESSES + (STATUS, ERRORS, CADENCE)
 UNUSED_ADDRESSES = (0x0A, 0x0B, 0x0F, 0x13, 0x20, 0x40, 0x7F, 0x80, 0xFF)
 LINE_1080I = 2400
 LINE_NARROW = 160
@@ -71,12 +72,29 @@ class Source:
         if parity is None:
             parity = self.parity
         pictures = (picture, self.recent[-1], self.recent[-2])
-        tick = self.field % 512
-        tickers = tuple(gm.test_pictures.TICKER_BASE + (tick - age) % 512 for age in range(3))
+        tick = self.field % gm.test_pictures.TICKER_PICTURES
+        tickers = tuple(gm.test_pictures.TICKER_BASE + (tick - age) % gm.test_pictures.TICKER_PICTURES
+                        for age in range(3))
         self.recent.append(picture)
         self.parity = 1 - parity
         self.field += 1
         return pictures, parity, tickers if ticker else None
+
+
+class Chosen:
+    """Fields whose pictures n, n-1 and n-2 are chosen for each field, with alternating parity."""
+
+    def __init__(self, parity=0):
+        self.parity = parity
+        self.field = 0
+
+    def take(self, pictures, ticker=False, parity=None):
+        assert not ticker
+        if parity is None:
+            parity = self.parity
+        self.parity = 1 - parity
+        self.field += 1
+        return tuple(pictures), parity, None
 
 
 def cadence(start, repeats, step):
@@ -179,7 +197,7 @@ class Scenario:
         self.poll(STATUS)
 
     def read_all(self):
-        for address in (ID, COMMIT) + gm.CONFIG_ADDRESSES + (STATUS, ERRORS, CADENCE):
+        for address in REGISTERS:
             self.read(address)
 
     # Stream
@@ -188,10 +206,12 @@ class Scenario:
         self.field_writes.append((line, address, data))
 
     def field(self, source, picture, ticker=False, parity=None, error=gm.ERROR_NONE,
-              error_line=0, period=LINE_NARROW):
+              error_line=0, period=LINE_NARROW, reset_line=None, reset_length=4, gap=0):
         pictures, parity, tickers = source.take(picture, ticker, parity)
-        command = gm.Field(pictures, parity, tickers, error, error_line, period)
+        command = gm.Field(pictures, parity, tickers, error, error_line, period, reset_line)
         assert not self.commit_race, "field offered before a commit was polled"
+        assert reset_line is None or error == gm.ERROR_NONE
+        assert all(k < 1 << 10 for k in pictures + (tickers or ()))
 
         # The field driver takes W and H from the commits that it has seen
         words = self.model.field(command, [(a, d) for _, a, d in self.field_writes])
@@ -202,6 +222,11 @@ class Scenario:
 
         # Ring writes during the field must land well before it ends
         last_line = error_line if error == gm.ERROR_EARLY else config.height - 1
+        if reset_line is not None:
+            last_line = reset_line
+            self.emit(OP_FIELD_RESET << 28 | reset_length << 16 | reset_line,
+                      f"core reset of {reset_length} cycles at line {reset_line} of the next field")
+            self.commit_race = False
         for line, address, data in self.field_writes:
             assert line < last_line, (line, last_line)
             self.emit(OP_FIELD_WRITE << 28 | line, f"ring write at line {line}")
@@ -214,6 +239,10 @@ class Scenario:
                  f"parity {parity}{', ticker' if tickers else ''}")
         if error:
             label += f", error {error} at line {error_line}"
+        if reset_line is not None:
+            label += f", core reset at line {reset_line}"
+        if gap:
+            label += f", gaps of {gap}"
         if words is not None:
             self.emit(OP_EXPECT << 28, f"{label}, map of field count {self.model.last_field}")
             for word in words:
@@ -227,10 +256,14 @@ class Scenario:
         self.emit(OP_FIELD << 28 | error_line << 20 | error << 16 | period)
         self.emit(pictures[0] << 22 | pictures[1] << 12 | pictures[2] << 2 | parity << 1
                   | int(command.tickers is not None))
-        self.emit(tickers[0] << 22 | tickers[1] << 12 | tickers[2] << 2)
+        assert 0 <= gap <= 3
+        self.emit(tickers[0] << 22 | tickers[1] << 12 | tickers[2] << 2 | gap)
 
         lines = error_line + 1 if error else config.height
-        self.cycles += lines * max(period, config.width + 32)
+        if reset_line is not None:
+            lines = reset_line
+            self.cycles += reset_length
+        self.cycles += lines * max(period, config.width + 32 + gap * config.width // 7)
         if words is not None:
             self.cycles += MAP_CYCLES + 33 * self.backpressure_cycles
         self.fields += 1
@@ -251,8 +284,9 @@ class Scenario:
         self.drain()
         self.idle(STATUS_SETTLE)
 
-    def backpressure(self, cycles):
-        self.emit(OP_BACKPRESSURE << 28 | cycles)
+    def backpressure(self, cycles, ring_stall=0):
+        assert 0 <= ring_stall < 32
+        self.emit(OP_BACKPRESSURE << 28 | ring_stall << 16 | cycles)
         self.backpressure_cycles = cycles if cycles > 1 else 0
 
     def core_reset(self, length=4):
@@ -374,11 +408,19 @@ def run_core_reset():
     run.poll(COMMIT)
     run.poll(STATUS)
 
-    # Reset at the time of line 300 of a tall field
+    # Resets at the start of a line, at line periods that place them at different points of
+    # the statistics write-back of the line before
+    for line, period in ((1, 144), (2, 146), (3, 148), (4, 150), (5, 152), (6, 154), (3, 156),
+                         (7, 158), (2, 128), (5, 136)):
+        run.field(source, next(pictures), period=period, reset_line=line)
+        run.field(source, next(pictures), period=period)
+
+    # Reset at line 300 of a tall field. The ring commits H = 320 again, and the
+    # next field runs from line 0.
     run.program({HEIGHT: 80})
-    run.field(source, next(pictures), error=gm.ERROR_EARLY, error_line=255)
-    run.idle(44 * LINE_NARROW)
-    run.core_reset(4)
+    run.field(source, next(pictures), reset_line=300)
+    run.field(source, next(pictures))
+    run.drain()
     run.program({HEIGHT: 2})
 
     # Twelve fields of 3:2 film lock again only after ten new history fields
@@ -597,6 +639,49 @@ def run_ring():
     run.read(COMB_T1, 0x4321, hop=2)
     run.read(COMB_T1)
 
+    # Address decode. Every register holds a value other than 0: all four error bits,
+    # a locked cadence, and a commit held in flight by a field that stopped early.
+    run.program(SMALL)
+    source = Source(170)
+    pictures = film_32(170)
+    run.field(source, next(pictures), error=gm.ERROR_NO_SOF)
+    run.field(source, next(pictures), error=gm.ERROR_SHORT, error_line=3)
+    run.field(source, next(pictures), error=gm.ERROR_EARLY, error_line=2)
+    run.field(source, next(pictures), parity=1 - source.parity)
+    for _ in range(12):
+        run.field(source, next(pictures))
+    run.field_write(1, COMMIT, 1)
+    run.field(source, next(pictures), error=gm.ERROR_EARLY, error_line=2)
+    values = {address: run.model.ring_read(address) for address in REGISTERS}
+    assert all(values.values()), values
+    assert all(values[a] != values[b] for a in REGISTERS for b in REGISTERS
+               if bin(a ^ b).count("1") == 1), values
+
+    # Every address reads its register or 0, and a write to an unused address, such as
+    # an alias of a register with one address bit changed, changes nothing
+    for address in range(256):
+        run.read(address)
+    for address in range(256):
+        if address not in REGISTERS:
+            run.write(address, 0xFFFF)
+    for address in range(256):
+        run.read(address)
+    run.field(source, next(pictures))
+    run.drain()
+    run.poll(ERRORS)
+    run.write(ERRORS, 0xF)
+
+    # Back-to-back frames while the next analyzer stalls the ring for several cycles
+    for stall in (2, 3, 5, 9):
+        run.backpressure(0, ring_stall=stall)
+        for address, data in ((COMB_T0, 3 + stall), (COMB_T1, 9), (CLEAN_T, 13 + stall), (LOCK, 0x0537)):
+            run.write(address, data, wait=False)
+        run.read(COMB_T0, 0x1234, hop=1)
+        run.write(COMB_T2, 27 + stall, wait=False)
+        for address in (COMB_T0, COMB_T1, COMB_T2, CLEAN_T, LOCK, ID):
+            run.read(address)
+    run.backpressure(0)
+
     # Ring reset at every beat of a frame. Early resets can meet a frame that
     # the bench has not yet started, so those frames go to an unused address.
     for offset in range(19):
@@ -705,6 +790,14 @@ def run_drain():
         run.field(source, next(pictures), period=LINE_1080I)
     run.drain()
     run.poll(STATUS)
+
+    # One large field, q = 512, with comb thresholds of 0 and a pan of two steps from
+    # field n-2 to field n, so that the statistics sums reach 14 to 18 bits below the clamp
+    run.program({WIDTH: 8, HEIGHT: 64, COMB_T0: 0, COMB_T1: 0, COMB_T2: 0})
+    run.field(Chosen(source.parity), (132, 137, 130), period=0)
+    run.idle(10000)
+    run.drain()
+    run.poll(STATUS)
     run.end()
     return run
 
@@ -788,6 +881,62 @@ def run_commits():
     return run
 
 
+def steps(start, gaps):
+    """Pictures that move by the given numbers of steps from field to field."""
+    picture = start
+    for gap in cycle(gaps):
+        picture = 1 + (picture + gap - 1) % 500
+        yield picture
+
+
+def thresholds(run, source):
+    """Comb, clean and motion thresholds, then the LOCK fields, each bit set in some setting."""
+
+    # Pans of 1 to 8 steps give comb scores of 0 to 184. Gaps inside the lines move the
+    # comb and search write-backs against each other.
+    pictures = steps(200, (6, 3, 8, 1, 5, 2, 7, 4))
+    settings = ((0x81, 0x42, 0x24, 0x18, 0x81), (0x42, 0x24, 0x18, 0x81, 0x42),
+                (0x24, 0x18, 0x81, 0x42, 0x24), (0x18, 0x81, 0x42, 0x24, 0x18))
+    for comb_0, comb_1, comb_2, clean, motion in settings:
+        run.program({COMB_T0: comb_0, COMB_T1: comb_1, COMB_T2: comb_2, CLEAN_T: clean,
+                     MOTION_T: motion, WIDTH: 1, HEIGHT: 2})
+        for gap in (0, 1, 2, 3, 0, 3, 2, 1):
+            run.field(source, next(pictures), gap=gap)
+        run.drain()
+
+    # 3:2 and 2:2 film until the frame locks and the regions turn film, then video
+    # until it unlocks
+    cadence_state = run.model.cadence
+    for lock in (0x537, 0xACE):
+        run.program({**SMALL, LOCK: lock})
+        film_run = lock >> 8
+        for film, start in ((film_32, 240), (film_22, 280)):
+            pictures = film(start)
+            while cadence_state.mode == 0:
+                run.field(source, next(pictures))
+                assert source.field < 1000
+            for _ in range(film_run + 1):
+                run.field(source, next(pictures))
+            assert cadence_state.runs[0] >= film_run
+            pictures = video(start + 100)
+            while cadence_state.mode != 0:
+                run.field(source, next(pictures))
+        run.drain()
+
+
+def search(run, source):
+    """Field n is field n-2 moved by one offset (dy, dx) of the search, so that the segment
+    minimum lies at that offset wherever it is not excluded. Lines follow back to back, and
+    most have gaps inside."""
+    moved = gm.test_pictures.moved
+    run.program(SMALL)
+    for dy in (-1, 1, 0):
+        for dx in range(-16, 17):
+            pictures = (moved(20 + dx, 1 + dy), moved(20 + dx // 2, 1), moved(20, 1))
+            run.field(source, pictures, period=0, gap=(dx + 16) % 4)
+    run.drain()
+
+
 def run_narrow():
     run = Scenario("narrow")
     run.program(SMALL)
@@ -805,6 +954,12 @@ def run_narrow():
     run.drain()
     run.poll(STATUS)
     run.poll(CADENCE)
+
+    thresholds(run, source)
+    run.poll(STATUS)
+    run.poll(CADENCE)
+    search(run, Chosen(source.parity))
+    run.poll(STATUS)
     run.end()
     return run
 

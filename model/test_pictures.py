@@ -3,12 +3,26 @@
 import numpy as np
 
 TICKER_BASE = 512
+TICKER_PICTURES = 256
+MOVED_BASE = 768
+
+
+def moved(columns, lines):
+    """Picture id of picture 0 moved left by columns and up by lines field lines."""
+    assert 0 <= columns < 64 and 0 <= lines < 4
+    return MOVED_BASE + 64 * lines + columns
 
 
 def picture(k, x, y):
     x = np.asarray(x, dtype=np.uint64)
     y = np.asarray(y, dtype=np.uint64)
     k = int(k) & 0x3FF
+
+    # Pictures from MOVED_BASE on are picture 0 moved, so that a search can match them
+    if k >= MOVED_BASE:
+        x = x + np.uint64((k - MOVED_BASE) % 64)
+        y = y + np.uint64(2 * ((k - MOVED_BASE) // 64))
+        k = 0
 
     u = (x + np.uint64(5 * k)) % np.uint64(64)
     tri = np.where(u >= 32, 6 * (31 - (u % np.uint64(32)).astype(np.int64)),

@@ -27,6 +27,8 @@ module galago_tb;
   localparam int ERROR_LIMIT = 8;
   localparam int CORE_RESET_START = 8;
   localparam int RING_RESET_START = 5;
+  localparam int CLOCKS_BEFORE_RESET = 4;
+  localparam int unsigned MOVED_BASE = 768;
   localparam real RING_PERIOD_NS = 40.0;
   localparam real RING_PHASE_NS = 3.7;
 
@@ -113,6 +115,7 @@ module galago_tb;
   real         watchdog_ns = 0.0;
   string       activity = "starting";
   int          errors = 0;
+  bit          resets_applied = 1'b0;
   bit          outputs_checked = 1'b0;
   bit          finished = 1'b0;
 
@@ -126,6 +129,8 @@ module galago_tb;
   longint      stream_taken_cycle = 0;
   bit          beat_closes_field = 1'b0;
   line_write_t line_writes[$];
+  int          reset_line = -1;
+  int          reset_length = 0;
 
   // Register file as the scenario left it, and the last commit
   int          reg_width = WIDTH_RESET;
@@ -136,6 +141,7 @@ module galago_tb;
   // Map side
   logic [31:0] expected_words[$];
   int          map_period = 0;
+  int          ring_stall = 0;
   int          map_phase = 0;
   int          map_beat = 0;
   int          map_beat_errors = 0;
@@ -262,6 +268,12 @@ module galago_tb;
     int unsigned phase;
     int unsigned ramp;
     int unsigned hash;
+    // Pictures from MOVED_BASE on are picture 0 moved left and up
+    if (picture >= MOVED_BASE) begin
+      column += (picture - MOVED_BASE) % 64;
+      row += 2 * ((picture - MOVED_BASE) / 64);
+      picture = 0;
+    end
     phase = (column + 5 * picture) % 64;
     ramp = (phase >= 32) ? 6 * (31 - phase % 32) : 6 * (phase % 32);
     hash = (column * 32'd2654435761) ^ (row * 32'd40503) ^ (picture * 32'd97);
@@ -357,8 +369,10 @@ module galago_tb;
       end
     end
 
-    // Check map beats as they arrive
-    if (!core_rst_n) begin
+    // Check map beats as they arrive, from the first reset on
+    if (!resets_applied) begin
+      latency_armed = 1'b0;
+    end else if (!core_rst_n) begin
       if (map_beat != 0) begin
         $display("map %0d cut by a core reset after %0d beats", maps_received + 1, map_beat);
         drop_map_remainder(map_beat);
@@ -392,8 +406,8 @@ module galago_tb;
   always @(negedge ring_clk) begin
     ring_negedges++;
 
-    // Stall the returning ring one cycle in eight
-    ring_out_ready = (ring_negedges % 8 != 6);
+    // Stall the returning ring one cycle in eight, and for ring_stall cycles in every 32
+    ring_out_ready = (ring_negedges % 8 != 6) && (ring_negedges % 32 >= ring_stall);
 
     if (!ring_rst_n) begin
       ring_in_valid = 1'b0;
@@ -462,7 +476,9 @@ module galago_tb;
 
   always @(posedge ring_clk) begin
     ring_in_taken <= ring_in_valid && ring_in_ready;
-    if (!ring_rst_n) begin
+    if (!resets_applied) begin
+      rx_beat = 0;
+    end else if (!ring_rst_n) begin
       frames_forgotten += outstanding.size();
       outstanding.delete();
       rx_beat = 0;
@@ -500,7 +516,7 @@ module galago_tb;
         protocol_error($sformatf("map beat changed while stalled: 0x%08h last %0d to 0x%08h last %0d",
                                  held_map_data, held_map_last, map_data, map_last));
     end
-    map_stalled <= core_rst_n && map_valid && !map_ready;
+    map_stalled <= resets_applied && core_rst_n && map_valid && !map_ready;
     held_map_data <= map_data;
     held_map_last <= map_last;
   end
@@ -522,7 +538,7 @@ module galago_tb;
         protocol_error($sformatf("ring beat changed while stalled: 0x%02h start %0d to 0x%02h start %0d",
                                  held_ring_data, held_ring_start, ring_out_data, ring_out_start));
     end
-    ring_stalled <= ring_rst_n && ring_out_valid && !ring_out_ready;
+    ring_stalled <= resets_applied && ring_rst_n && ring_out_valid && !ring_out_ready;
     held_ring_data <= ring_out_data;
     held_ring_start <= ring_out_start;
   end
@@ -654,6 +670,9 @@ module galago_tb;
     bit          injected;
     bit          parity;
     bit          ticker;
+    int          cut_line;
+    int          gap;
+    int          gap_cycles;
     int unsigned picture [3];
     int unsigned ticker_picture [3];
     int unsigned row_picture [3];
@@ -672,6 +691,9 @@ module galago_tb;
     parity = pictures[1];
     ticker = pictures[0];
     ticker_picture = '{tickers[31:22], tickers[21:12], tickers[11:2]};
+    gap = tickers[1:0];
+    cut_line = reset_line;
+    reset_line = -1;
     fields_driven++;
 
     // Decide which lines run as normal lines
@@ -685,6 +707,16 @@ module galago_tb;
                ((error_code == ERROR_SHORT || error_code == ERROR_LONG) && error_line < height);
     if (error_code != ERROR_NONE && !injected)
       $display("field %0d: error line %0d is not inside the field, no error injected", fields_driven, error_line);
+    if (cut_line >= height) begin
+      $display("field %0d: reset line %0d is not inside the field, no reset applied", fields_driven, cut_line);
+      cut_line = -1;
+    end
+    if (cut_line >= 0) begin
+      if (error_code != ERROR_NONE) finish_fail($sformatf("field %0d: core reset and error %0d in one field",
+                                                          fields_driven, error_code));
+      if (cut_line - 1 < normal_through) normal_through = cut_line - 1;
+      injected = 1'b1;
+    end
     if (injected) fields_injected++;
     else fields_clean++;
 
@@ -697,6 +729,13 @@ module galago_tb;
       bit  long_line;
       bit  row_parity [3];
       activity = $sformatf("field %0d line %0d", fields_driven, line);
+
+      // A core reset at the start of the line ends the field
+      if (line == cut_line) begin
+        apply_core_reset(reset_length);
+        $display("field %0d: core reset at the start of line %0d", fields_driven, line);
+        break;
+      end
       long_line = (error_code == ERROR_LONG && line == error_line);
       beats = width;
       if (error_code == ERROR_SHORT && line == error_line) beats = width - SHORT_LINE_BEATS;
@@ -704,8 +743,9 @@ module galago_tb;
       row_picture = (ticker && line >= 3 * commit_height) ? ticker_picture : picture;
       row_parity = '{parity, !parity, parity};
 
-      // Offer the line as one burst, each beat held until taken
+      // Offer the line as one burst, each beat held until taken, with gaps if the command asks
       first_offer = core_cycle;
+      gap_cycles = 0;
       issue_line_writes(line);
       for (int x = 0; x < beats; x++) begin
         s_axis_tdata = {stream_luma(row_picture[2], x, line, row_parity[2]),
@@ -716,6 +756,11 @@ module galago_tb;
         beat_closes_field = !injected && line == height - 1 && x == beats - 1;
         s_axis_tvalid = 1'b1;
         do @(negedge core_clk); while (!stream_taken && !finished);
+        if (gap != 0 && x != beats - 1 && (x + line) % 7 == 3) begin
+          s_axis_tvalid = 1'b0;
+          repeat (gap) @(negedge core_clk);
+          gap_cycles += gap;
+        end
       end
       s_axis_tvalid = 1'b0;
       s_axis_tlast = 1'b0;
@@ -734,10 +779,10 @@ module galago_tb;
           longint free_from;
           free_from = (first_offer > previous_last + LINE_FLUSH_LIMIT + 1) ? first_offer
                                                                             : previous_last + LINE_FLUSH_LIMIT + 1;
-          if (last_taken > free_from + beats - 1)
+          if (last_taken > free_from + beats - 1 + gap_cycles)
             bench_error($sformatf("field %0d line %0d stalled: last beat taken in cycle %0d, %0d cycles after %0d",
-                                  fields_driven, line, last_taken, last_taken - free_from - beats + 1,
-                                  free_from + beats - 1));
+                                  fields_driven, line, last_taken, last_taken - free_from - beats - gap_cycles + 1,
+                                  free_from + beats - 1 + gap_cycles));
         end
       end
       previous_last = last_taken;
@@ -758,8 +803,9 @@ module galago_tb;
       ERROR_EARLY: outcome = $sformatf("early start after line %0d", error_line);
       default: outcome = "no start of field";
     endcase
-    $display("field %0d: %0dx%0d, pictures %0d/%0d/%0d, parity %0d, ticker %0d, error %s, %0d lines, longest line %0d cycles",
-             fields_driven, width, height, picture[0], picture[1], picture[2], parity, ticker, outcome, lines_sent,
+    if (cut_line >= 0) outcome = $sformatf("core reset at line %0d", cut_line);
+    $display("field %0d: %0dx%0d, pictures %0d/%0d/%0d, parity %0d, ticker %0d, gap %0d, error %s, %0d lines, longest line %0d cycles",
+             fields_driven, width, height, picture[0], picture[1], picture[2], parity, ticker, gap, outcome, lines_sent,
              longest);
   endtask
 
@@ -851,6 +897,7 @@ module galago_tb;
     logic [31:0] word;
     line_write_t pending[$];
     line_write_t write;
+    bit          reset_pending = 1'b0;
 
     forever begin
       if (at >= SCENARIO_WORDS) finish_fail("scenario has no end command");
@@ -858,12 +905,13 @@ module galago_tb;
       case (word[31:28])
         4'h1: begin
           longint line_cycles;
-          line_cycles = 128 * committed_width + 2 + LINE_FLUSH_LIMIT;
+          line_cycles = 128 * committed_width + 2 + LINE_FLUSH_LIMIT + scenario[at + 2][1:0] * (128 * committed_width / 7 + 1);
           if (word[15:0] > line_cycles) line_cycles = word[15:0];
           if (word[19:16] > ERROR_NO_SOF)
             finish_fail($sformatf("scenario word %0d: unknown field error code %0d", at, word[19:16]));
           core_cycles += 4 * committed_height * line_cycles + 2 * MAP_LATENCY_LIMIT + MAP_ENTRIES * slowest_map;
           ring_cycles += 100 * pending.size();
+          reset_pending = 1'b0;
           while (pending.size() != 0) begin
             write = pending.pop_front();
             if (write.address == REG_WIDTH) width = stored_width(write.data);
@@ -927,7 +975,15 @@ module galago_tb;
           pending.push_back(write);
           at += 2;
         end
+        4'hE: begin
+          if (word[27:16] < 4)
+            finish_fail($sformatf("scenario word %0d: core reset of %0d cycles, below 4", at, word[27:16]));
+          core_cycles += word[27:16] + 2;
+          reset_pending = 1'b1;
+          at += 1;
+        end
         4'hF: begin
+          if (reset_pending) finish_fail($sformatf("scenario word %0d: core reset at a line with no field after it", at));
           core_cycles += DRAIN_LIMIT + END_QUIET_CYCLES;
           break;
         end
@@ -967,10 +1023,13 @@ module galago_tb;
       end
     join_none
 
-    // Assert both resets just after time 0, so that their falling edges reach every register, then hold them with the clocks running
-    #1;
+    // Run both clocks for a few cycles before asserting both resets, so that the reset
+    // synchronizers hold 1 and their falling outputs reach every register even from a random
+    // start. Outputs before the first reset are not judged.
+    repeat (CLOCKS_BEFORE_RESET) @(negedge ring_clk);
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
+    resets_applied = 1'b1;
     fork
       begin
         repeat (CORE_RESET_START) @(negedge core_clk);
@@ -1023,8 +1082,9 @@ module galago_tb;
         end
         4'h9: begin
           map_period = word[15:0];
+          ring_stall = word[23:16];
           map_phase = 0;
-          $display("map backpressure: %0d cycles per beat", word[15:0]);
+          $display("map backpressure: %0d cycles per beat, ring stall: %0d cycles in 32", word[15:0], word[23:16]);
           pc += 1;
         end
         4'hA: begin
@@ -1043,6 +1103,11 @@ module galago_tb;
         4'hD: begin
           line_writes.push_back('{line: word[15:0], address: scenario[pc + 1][23:16], data: scenario[pc + 1][15:0]});
           pc += 2;
+        end
+        4'hE: begin
+          reset_line = word[15:0];
+          reset_length = word[27:16];
+          pc += 1;
         end
         4'hF: end_scenario();
         default: finish_fail($sformatf("scenario word %0d: unknown opcode 0x%08h", pc, word));
