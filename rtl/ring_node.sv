@@ -164,15 +164,18 @@ module ring_node
   always_ff @(posedge clk) begin
     if (forward) begin
       ring_out_data <= out_data;
-      ring_out_start <= head_start;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ring_out_valid <= 1'b0;
+      ring_out_start <= 1'b0;
     end else begin
       ring_out_valid <= forward | (ring_out_valid & ~ring_out_ready);
+      if (forward) begin
+        ring_out_start <= head_start;
+      end
     end
   end
 

@@ -26,7 +26,6 @@ module weave_map (
   always_ff @(posedge clk) begin
     if (entry_take) begin
       map_data <= entry_data;
-      map_last <= entry_last;
     end
   end
 
@@ -34,9 +33,13 @@ module weave_map (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       map_valid <= 1'b0;
+      map_last <= 1'b0;
       map_done <= 1'b0;
     end else begin
       map_valid <= entry_take | (map_valid & ~map_ready);
+      if (entry_take) begin
+        map_last <= entry_last;
+      end
       map_done <= map_take & map_last;
     end
   end
