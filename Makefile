@@ -1,0 +1,103 @@
+# Galago-IVTC build
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+NUM_CORES ?= 4
+FLOW_WORK ?= build/flow
+FLOW_VARIANT ?= base
+
+DESIGN_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+PLATFORM_OUT := build/platform/sky130hd
+PLATFORM_STAMP := $(PLATFORM_OUT)/inputs.sha256
+RESULTS := $(FLOW_WORK)/results/sky130hd/galago_ivtc/$(FLOW_VARIANT)
+REPORTS := $(FLOW_WORK)/reports/sky130hd/galago_ivtc/$(FLOW_VARIANT)
+STAMPS := $(FLOW_WORK)/stamps/$(FLOW_VARIANT)
+
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(abspath $(FLOW_WORK)) \
+  FLOW_VARIANT=$(FLOW_VARIANT) \
+  NUM_CORES=$(NUM_CORES) \
+  DESIGN_FILES="$(DESIGN_FILES)"
+
+.PHONY: all platform synth floorplan place check-floorplan check-floorplan-bad FORCE
+
+all: place
+
+# Technology set-up, rebuilt by the script when its inputs' content changes
+platform: $(PLATFORM_STAMP)
+
+$(PLATFORM_STAMP): FORCE
+	$(PYTHON) flow/platform.py --out $(PLATFORM_OUT)
+
+# Each stage reruns when the content of its inputs changes
+SYNTH_INPUTS := design.json $(DESIGN_FILES) flow/config.mk flow/synth.tcl $(PLATFORM_STAMP)
+NETLIST_INPUTS := $(RESULTS)/1_2_yosys.v constraints/func.sdc flow/config.mk $(PLATFORM_STAMP)
+FLOORPLAN_INPUTS := $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc flow/config.mk \
+  flow/geometry.tcl flow/floorplan.tcl flow/scan.tcl flow/macros.tcl flow/tapcell.tcl \
+  flow/pdn.tcl $(PLATFORM_STAMP)
+PLACE_INPUTS := $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk \
+  flow/geometry.tcl flow/pins.tcl flow/padding.tcl $(PLATFORM_STAMP)
+
+$(STAMPS)/synth.sha256: $(PLATFORM_STAMP) FORCE
+	@$(PYTHON) flow/stamp.py $@ $(SYNTH_INPUTS)
+
+$(STAMPS)/netlist.sha256: $(RESULTS)/1_2_yosys.v FORCE
+	@$(PYTHON) flow/stamp.py $@ $(NETLIST_INPUTS)
+
+$(STAMPS)/floorplan.sha256: $(RESULTS)/1_synth.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ $(FLOORPLAN_INPUTS)
+
+$(STAMPS)/place.sha256: $(RESULTS)/2_floorplan.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ $(PLACE_INPUTS)
+
+synth: $(RESULTS)/1_synth.odb
+
+$(RESULTS)/1_2_yosys.v: $(STAMPS)/synth.sha256
+	$(ORFS) do-yosys-canonicalize do-yosys
+
+# A new SDC needs only a new database, not a new netlist
+$(RESULTS)/1_synth.odb: $(STAMPS)/netlist.sha256
+	cp constraints/func.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha256
+	$(ORFS) do-floorplan
+
+place: $(RESULTS)/3_place.odb
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place.sha256
+	$(ORFS) do-place
+	PICTURE_ODB=$@ PICTURE_OUT=$(REPORTS)/3_place.png openroad -python -exit -no_init flow/picture.py
+
+# Floorplan and scan targets on the placed database, with the flow's settings
+CHECK_FLOORPLAN := $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+  ODB=$(abspath $(RESULTS)/3_place.odb)
+
+check-floorplan: $(RESULTS)/3_place.odb
+	$(CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=check_floorplan
+
+# The check must fail on a flipped and shifted macro
+check-floorplan-bad: $(RESULTS)/3_place.odb
+	! $(CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=check_floorplan_bad \
+	  FLOORPLAN_EDIT=$(CURDIR)/tests/cases/floorplan_flipped_macro.tcl
+
+FORCE:
+
+# Project checks that sign-off does not cover
+CHECKS_WORK ?= build/checks
+
+.PHONY: fourstate scan-shift
+
+# No control output unknown after reset, on the RTL and the synthesized netlist
+fourstate: $(RESULTS)/1_synth.odb
+	$(PYTHON) scripts/fourstate.py --rtl --netlist $(RESULTS)/1_2_yosys.v --build $(CHECKS_WORK)/fourstate
+
+# Shift a pattern through every scan chain of the final netlist
+SCAN_NETLIST ?= $(RESULTS)/6_final.v
+
+scan-shift:
+	$(PYTHON) scripts/scan_shift.py $(SCAN_NETLIST) --build $(CHECKS_WORK)/scan_shift

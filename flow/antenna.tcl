@@ -1,0 +1,3 @@
+# Antenna repair after global route
+
+repair_antennas -iterations 5 -ratio_margin 30

@@ -1,0 +1,7 @@
+# Global route settings
+
+# Leave room on the lower layers, where the SRAM pins and the cell pins crowd the tracks
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.10
+set_global_routing_layer_adjustment met4 0.10
