@@ -101,3 +101,27 @@ SCAN_NETLIST ?= $(RESULTS)/6_final.v
 
 scan-shift:
 	$(PYTHON) scripts/scan_shift.py $(SCAN_NETLIST) --build $(CHECKS_WORK)/scan_shift
+
+# Clock tree, routing and finishing
+# These stages run the ORFS steps directly on the placed database, with the project's hooks
+BACK_END := SKIP_CTS_REPAIR_TIMING=1 POST_CTS_TCL=$(CURDIR)/flow/cts.tcl \
+  PROJECT_SDC=$(CURDIR)/constraints/func.sdc PRE_CTS_TCL=$(CURDIR)/flow/padding.tcl \
+  PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/global_route.tcl POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/antenna.tcl \
+  HOLD_SLACK_MARGIN=0.15 SETUP_SLACK_MARGIN=0.1 SKIP_REPORT_METRICS=1
+
+.PHONY: cts route finish signoff
+
+cts: $(RESULTS)/3_place.odb
+	$(ORFS) $(BACK_END) do-cts
+
+route: cts
+	$(ORFS) $(BACK_END) do-route
+
+finish: route
+	$(ORFS) $(BACK_END) do-finish do-gds
+
+# The whole sign-off run and the project's own checks, from a clean checkout
+signoff: finish
+	$(MAKE) fourstate
+	$(MAKE) scan-shift
+	signoff run signoff/galago_ivtc.toml -j $(NUM_CORES) --out build/signoff/galago_ivtc

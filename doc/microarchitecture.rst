@@ -202,6 +202,12 @@ until the end-of-field read is done, and the end-of-field gate from the last
 beat of a field until its map is out. An abandonment opens the gates for the
 cycles needed to return every unit to idle.
 
+The start-of-field decision also looks at the beat arriving at the input, so
+that the enables are set at the edge that takes the first beat and the first
+line of a field is taken without a stall. Every gate is open while the core
+reset is asserted, so that each gated register sees clock edges during its
+reset.
+
 SRAM read timing
 ----------------
 
