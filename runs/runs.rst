@@ -30,13 +30,13 @@ table.
      - 379,209
    * - r1
      - 74a6227
-     - detailed routing
-     - see record
-     - see record
-     - see record
+     - detailed routing, antenna rounds
+     - not measured
+     - not measured
+     - not measured
      - 0 at global route
-     - see record
-     - see record
+     - 0 before antenna repair
+     - not measured
 
 p1: trial netlist through placement
 -----------------------------------
@@ -95,3 +95,14 @@ analysis. The run was restarted from the tree.
 Global route finished with no overflow on met1 to met4 (usage 18%, 14%, 9%
 and 4%) and 2,387,682 um of wire. Antenna repair after global route found
 361 violations and inserted 99 jumpers.
+
+Detailed routing took 40 minutes on 6 threads and converged to no violations
+(1,698,841 um of wire, 355,142 vias, met1 713,690 um, met2 547,915 um, met3
+351,797 um, met4 85,437 um). The antenna check after it found 42 violations,
+the flow inserted 253 diodes and routed again incrementally, and 9 net
+violations remained for the next round. The run was still in its antenna
+rounds when this record was written, so no fill, GDS, extraction or sign-off
+timing exists for r1. Note that its floorplan stage files were later
+overwritten by an accidental restart of the finishing stage, so r1 cannot be
+resumed from its own folder: the next route runs through `make cts route
+finish` from a placement with stitched scan chains.
