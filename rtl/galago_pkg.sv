@@ -3,7 +3,7 @@
 package galago_pkg;
 
   // Search range, odd, 25 to 41
-  localparam int SEARCH_WIDTH = 33;
+  localparam int SEARCH_WIDTH = 25;
   localparam int SEARCH_REACH = (SEARCH_WIDTH - 1) / 2;
   localparam int SEARCH_ROWS = 3;
   localparam int SEARCH_POINTS = SEARCH_ROWS * SEARCH_WIDTH;
