@@ -38,7 +38,7 @@ FLOORPLAN_INPUTS := $(RESULTS)/1_synth.odb $(RESULTS)/1_synth.sdc flow/config.mk
   flow/geometry.tcl flow/floorplan.tcl flow/scan.tcl flow/macros.tcl flow/tapcell.tcl \
   flow/pdn.tcl $(PLATFORM_STAMP)
 PLACE_INPUTS := $(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/config.mk \
-  flow/geometry.tcl flow/pins.tcl flow/padding.tcl $(PLATFORM_STAMP)
+  flow/geometry.tcl flow/pins.tcl flow/padding.tcl flow/scan_stitch.tcl $(PLATFORM_STAMP)
 
 $(STAMPS)/synth.sha256: $(PLATFORM_STAMP) FORCE
 	@$(PYTHON) flow/stamp.py $@ $(SYNTH_INPUTS)
@@ -80,10 +80,12 @@ CHECK_FLOORPLAN := $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl 
 check-floorplan: $(RESULTS)/3_place.odb
 	$(CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=check_floorplan
 
-# The check must fail on a flipped and shifted macro
+# The check must fail on a flipped and shifted macro, and on a broken chain
 check-floorplan-bad: $(RESULTS)/3_place.odb
 	! $(CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=check_floorplan_bad \
 	  FLOORPLAN_EDIT=$(CURDIR)/tests/cases/floorplan_flipped_macro.tcl
+	! $(CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=check_floorplan_bad_scan \
+	  FLOORPLAN_EDIT=$(CURDIR)/tests/cases/scan_broken_chain.tcl
 
 FORCE:
 

@@ -59,6 +59,10 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 1
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 
+# Stitch the scan chains by location once global placement has spread the flops,
+# ahead of repair_design, which then buffers the long chain links
+export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
 # Repair slew and load with some margin, since the SRAM outputs sit right at
 # their 27.6 fF limit after a plain repair
 export SLEW_MARGIN = 10

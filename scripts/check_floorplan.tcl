@@ -90,6 +90,30 @@ proc source_net {net} {
   return $net
 }
 
+# Clock port behind a clock net, through buffers, inverters and clock gates
+proc clock_port {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match *__sdlclkp* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {__(clk)?(buf|inv)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
 # Loads of a net and of the buffers behind it: {iterms ports}
 proc loads_through_buffers {net} {
   set loads {}
@@ -463,33 +487,57 @@ for {set chain 0} {$chain < 8} {incr chain} {
     if {[[$iterm getMTerm] getName] eq "SCD"} { set stitched 1 }
   }
 }
-if {!$stitched} {
-  puts "NOTE  scan chains                  not stitched yet, so chain order, length and ends are not judged"
-} else {
-  set seen {}
-  for {set chain 0} {$chain < 8} {incr chain} {
-    set net [$block findNet "scan_in\[$chain\]"]
-    set length 0
-    set ends ""
-    while {$net ne "NULL" && $length <= [llength $scan_flops]} {
-      lassign [loads_through_buffers $net] loads ports
-      if {"scan_out\[$chain\]" in $ports} { set ends "scan_out\[$chain\]"; break }
-      set next "NULL"
-      foreach iterm $loads {
-        if {[[$iterm getMTerm] getName] ne "SCD"} continue
-        set inst [$iterm getInst]
-        if {[dict exists $seen [$inst getName]]} continue
-        dict set seen [$inst getName] $chain
-        incr length
-        set next [[$inst findITerm Q] getNet]
-        break
-      }
-      set net $next
+report_item $stitched "scan chains stitched" [expr {$stitched ? "scan_in reaches a scan input" : "no scan_in port reaches a scan input"}]
+set seen {}
+set chain_lengths {}
+for {set chain 0} {$chain < 8} {incr chain} {
+  set net [$block findNet "scan_in\[$chain\]"]
+  set members {}
+  set ends ""
+  while {$net ne "NULL" && [llength $members] <= [llength $scan_flops]} {
+    lassign [loads_through_buffers $net] loads ports
+    if {"scan_out\[$chain\]" in $ports} { set ends "scan_out\[$chain\]"; break }
+    set next "NULL"
+    foreach iterm $loads {
+      if {[[$iterm getMTerm] getName] ne "SCD"} continue
+      set inst [$iterm getInst]
+      if {[dict exists $seen [$inst getName]]} continue
+      dict set seen [$inst getName] $chain
+      lappend members $inst
+      set next [[$inst findITerm Q] getNet]
+      break
     }
-    report_item [expr {$ends ne "" && $length > 0}] "scan chain $chain" "$length flops, ends at [expr {$ends eq "" ? "nothing" : $ends}]"
+    set net $next
   }
-  report_item [expr {[dict size $seen] == [llength $scan_flops]}] "scan coverage" "[dict size $seen] of [llength $scan_flops] flops on a chain"
+  lappend chain_lengths [llength $members]
+
+  # Every flop of a chain on the chain's own clock
+  set wanted [expr {$chain == 7 ? "ring_clk" : "core_clk"}]
+  set strangers 0
+  foreach inst $members {
+    if {[clock_port [[$inst findITerm CLK] getNet]] ne $wanted} { incr strangers }
+  }
+
+  # A synchronizer's first stage is followed by its own second stage
+  set bad_ends {}
+  for {set index 0} {$index < [llength $members]} {incr index} {
+    set inst [lindex $members $index]
+    if {![regexp {\.stage_1\$} [$inst getName]]} continue
+    set after [lindex $members [expr {$index + 1}]]
+    set second ""
+    foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "D"} { set second [$iterm getInst] }
+    }
+    if {$after eq "" || $after ne $second} { lappend bad_ends [$inst getName] }
+  }
+  report_item [expr {$ends ne "" && [llength $members] > 0 && $strangers == 0 && ![llength $bad_ends]}] "scan chain $chain" \
+    "[llength $members] flops on $wanted, $strangers on another clock, ends at [expr {$ends eq "" ? "nothing" : $ends}], [llength $bad_ends] synchronizer first stages not followed by their second stage [lrange $bad_ends 0 2]"
 }
+set core_lengths [lrange $chain_lengths 0 6]
+set longest [tcl::mathfunc::max {*}$core_lengths]
+set shortest [tcl::mathfunc::min {*}$core_lengths]
+report_item [expr {$shortest > 0 && $longest <= 1.1 * $shortest}] "core chain balance" "$shortest to $longest flops (within 10%)"
+report_item [expr {[dict size $seen] == [llength $scan_flops]}] "scan coverage" "[dict size $seen] of [llength $scan_flops] flops on a chain"
 
 # ---------------------------------------------------------------------------
 
