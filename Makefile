@@ -113,13 +113,34 @@ BACK_END := SKIP_CTS_REPAIR_TIMING=1 POST_CTS_TCL=$(CURDIR)/flow/cts.tcl \
 
 .PHONY: cts route finish signoff
 
-cts: $(RESULTS)/3_place.odb
+CTS_INPUTS := $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc constraints/func.sdc flow/config.mk \
+  flow/cts.tcl flow/padding.tcl $(PLATFORM_STAMP)
+ROUTE_INPUTS := $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk flow/global_route.tcl \
+  flow/antenna.tcl $(PLATFORM_STAMP)
+FINISH_INPUTS := $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/config.mk $(PLATFORM_STAMP)
+
+$(STAMPS)/cts.sha256: $(RESULTS)/3_place.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ $(CTS_INPUTS)
+
+$(STAMPS)/route.sha256: $(RESULTS)/4_cts.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ $(ROUTE_INPUTS)
+
+$(STAMPS)/finish.sha256: $(RESULTS)/5_route.odb FORCE
+	@$(PYTHON) flow/stamp.py $@ $(FINISH_INPUTS)
+
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha256
 	$(ORFS) $(BACK_END) do-cts
 
-route: cts
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sha256
 	$(ORFS) $(BACK_END) do-route
 
-finish: route
+finish: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(STAMPS)/finish.sha256
 	$(ORFS) $(BACK_END) do-finish do-gds
 
 # The whole sign-off run and the project's own checks, from a clean checkout

@@ -62,6 +62,13 @@ accumulators (3 x ``SEARCH_WIDTH``) and the minimum tree. It is set once,
 after the first synthesis, to the value whose placed cell count comes nearest
 36,000, and stays fixed from then on. Throughput does not depend on it.
 
+``SEARCH_WIDTH`` is 25, so the array holds 75 accumulators. The first
+synthesis, at the planned 33, gave 51,504 cells and 54,122 placed cells. At
+25 synthesis gives 41,387 cells and placement 43,390 (run p2). That is still
+above 36,000, but 25 is the smallest value allowed, so it is the nearest. The
+excess comes from synthesis for timing, which maps adders and logic into more
+and smaller cells than an area mapping does.
+
 Clocks and modes
 ----------------
 

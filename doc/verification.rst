@@ -156,4 +156,4 @@ Runs
    * - ``commits``
      - Writes without a commit, commits during a field, three commits within one field, a commit before an early start, and commits that wait behind a held-back map
    * - ``narrow``
-     - 3:2 film at W = 128 and H = 8 until the frame locks, then fields of H = 64. At H = 8: comb, clean and motion thresholds of 0x18, 0x24, 0x42 and 0x81 on pans of 1 to 8 steps, whose comb scores reach 184, with gaps of 0 to 3 cycles inside the lines; ``LOCK`` of 0x537 and 0xACE with 3:2 and 2:2 film until the frame locks and the regions turn film, then video until it unlocks; and moved pictures with lines back to back and gaps of 0 to 3 cycles, where field n is field n-2 moved by each of the 99 search offsets
+     - 3:2 film at W = 128 and H = 8 until the frame locks, then fields of H = 64. At H = 8: comb, clean and motion thresholds of 0x18, 0x24, 0x42 and 0x81 on pans of 1 to 8 steps, whose comb scores reach 184, with gaps of 0 to 3 cycles inside the lines; ``LOCK`` of 0x537 and 0xACE with 3:2 and 2:2 film until the frame locks and the regions turn film, then video until it unlocks; and moved pictures with lines back to back and gaps of 0 to 3 cycles, where field n is field n-2 moved by each of the 3 x ``SEARCH_WIDTH`` search offsets (75)
