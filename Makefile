@@ -143,8 +143,40 @@ finish: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(STAMPS)/finish.sha256
 	$(ORFS) $(BACK_END) do-finish do-gds
 
+# Own checks on the routed, extracted database
+.PHONY: own-checks cap-correlation rc-fit slack-correlation clock-report sram-capture idle-power
+
+cap-correlation:
+	openroad -exit -no_init scripts/cap_correlation.tcl
+
+rc-fit:
+	$(PYTHON) scripts/rc_fit.py
+
+slack-correlation:
+	openroad -exit -no_init scripts/slack_correlation.tcl
+
+clock-report:
+	openroad -exit -no_init scripts/clock_report.tcl
+
+sram-capture:
+	openroad -exit -no_init scripts/sram_capture.tcl
+
+idle-power:
+	$(PYTHON) scripts/idle_power.py $(RESULTS)/6_final.v --spef $(RESULTS)/6_final.spef --build $(CHECKS_WORK)/idle_power
+
+# Run every own check, and fail at the end if any failed
+OWN_CHECKS := fourstate scan-shift cap-correlation rc-fit slack-correlation clock-report sram-capture idle-power
+
+own-checks: finish
+	@failed=""; for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "Own checks failed:$$failed"; exit 1; fi; \
+	echo "Own checks passed"
+
 # The whole sign-off run and the project's own checks, from a clean checkout
 signoff: finish
-	$(MAKE) fourstate
-	$(MAKE) scan-shift
-	signoff run signoff/galago_ivtc.toml -j $(NUM_CORES) --out build/signoff/galago_ivtc
+	@status=0; \
+	signoff run signoff/galago_ivtc.toml -j $(NUM_CORES) --out build/signoff/galago_ivtc || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
