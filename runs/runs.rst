@@ -37,6 +37,24 @@ table.
      - 0 at global route
      - 0 before antenna repair
      - not measured
+   * - p2
+     - 23d5d48
+     - detailed placement, scan chains stitched
+     - +1.84
+     - 0
+     - not repaired before the tree
+     - not run
+     - not run
+     - 311,411
+   * - r2
+     - 11bc830
+     - detailed route, fill, final database and SPEF
+     - -0.276 at global route (flow-only scan_en path, see record)
+     - -0.3 at global route (endpoints)
+     - +0.150 at global route (repair margin)
+     - 0
+     - 0 router violations, 3 antenna nets
+     - see record
 
 p1: trial netlist through placement
 -----------------------------------
@@ -106,3 +124,116 @@ timing exists for r1. Note that its floorplan stage files were later
 overwritten by an accidental restart of the finishing stage, so r1 cannot be
 resumed from its own folder: the next route runs through `make cts route
 finish` from a placement with stitched scan chains.
+
+p2: search width 25 and stitched scan chains
+--------------------------------------------
+
+``SEARCH_WIDTH`` was set to 25, the smallest value allowed, because the
+placed count at 33 (54,122) was far above the planned 36,000. Synthesis now
+gives 41,387 cells (4,729 flops, 64 clock gates) and placement holds 43,390
+cells, still the nearest to 36,000 that the range allows. The bench, coverage
+and mutants passed again on the new RTL (mutants 29 of 30 and 18 of 20 or
+better, map latency 387 cycles).
+
+Scan chains are now stitched by ``flow/scan_stitch.tcl`` at the start of the
+resize step, on the globally placed database, so that ``repair_design``
+buffers the chain links. The script traces each flop's clock to its port,
+keeps each synchronizer's second stage directly after its first stage, splits
+the ``core_clk`` flops into seven horizontal bands of equal count and runs
+each band as a serpentine from the west to the east edge, where the
+``scan_out`` pins are. It moves each ``scan_out`` port buffer from its tie
+cell to the chain's last flop and removes the tie cells::
+
+   Scan: chain lengths 637 636 636 636 636 636 636 276, 7 synchronizers kept in order, 8 tie cells removed
+
+The floorplan and scan check passed every item, including the new chain
+items, and failed as intended on a broken chain::
+
+   PASS  utilization                  46.3% (target 46.0 +- 2.0): 43390 cells 311411 um2, 38201 taps 47797 um2, macros 1897943 um2
+   PASS  core chain balance           636 to 637 flops (within 10%)
+   PASS  scan coverage                4729 of 4729 flops on a chain
+   FAIL  scan chain 2                 58 flops on core_clk, 0 on another clock, ends at nothing, ...   (bad input)
+
+Placed timing with ideal clocks: worst slack +1.84 ns, ``core_clk
+period_min = 10.51``. ``signoff run --early`` on the placed database passed
+(20,664 timed endpoints, 16 exceptions). The core is now 2703.88 x 1803.36 um.
+
+.. image:: img/p2_placed.png
+   :width: 600
+
+r2: clock tree and route with scan chains
+-----------------------------------------
+
+The tree step (``flow/cts.tcl``) built the tree, read the constraints again
+and repaired timing. Hold repair inserted 1,613 buffers, nearly all on scan
+links between neighbouring flops (``SCD`` pins), whose hold is timed at the
+fast corner with ``scan_en`` free. Setup repair left one endpoint at -0.097 ns,
+the test enable of ``u_gate_field.u_cell``::
+
+   [INFO RSZ-0032] Inserted 1613 hold buffers.
+   final |  0 | 19 | 8 | 3 | 0 | +0.0% | -0.097 | -66.2 | -0.1 | 1 | u_gate_field.u_cell/SCE
+
+That path starts at ``scan_en``, which the flow's SDC leaves free and times
+against ``core_clk`` at 12.35 ns with the test ports' 45% input budget.
+Sign-off holds ``scan_en`` at 0 in the functional mode and times it at 40 ns in
+the shift mode, so the miss exists only in the flow's combined view. It is
+left as it is.
+
+Global route had no overflow (usage 17%, 13%, 9% and 4% on met1 to met4,
+2,072,911 um of wire). After repair the same flow-only path read -0.276 ns.
+Antenna repair took five rounds (149, 30, 9, 6 and 3 violations; 1,010
+diodes and 68 jumpers) and left 3 violations for detailed routing to settle.
+Detailed routing converged to no violations in five iterations of about
+5.5 minutes each on 8 threads (16,806, 10,454, 9,983, 1,028, 56, 0). The
+antenna check then found 5 nets, the flow added diodes and routed again
+incrementally twice, and 3 antenna nets remained. The whole route step took
+70 minutes::
+
+   Total wire length = 1487278 um.   (met1 625,442, met2 490,135, met3 305,990, met4 65,710)
+   Total number of vias = 296566.
+   [INFO ANT-0002] Found 3 net violations.
+
+The finishing stage wrote ``6_final.odb``, the DEF and the netlist, then
+extracted 46,353 nets with OpenRCX into ``6_final.spef``. The own checks ran
+on that database; their excerpts are in ``runs/r2/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bar
+     - Result
+   * - Net capacitance, global route against OpenRCX
+     - 90% of nets over 100 um within 10%
+     - 31.7% of 2,938 compared nets, median error 17.8%, extracted over global-route capacitance 0.855 at the median, 837 nets unmatched (FAIL)
+   * - Slack of the 100 worst endpoints after the tree against routed
+     - each within 0.4 ns
+     - 36 beyond, mean offset -0.558 ns (FAIL)
+   * - ``core_clk`` skew, slow corner
+     - 0.5 ns over registers, 0.3 ns at port registers
+     - 1.121 ns and 1.011 ns, insertion 4.50 to 5.62 ns (FAIL)
+   * - ``core_clk`` skew, fast corner
+     - as above
+     - 0.455 ns and 0.429 ns (FAIL at the port registers)
+   * - ``ring_clk`` skew
+     - 0.3 ns at port registers
+     - 0.242 ns slow, 0.094 ns fast
+   * - SRAM capture (SR-1)
+     - margin >= 0
+     - worst 0.935 ns at the fast corner (PASS)
+
+Diagnosis so far, from the reports and not yet tested by a run. The global
+route estimate is about 15% above extraction at the median, so the per-layer
+RC of the technology set-up should be fitted to this SPEF with
+``scripts/rc_fit.py`` before the next run. The 837 unmatched nets have to be
+explained before the capacitance figure can be trusted (net names that
+changed after global route are the first suspect). The slack offset follows
+the same estimate error and the large ``core_clk`` skew: the gated branches
+of the tree reach their registers up to 1.1 ns apart at the slow corner,
+which the tree builder does not balance against the free branch.
+
+.. image:: img/r2_routed.png
+   :width: 600
+
+The picture shows cells only, with fill cells in green, not the wiring.
+

@@ -8,10 +8,11 @@ for every field. Configuration and status travel on a daisy-chained register
 ring with its own 25 MHz clock. The core runs at 81 MHz on sky130hd, as one
 flat block with seven SRAM macros.
 
-![Placed layout, run p1](runs/img/p1_placed.png)
+![Placed layout, run p2](runs/img/p2_placed.png)
 
-The design is **not signed off**. It has been placed and trial-routed, but no
-whole `signoff run` has been made yet.
+The design is **not signed off**. It has been placed with stitched scan
+chains, given a clock tree and routed with no router violations (run r2), but no
+whole `signoff run` has been made yet, and the correlation figures miss.
 
 ## Targets and results
 
@@ -20,19 +21,21 @@ recorded in `runs/runs.rst`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at ss 1.60 V 100 C, 5% OCV, 0.37 ns uncertainty | WNS >= 0 at 12.35 ns | +2.02 ns at placement, ideal clocks | p1, 74a6227 |
-| Hold | >= 0 | +0.135 ns at placement, ideal clocks | p1, 74a6227 |
-| Line throughput (`bench_line_cycles`) | at most 1,920 cycles | 1,920 | bench, a502169 |
-| Map latency (`bench_map_latency_cycles`) | at most 4,000 cycles | 391 | bench, a502169 |
-| Starting utilization (cells, taps, macros) | 46% | 45.8% | p1, 74a6227 |
-| Placed cells | about 36,000 planned | 54,122 (51,504 synthesized) | p1, 74a6227 |
-| Global route overflow, met1 to met4 | 0 | 0 | r1, 74a6227 |
+| Core clock, setup at ss 1.60 V 100 C, 5% OCV, 0.37 ns uncertainty | WNS >= 0 at 12.35 ns | +1.84 ns at placement, ideal clocks | p2, 23d5d48 |
+| Hold | >= 0 | +0.150 ns after tree and global route repair, flow estimate | r2, 11bc830 |
+| Line throughput (`bench_line_cycles`) | at most 1,920 cycles | 1,920 | bench, 48bc8ae |
+| Map latency (`bench_map_latency_cycles`) | at most 4,000 cycles | 387 | bench, 48bc8ae |
+| Starting utilization (cells, taps, macros) | 46% | 46.3% | p2, 23d5d48 |
+| Placed cells | about 36,000 planned | 43,390 at `SEARCH_WIDTH` 25 (41,387 synthesized); 54,122 at 33 | p2, 23d5d48; p1, 74a6227 |
+| Scan chains | 7 on `core_clk` within 10%, 1 on `ring_clk` | 636 to 637 flops, ring chain 276 | p2, 23d5d48 |
+| Global route overflow, met1 to met4 | 0 | 0 | r2, 11bc830 |
 | Static IR drop | 3% per rail | not measured | |
-| Idle standard-cell power | at most 15% of full load | not measured | |
-| Net capacitance, global route against extracted | within 10% for 90% of nets over 100 um | not measured | |
-| Post-CTS slack of the 100 worst endpoints against routed | within 0.4 ns | not measured | |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | signoff --only mutants, e4b608c |
-| Coverage | 90% of lines and branches | passed (3 of 3 items) | signoff --only coverage, a502169 |
+| Idle standard-cell power | at most 15% of full load | not measured on the final netlist | |
+| SRAM capture margin (SR-1) | >= 0 | 0.935 ns worst, fast corner | r2, 11bc830 |
+| Net capacitance, global route against extracted | within 10% for 90% of nets over 100 um | 31.7% (miss) | r2, 11bc830 |
+| Post-CTS slack of the 100 worst endpoints against routed | within 0.4 ns | 36 of 100 beyond, mean -0.558 ns (miss) | r2, 11bc830 |
+| Mutants | 26 of 30 and 14 of 20 | passed | signoff --only coverage,mutants, 48bc8ae |
+| Coverage | 90% of lines and branches | passed (3 of 3 items) | signoff --only coverage,mutants, 48bc8ae |
 
 ## Closed and open
 
@@ -42,37 +45,55 @@ Closed at this commit:
   documents in `doc/`, and the design review table with every DR and SR row.
 - The reference model (`model/`), which generates the ten bench scenarios in
   `tests/cases/`, and its self-test (68 checks).
-- The full RTL at `SEARCH_WIDTH` = 33, and the top-level bench: all ten runs
-  pass on the RTL, coverage passes, and the mutant bars are met.
+- `SEARCH_WIDTH` is set to 25 from the cell count (41,387 synthesized and
+  43,390 placed, against 51,504 and 54,122 at 33). The bench, coverage and
+  mutants pass at 25.
 - Constraints for both modes, the generated technology set-up, synthesis,
-  floorplan, power grid, scan flops and placement. Placed timing meets the
-  period, `signoff run --early` passes in both modes, and the floorplan and scan
-  check passes (and fails on its bad input).
-- The four-state check (`make fourstate`), which found that `map_last` and
-  `ring_out_start` had no reset. Both now have one.
+  floorplan, power grid, scan flops, placement and scan stitching. Placed
+  timing meets the period, `signoff run --early` passes in both modes, and the
+  floorplan and scan check passes, including the chain items, and fails on its
+  two bad inputs (a flipped macro and a broken chain).
+- The four-state check (`make fourstate`).
+- The clock tree, global and detailed routing of run r2: no global-route
+  overflow, no detailed-route violations.
 
 Open:
 
-- `SEARCH_WIDTH` is still 33. The placed cell count is 54,122 against the
-  estimate of 36,000, so the specification's rule (the value nearest 36,000
-  placed cells) points at 25. The cause is the delay-oriented synthesis, which
-  maps to about 1.8 times the cells of an area mapping. The two area
-  mappings tried give 29,115 and 34,828 cells but miss the period by 2.56 ns and
-  1.25 ns at placement. The choice waits for the RTL changes that would let an
-  area mapping meet timing.
+- No whole `signoff run` has been made. Run r2 routed the design and wrote
+  the final database, DEF, netlist and SPEF; its GDS and a partial sign-off
+  run on it were still running when this commit was made, so no sign-off
+  figure of the routed design is quoted. The misses that are known stand in
+  signoff/pending.
+- Three antenna violations were left after the flow's last repair round in
+  detailed routing (r2).
+- The own checks ran on the routed, extracted database of r2 (excerpts in
+  `runs/r2/`):
+
+  | Check | Bar | r2 result |
+  |---|---|---|
+  | Net capacitance, global route against OpenRCX | 90% of nets over 100 um within 10% | 31.7% within, median error 17.8%, 837 of 3,775 nets unmatched: FAIL |
+  | Setup slack, 100 worst endpoints after the tree against routed | each within 0.4 ns | 36 beyond, mean offset -0.558 ns: FAIL |
+  | Clock skew, slow corner | project bars 0.5 ns (registers), 0.3 ns (port registers) | 1.121 ns and 1.011 ns on `core_clk`: FAIL |
+  | Clock skew, fast corner | as above | 0.455 ns and 0.429 ns: FAIL at the port registers |
+  | SRAM capture (SR-1) | margin >= 0 at both corners | worst 0.935 ns (fast, `u_line_store.u_mid_b`): PASS |
+  | Scan shift, final netlist | no lost or repeated bit | running at this commit |
+  | Idle power | at most 15% of full load | not run on the final netlist |
+
+- Review item SR-1 is only partly met. The capture-skew check passes, but the
+  capture registers of the statistics SRAM sit behind a further clock gate that
+  synthesis inferred, against the rule that they share the macro's own gated
+  clock. Their clock arrives 0.39 ns after the macro's at the slow corner (r2).
+- Review item DR-2 is only partly met. Synthesis merged the enable registers of
+  the search and field gates into one flop, and the enable flops lie 300 to
+  500 um from their gates instead of beside them.
+- The per-layer RC of the technology set-up has not been fitted to this block.
+  The fit script works on a small design, where the global-route lengths came
+  out about 20% longer than the routed ones.
+- RTL freeze is not declared. The SR-1 and DR-2 items above may still call for
+  RTL changes.
 - The soft region guide for the search array is not applied: global placement
   diverges (GPL-0304, GPL-0305, GPL-0307) with every region type that this
-  OpenROAD offers. The array sits in the band between its macros without it.
-- Scan chains are not stitched, so the scan shift simulation
-  (`make scan-shift`) has only run on its own small netlists and on a netlist
-  stitched outside the flow.
-- The clock tree, routing and finishing stages (`make cts route finish`) ran
-  once as trial r1 without scan chains. Nothing after detailed routing has been
-  measured: no extraction, no sign-off timing, IR drop, power, DRC or LVS, and no
-  correlation figures. `make signoff` is written but has not been run.
-- The SRAM capture-skew check of review item SR-1 is not written yet.
-- The idle-power, capacitance-correlation and slack-correlation scripts are
-  not written yet.
+  OpenROAD offers.
 
 ## Using the repository
 
@@ -85,7 +106,7 @@ The test command is `bash .ci/run`. It runs the reference model's
 self-test, `signoff run signoff/galago_ivtc.toml --only
 lock,design,bench,coverage,mutants`, the flow through placement,
 `signoff run --early` on the placed database, and the floorplan and scan check.
-It takes about 40 minutes on 4 threads (`CI_THREADS` sets the count).
+It took 33 minutes on 4 threads at a5659bf (`CI_THREADS` sets the count).
 
 | Command | What it does |
 |---|---|
@@ -95,7 +116,8 @@ It takes about 40 minutes on 4 threads (`CI_THREADS` sets the count).
 | `make fourstate` | Four-state simulation: no control output unknown after reset |
 | `make scan-shift` | Shift simulation through every scan chain of the final netlist |
 | `make cts route finish` | Clock tree, routing, fill and GDS |
-| `make signoff` | Everything, then the whole sign-off run |
+| `make own-checks` | The own checks on the routed, extracted database |
+| `make signoff` | Everything, then the whole sign-off run and the own checks |
 | `python3 model/gen_cases.py` | Regenerates the bench scenarios from the reference model |
 
 Documents: `doc/specification.rst` (the plan), `doc/interface.rst` (ports,
