@@ -237,3 +237,15 @@ which the tree builder does not balance against the free branch.
 
 The picture shows cells only, with fill cells in green, not the wiring.
 
+
+A partial sign-off run on the r2 database
+(``--only parasitics,slack,clocks,electrical,placement,routing,antenna,macros``)
+reported, before this record was written::
+
+   FAIL  antenna      0 of 1 items passed
+           fail nets: 3 nets break an antenna rule: net5513 on met4 at u_line_store.u_old_b.u_macro/din0[13] (ratio 17520.40, at most 12698.00), ...
+   PASS  placement    4 of 4 items passed
+   PASS  routing      6 of 6 items passed
+
+The scan shift simulation of the final netlist passed on all eight chains
+(637, 636 x 6 and 276 flops).

@@ -60,12 +60,15 @@ Closed at this commit:
 Open:
 
 - No whole `signoff run` has been made. Run r2 routed the design and wrote
-  the final database, DEF, netlist and SPEF; its GDS and a partial sign-off
-  run on it were still running when this commit was made, so no sign-off
-  figure of the routed design is quoted. The misses that are known stand in
+  the final database, DEF, netlist, SPEF and GDS. A partial run,
+  `signoff run --only parasitics,slack,clocks,electrical,placement,routing,antenna,macros`,
+  on that database gave placement PASS (4 of 4), routing PASS (6 of 6) and
+  antenna FAIL; its timing checks had not finished when this commit was made,
+  so no sign-off slack is quoted. The misses that are known stand in
   signoff/pending.
-- Three antenna violations were left after the flow's last repair round in
-  detailed routing (r2).
+- Antenna: three nets into `u_line_store.u_old_b` (`din0[13]`, `din0[17]` and
+  one more) break the met4 ratio (17,520 against 12,698 on `din0[13]`), left
+  after the flow's last repair round in detailed routing (r2).
 - The own checks ran on the routed, extracted database of r2 (excerpts in
   `runs/r2/`):
 
@@ -76,7 +79,7 @@ Open:
   | Clock skew, slow corner | project bars 0.5 ns (registers), 0.3 ns (port registers) | 1.121 ns and 1.011 ns on `core_clk`: FAIL |
   | Clock skew, fast corner | as above | 0.455 ns and 0.429 ns: FAIL at the port registers |
   | SRAM capture (SR-1) | margin >= 0 at both corners | worst 0.935 ns (fast, `u_line_store.u_mid_b`): PASS |
-  | Scan shift, final netlist | no lost or repeated bit | running at this commit |
+  | Scan shift, final netlist | no lost or repeated bit | 8 chains (637, 636 x 6, 276): PASS |
   | Idle power | at most 15% of full load | not run on the final netlist |
 
 - Review item SR-1 is only partly met. The capture-skew check passes, but the
