@@ -53,12 +53,12 @@ First review
      - Yosys ties the test enable of the clock gates that it adds low, so scan shift drops bits behind them
      - medium
      - The scan step connects the test enable of every ``sdlclkp`` to ``scan_en``
-     - Scan shift simulation through every chain of the final netlist (not built yet)
+     - Scan shift simulation through every chain of the final netlist (``make scan-shift``), passed on run r2
    * - DR-8
      - About 6,500 core registers in seven chains against about 300 ring registers cannot be balanced within 10% across eight chains
      - medium
      - Seven core chains balanced within 10%, one shorter ring chain
-     - CI floorplan and scan check, chain lengths after stitching (not built yet)
+     - CI floorplan and scan check, chain lengths and ends after stitching, passed on run p2
    * - DR-9
      - Sign-off's utilization counts taps, so an outline sized from cells and macros alone reads 46.9% instead of 46%
      - medium
@@ -91,7 +91,7 @@ Second review
      - ``dout0`` goes unknown 1 ns after the rising edge that captures it. A capture register clocked 1.3 ns after the macro's ``clk0`` (an extra gate) gains setup, shows ample hold against data launched half a period earlier, and samples invalid data in silicon
      - high
      - Every ``dout0`` capture register sits beside its macro on the macro's own gated clock, with no further gate. On the final layout a timing script checks at every corner that capture clock arrival plus hold time is earlier than ``clk0`` arrival plus the derated 1 ns and the wire delay
-     - The capture-skew script on the routed database (not built yet)
+     - The capture-skew script on the routed database (``make sram-capture``), worst margin 0.935 ns on run r2. The statistics capture registers still sit behind a clock gate that synthesis inferred, which is open
    * - SR-2
      - Two commits in one field: the holding register must stay stable for the first, so the second is either lost for good or mixed into the first
      - medium
