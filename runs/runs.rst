@@ -54,7 +54,7 @@ table.
      - +0.150 at global route (repair margin)
      - 0
      - 0 router violations, 3 antenna nets
-     - see record
+     - 356,100 (sign-off)
 
 p1: trial netlist through placement
 -----------------------------------
@@ -249,3 +249,22 @@ reported, before this record was written::
 
 The scan shift simulation of the final netlist passed on all eight chains
 (637, 636 x 6 and 276 flops).
+
+The partial run then finished its timing checks (``runs/r2/signoff_partial.txt``)::
+
+   PASS  slack        45 of 45 items passed
+   FAIL  electrical   13 of 19 items passed
+           fail slew/func/ss_100C_1v60: 426 pins over; worst clkbuf_0_core_clk/A 1.122 ns (at most 0.75)
+           fail capacitance/func/ss_100C_1v60: 1 pins over; worst u_region_stats.u_sram.u_macro/dout0[2] 28.88 fF (at most 27.56)
+   FAIL  clocks       13 of 16 items passed
+           fail port_skew/func/ss_100C_1v60/core_clk: 0.52412 ns (at most 0.5), u_stream_in.slot[0][6]$_DFFE_PP_/CLK at 5.689, mean 5.165
+           fail slew/func/tt_025C_1v80: 318.49 ps (at most 150), u_stream_in.slot[0][6]$_DFFE_PP_/CLK; 51 of 4729 pins over
+   figures: setup_slack_ns=0.72106 hold_slack_ns=0.036223 cell_area_um2=3.561e+05 wire_length_um=1.4873e+06
+
+Routed setup meets the period in both modes with 0.72 ns to spare, and hold
+with 0.036 ns. The worst slew sits on the clock root's input, which the port
+drives over a long wire to the middle of the band: the next run should buffer
+the clock port at the west edge and leave the tree's root there, and repair
+the statistics SRAM's ``dout0[2]`` load, which the repair margin of 10% did not
+cover after routing. The clock slew at the typical corner and the port skew
+come from the same branch of the tree, into ``u_stream_in``.

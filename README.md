@@ -21,8 +21,8 @@ recorded in `runs/runs.rst`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at ss 1.60 V 100 C, 5% OCV, 0.37 ns uncertainty | WNS >= 0 at 12.35 ns | +1.84 ns at placement, ideal clocks | p2, 23d5d48 |
-| Hold | >= 0 | +0.150 ns after tree and global route repair, flow estimate | r2, 11bc830 |
+| Core clock, setup at ss 1.60 V 100 C, 5% OCV, 0.37 ns uncertainty | WNS >= 0 at 12.35 ns | +0.721 ns routed and extracted, both modes, `signoff --only slack` (+1.84 ns at placement) | r2, 11bc830 (p2) |
+| Hold | >= 0 | +0.036 ns routed and extracted, `signoff --only slack` | r2, 11bc830 |
 | Line throughput (`bench_line_cycles`) | at most 1,920 cycles | 1,920 | bench, 48bc8ae |
 | Map latency (`bench_map_latency_cycles`) | at most 4,000 cycles | 387 | bench, 48bc8ae |
 | Starting utilization (cells, taps, macros) | 46% | 46.3% | p2, 23d5d48 |
@@ -62,10 +62,18 @@ Open:
 - No whole `signoff run` has been made. Run r2 routed the design and wrote
   the final database, DEF, netlist, SPEF and GDS. A partial run,
   `signoff run --only parasitics,slack,clocks,electrical,placement,routing,antenna,macros`,
-  on that database gave placement PASS (4 of 4), routing PASS (6 of 6) and
-  antenna FAIL; its timing checks had not finished when this commit was made,
-  so no sign-off slack is quoted. The misses that are known stand in
-  signoff/pending.
+  on that database gave slack PASS (45 of 45 items, setup +0.721 ns, hold
+  +0.036 ns), placement, routing, macros and parasitics PASS, and antenna,
+  electrical and clocks FAIL (below). Gate simulation, equivalence, crossings,
+  power, IR drop, DRC and LVS have not been run on it. The misses that are
+  known stand in signoff/pending.
+- Electrical: 426 pins over the 0.75 ns slew limit at the slow corner, the
+  worst on the clock root's input (1.122 ns at `clkbuf_0_core_clk/A`, fed over
+  a long wire from the west-edge port), and `dout0[2]` of the statistics SRAM
+  driving 28.88 fF against its 27.56 fF limit (r2).
+- Clocks: `core_clk` port-register skew 0.524 ns at the slow corner (at most
+  0.5), and clock slew of 318 ps at the typical corner on 51 sinks (at most
+  150 ps) (r2).
 - Antenna: three nets into `u_line_store.u_old_b` (`din0[13]`, `din0[17]` and
   one more) break the met4 ratio (17,520 against 12,698 on `din0[13]`), left
   after the flow's last repair round in detailed routing (r2).
