@@ -22,7 +22,7 @@ from fourstate import sram_models  # noqa: E402
 ROOT = Path(__file__).resolve().parent.parent
 WRAPPER = ROOT / "tests" / "idle_power_tb.sv"
 WRAPPER_TOP = "idle_power_tb"
-SAIF_SCOPE = "idle_power_tb/bench/dut"
+SAIF_SCOPE = "idle_power_tb/bench/dut/gates"
 RESULTS = "build/flow/results/sky130hd/galago_ivtc/base"
 DEFAULT_NETLIST = f"{RESULTS}/6_final.v"
 LIBERTY = "sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib"
@@ -91,6 +91,8 @@ std::vector<std::pair<int, int>> requests;
 }  // namespace
 
 void power_window(int window, int active) { requests.emplace_back(window, active); }
+
+svBit idle_power_pass(svBit value) { return value; }
 
 int main(int argc, char** argv) {
     const std::unique_ptr<VerilatedContext> context{new VerilatedContext};
@@ -489,8 +491,44 @@ def split_windows(marks, parts):
     return pieces
 
 
+def shim_netlist(netlist_text, top, path):
+    """Copy the netlist with its top renamed, under a top of the old name that passes every input on"""
+    header = re.search(rf"^module\s+{top}\s*\(", netlist_text, re.M)
+    if not header:
+        raise CheckError(f"the netlist has no module {top} with a port list")
+    body = netlist_text[header.end():netlist_text.index("endmodule", header.end())]
+    ports = re.findall(r"^\s*(input|output)\s*(?:\[(\d+):(\d+)\])?\s*([A-Za-z_][A-Za-z0-9_$]*)\s*;", body, re.M)
+    if not ports:
+        raise CheckError(f"cannot read the port declarations of {top}")
+
+    # Pass the inputs through a DPI call, which Verilator cannot fold away. A bench
+    # process that writes a traced net directly, as the clock loops do through the
+    # clock tree, makes Verilator 5.046 stop with an internal error in V3Localize.
+    lines = [f"module {top} ({', '.join(port[3] for port in ports)});",
+             "  import \"DPI-C\" function bit idle_power_pass(input bit value);"]
+    connections = []
+    for direction, left, right, name in ports:
+        vector = f"[{left}:{right}] " if left else ""
+        lines.append(f"  {direction} {vector}{name};")
+        if direction == "output":
+            connections.append(f".{name}({name})")
+            continue
+        lines.append(f"  wire {vector}{name}_gates;")
+        if left:
+            for bit in range(min(int(left), int(right)), max(int(left), int(right)) + 1):
+                lines.append(f"  assign {name}_gates[{bit}] = idle_power_pass({name}[{bit}]);")
+        else:
+            lines.append(f"  assign {name}_gates = idle_power_pass({name});")
+        connections.append(f".{name}({name}_gates)")
+    lines += [f"  {top}_gates gates ({', '.join(connections)});", "endmodule"]
+    renamed = netlist_text[:header.start()] + f"module {top}_gates (" + netlist_text[header.end():]
+    path.write_text(renamed + "\n" + "\n".join(lines) + "\n")
+    return path
+
+
 def netlist_simulation(settings, netlist, cells_path, srams, marks, build, timeout):
     build.mkdir(parents=True, exist_ok=True)
+    netlist = shim_netlist(netlist.read_text(), settings["top"], build / "netlist_shim.v")
     driver = build / "driver.cpp"
     driver.write_text(DRIVER)
     # Trace the design alone. The bench holds a 1M-word scenario, and tracing off by file
