@@ -268,3 +268,16 @@ the clock port at the west edge and leave the tree's root there, and repair
 the statistics SRAM's ``dout0[2]`` load, which the repair margin of 10% did not
 cover after routing. The clock slew at the typical corner and the port skew
 come from the same branch of the tree, into ``u_stream_in``.
+
+The idle power check ran on the final netlist with its SPEF at the typical
+corner, with activity from the workload's marked windows (all 148,959 pins
+toggled or held)::
+
+   load window: 30.874 mW standard cells (internal 17.99, switching 12.89), SRAMs 12.61 mW
+   idle window:  1.514 mW standard cells, 1.30 mW of it in the clock tree
+   IDLE POWER PASS  (4.90%, at most 15%)
+
+OpenSTA warned 11,684 times that the SPEF names antenna diodes which the
+netlist leaves out, so the diode pin capacitance is missing from both windows.
+The same check failed as intended (67.22%) on
+``tests/cases/idle_power_idle_on_load.txt``.

@@ -41,8 +41,9 @@ Idle power of galago_ivtc against its full-load power, from the workload run.
 
 usage: scripts/idle_power.py [NETLIST] [options]
 
-NETLIST defaults to the final netlist, %s, and its parasitics to
-the SPEF beside it with the same name.
+NETLIST defaults to the final netlist,
+  %s
+and its parasitics to the SPEF beside it with the same name.
 
 The workload run (+test=workload) marks a load window, while fields stream,
 and an idle window, with no field, by its lines FIGURE load_start_ns,
@@ -50,10 +51,11 @@ load_end_ns, idle_start_ns and idle_end_ns. The RTL bench is run first to read
 those times, unless --windows gives them in a file of 'NAME NS' lines. The
 netlist is then simulated with the same bench in Verilator, inside
 tests/idle_power_tb.sv, with two-state cell models generated from the typical
-Liberty and the kit's SRAM models, and one SAIF file is written for each
-window. OpenSTA reads each SAIF with the netlist, the typical Liberty, the SRAM
-Liberty, constraints/func.sdc with propagated clocks and the SPEF, and reports
-internal, switching and leakage power.
+Liberty and the kit's SRAM models. Each window is cut into three parts, which
+three simulations trace at once as SAIF, and the parts are added up into one
+SAIF for each window. OpenSTA reads each SAIF with the netlist, the typical
+Liberty, the SRAM Liberty, constraints/func.sdc with propagated clocks and the
+SPEF, and reports internal, switching and leakage power.
 
 The check passes when the standard-cell power of the idle window is at most
 15%% of that of the load window (SRAM macros are reported apart and not
@@ -241,6 +243,8 @@ def cell_model(cell):
     lines = [f"module {cell.name} ({', '.join(ports)});" if ports else f"module {cell.name};"]
     lines += [f"  input {name};" for name in cell.inputs]
     lines += [f"  output {name};" for name in cell.outputs]
+    # Trace the pins alone, since every traced internal node costs simulation time
+    lines.append("  /*verilator tracing_off*/")
 
     for ff in cell.ffs:
         state = ff.args[0]
@@ -324,7 +328,7 @@ def cell_model(cell):
         if function is None:
             raise CheckError(f"{cell.name}.{output} has no function in the Liberty")
         lines.append(f"  assign {output} = {Expression(function).verilog};")
-    lines.append("endmodule")
+    lines += ["  /*verilator tracing_on*/", "endmodule"]
     return "\n".join(lines) + "\n"
 
 
@@ -543,7 +547,7 @@ def netlist_simulation(settings, netlist, cells_path, srams, marks, build, timeo
     command = (["verilator", "--cc", "--exe", "--build", *VERILATOR_FLAGS, "--trace-saif", "--trace-underscore",
                 "--top-module", WRAPPER_TOP, "--Mdir", str(build / "obj"), "-o", str(binary),
                 "--output-split-cfuncs", "2000", "--output-split-ctrace", "2000",
-                "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1"] + [str(path) for path in sources])
+                "-MAKEFLAGS", "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O3"] + [str(path) for path in sources])
     verilate("netlist", command, sources, binary, build)
 
     # Tracing costs far more than the simulation, so each of THREADS runs traces its own
@@ -663,6 +667,13 @@ def run_power(window, netlist, top, liberty, macro_liberty, spef, saif, build, t
     if status != 0 or errors or "POWER REPORT WRITTEN" not in text or not report.is_file():
         raise CheckError(f"power {window}: OpenSTA failed (status {status}): "
                          f"{' / '.join((errors or text.splitlines()[-3:])[:3])}")
+    warnings = {}
+    for line in text.splitlines():
+        match = re.match(r"Warning (\d+): (.*)", line)
+        if match:
+            warnings.setdefault(match.group(1), [0, match.group(2)])[0] += 1
+    for number, (count, example) in sorted(warnings.items()):
+        say(f"power {window}: {count} OpenSTA warnings {number}, as: {example[:150]}")
     return parse_annotation(window, text), parse_power(window, report)
 
 

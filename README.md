@@ -30,7 +30,7 @@ recorded in `runs/runs.rst`).
 | Scan chains | 7 on `core_clk` within 10%, 1 on `ring_clk` | 636 to 637 flops, ring chain 276 | p2, 23d5d48 |
 | Global route overflow, met1 to met4 | 0 | 0 | r2, 11bc830 |
 | Static IR drop | 3% per rail | not measured | |
-| Idle standard-cell power | at most 15% of full load | not measured on the final netlist | |
+| Idle standard-cell power | at most 15% of full load | 4.90% (1.514 mW idle, 30.874 mW load), final netlist with SPEF, `scripts/idle_power.py` | r2, 11bc830 |
 | SRAM capture margin (SR-1) | >= 0 | 0.935 ns worst, fast corner | r2, 11bc830 |
 | Net capacitance, global route against extracted | within 10% for 90% of nets over 100 um | 31.7% (miss) | r2, 11bc830 |
 | Post-CTS slack of the 100 worst endpoints against routed | within 0.4 ns | 36 of 100 beyond, mean -0.558 ns (miss) | r2, 11bc830 |
@@ -88,7 +88,7 @@ Open:
   | Clock skew, fast corner | as above | 0.455 ns and 0.429 ns: FAIL at the port registers |
   | SRAM capture (SR-1) | margin >= 0 at both corners | worst 0.935 ns (fast, `u_line_store.u_mid_b`): PASS |
   | Scan shift, final netlist | no lost or repeated bit | 8 chains (637, 636 x 6, 276): PASS |
-  | Idle power | at most 15% of full load | not run on the final netlist |
+  | Idle power | at most 15% of full load | 4.90% of load: PASS |
 
 - Review item SR-1 is only partly met. The capture-skew check passes, but the
   capture registers of the statistics SRAM sit behind a further clock gate that
