@@ -63,7 +63,17 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 # ahead of repair_design, which then buffers the long chain links
 export PRE_RESIZE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 
-# Repair slew and load with some margin, since the SRAM outputs sit right at
-# their 27.6 fF limit after a plain repair
-export SLEW_MARGIN = 10
-export CAP_MARGIN = 10
+# Repair slew and load with some margin. At 10% the statistics SRAM's dout0[2]
+# came out at 28.9 fF after extraction against its 27.6 fF limit (run r2).
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
+# ---------------------------------------------------------------------------
+# Clock tree
+
+# Balance the levels of gated and free branches, and keep leaf clusters small:
+# in run r2 a leaf net of a gate that synthesis inferred spanned 950 um and
+# gave 318 ps of clock slew at the typical corner
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+  -sink_clustering_size 20 -sink_clustering_max_diameter 100 \
+  -buf_list {$(CTS_BUF_LIST)}

@@ -20,21 +20,23 @@ FAST_LIB = CELL_LIBS / "sky130_fd_sc_hd__ff_n40C_1v95.lib"
 SRAMS = ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"]
 
 # Per-layer wire R (kohm/um) and C (pF/um) before routing, and via R (kohm).
-# Seeded from the stock setRC.tcl; refit against OpenRCX extraction.
+# Fitted by scripts/rc_fit.py to OpenRCX extraction of run r2 (routed lengths,
+# 13,469 nets of 20 um or more; C per-net error median 8.8%, R 0.3%). Layers
+# and cuts under 1% of the wire (li1, met5, via4) keep the stock values.
 LAYER_RC = {
-    "li1": (7.176e-02, 1.499e-04),
-    "met1": (8.929e-04, 1.72375e-04),
-    "met2": (8.929e-04, 1.36233e-04),
-    "met3": (1.567e-04, 2.14962e-04),
-    "met4": (1.567e-04, 1.48128e-04),
-    "met5": (1.781e-05, 1.54087e-04),
+    "li1": (7.1760e-02, 1.49900e-04),
+    "met1": (1.2131e-03, 1.73440e-04),
+    "met2": (1.2228e-03, 1.37667e-04),
+    "met3": (1.6554e-04, 1.91027e-04),
+    "met4": (1.6737e-04, 1.29507e-04),
+    "met5": (1.7810e-05, 1.54087e-04),
 }
 VIA_R = {
-    "mcon": 9.249146e-03,
-    "via": 4.5e-03,
-    "via2": 3.368786e-03,
-    "via3": 0.376635e-03,
-    "via4": 0.00580e-03,
+    "mcon": 9.497946e-03,
+    "via": 4.593301e-03,
+    "via2": 3.400863e-03,
+    "via3": 4.045766e-04,
+    "via4": 5.800000e-06,
 }
 SIGNAL_WIRE_LAYER = "met2"
 CLOCK_WIRE_LAYER = "met3"

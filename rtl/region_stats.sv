@@ -339,12 +339,14 @@ module region_stats (
     end
   end
 
+  // The capture register loads in every cycle, with no enable, so that
+  // synthesis gives it no clock gate of its own: it sits on the macro's
+  // gated clock (review item SR-1). Its word is used only in the cycle after
+  // a read, by the write of a pair and with stats_valid.
   always_ff @(posedge clk) begin
     pending_index <= read_index;
     stats_index <= pending_index;
-    if (read_pending) begin
-      stats_data <= read_data;
-    end
+    stats_data <= read_data;
   end
 
   assign stats_busy = active || comb_full || search_full || serving || read_pending || stats_valid;

@@ -328,8 +328,11 @@ module stream_in
   end
 
   // Root gate enables
-  // Open every gate during reset, so that each gated register sees clock edges while its reset is held
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Open every gate during reset, so that each gated register sees clock edges while its reset is held.
+  // The registers are kept, so that synthesis does not merge the field and
+  // search enables, which have the same next state, into one flop: each sits
+  // beside its own gate (review item DR-2).
+  (* keep *) always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       field_clk_en <= 1'b1;
       search_clk_en <= 1'b1;

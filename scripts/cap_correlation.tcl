@@ -123,6 +123,13 @@ proc read_spef_totals {path table_name} {
   }
 }
 
+# Net names as one key on both sides: the database and the global-route table
+# keep the escapes of bus brackets (cfg\[0\]), and the SPEF reader drops them
+proc net_key {name} {
+  regsub -all {\\(.)} $name {\1} name
+  return $name
+}
+
 proc percentile {sorted fraction} {
   set index [expr {int(ceil($fraction * [llength $sorted])) - 1}]
   return [lindex $sorted [expr {max($index, 0)}]]
@@ -219,7 +226,7 @@ if {[catch {
     number $length "length of $name"
     number $pin_cap "pin capacitance of $name"
     number $wire_cap "wire capacitance of $name"
-    set global($name) [list $length $pin_cap $wire_cap]
+    set global([net_key $name]) [list $length $pin_cap $wire_cap]
   }
   close $stream
   puts "cap: [array size global] global-route nets read"
@@ -239,7 +246,7 @@ if {[catch {
   set extracted_only {}
   set selected 0
   foreach db_net [signal_nets] {
-    set name [$db_net getName]
+    set name [net_key [$db_net getName]]
     set routed 0.0
     if {[$db_net getWire] ne "NULL"} {
       set routed [routed_length [drt::route_layer_lengths [$db_net getWire]]]

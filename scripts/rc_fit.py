@@ -80,7 +80,7 @@ def wire_table(odb, source, out):
             if len(fields) != len(header):
                 raise FitError(f"{table}:{number} has {len(fields)} fields")
             values = [parse_float(text, f"{table}:{number}") for text in fields[2:]]
-            wires[fields[0]] = np.array(values)
+            wires[unescape(fields[0])] = np.array(values)
     if not wires:
         raise FitError(f"no {source} nets in {odb}")
     return layers, wires

@@ -38,16 +38,24 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains and the clock gates' test enables are connected by the scan step after global placement"
 
+# The stream carries 10-bit luma and the analysis uses its upper eight bits
+# (the specification's 8-bit reduction drops the two LSBs of each sample)
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[0]", "s_axis_tdata[1]", "s_axis_tdata[10]", "s_axis_tdata[11]", "s_axis_tdata[20]", "s_axis_tdata[21]"]
+reason = "the two LSBs of each of the three 10-bit luma samples are dropped by the 8-bit reduction"
+
 # Handshake bits between core_clk and ring_clk, each into a two-stage synchronizer
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_config_sync.request", "u_config_sync.acknowledge", "u_config_sync.configured", "u_status_sync.request", "u_status_sync.acknowledge"]
 reason = "four-phase request and acknowledge of the configuration and status transfers, and the core's configured flag"
 
-# Buses held stable by those handshakes
+# Buses held stable by those handshakes. Synthesis names the status holding
+# register after the ring_status output that it drives.
 [[crossing]]
 scheme = "qualified"
-from = ["u_config_sync.holding", "u_status_sync.holding"]
+from = ["u_config_sync.holding", "u_status_sync.ring_status"]
 reason = "holding registers loaded only while the transfer is idle and read only while the synchronized request is high"
 
 # Both resets are asynchronous inputs into their own synchronizers
