@@ -205,3 +205,50 @@ Timing budgets
 
 The SRAM figures rest on the kit's typical-only models, so they are
 estimates.
+
+Stage setup margins
+-------------------
+
+Each stage is judged at ss, 1.60 V, 100 C with 5% OCV and the 0.37 ns setup
+uncertainty already in the constraints. The margins below are what each stage
+must show, or repair to, on top of that, so that the routed and extracted
+design still meets the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup margin
+     - Hold margin
+     - Derivation
+   * - Synthesis
+     - 0
+     - none
+     - The netlist has no wires yet. ABC maps for delay at the full period, and
+       placement is the first stage whose slack is read.
+   * - Placement, ideal clocks
+     - +0.6 ns worst slack
+     - none
+     - The ideal view lacks the tree's skew between launch and capture. The
+       register skew is held to 0.5 ns at the slow corner, and the fitted layer
+       RC leaves about 9% median error in net capacitance, worth about 0.1 ns
+       on the longest wire-dominated paths. Run r2 lost 1.12 ns from placement
+       (+1.84 ns) to routing (+0.72 ns) with a measured register skew of
+       1.12 ns, which fits this sum.
+   * - Clock tree, after the SDC is read again
+     - 0.1 ns (``SETUP_SLACK_MARGIN``)
+     - 0.15 ns (``HOLD_SLACK_MARGIN``)
+     - Placement parasitics and the clock latencies both change at global
+       route. Hold repair runs against the slow and fast corners in one
+       session, while sign-off reads the fast corner alone with minimum RC.
+       Run r2 repaired hold to +0.15 ns and signed off at +0.036 ns, so
+       0.15 ns is the least margin that has left hold positive.
+   * - Global route
+     - 0.1 ns
+     - 0.15 ns
+     - The same margins, against global-route parasitics. Detailed routing
+       runs no timing repair, so this is the last repair before extraction.
+   * - Detailed route and extraction
+     - 0
+     - 0
+     - Sign-off requires no negative slack in either mode at any corner.

@@ -281,3 +281,112 @@ OpenSTA warned 11,684 times that the SPEF names antenna diodes which the
 netlist leaves out, so the diode pin capacitance is missing from both windows.
 The same check failed as intended (67.22%) on
 ``tests/cases/idle_power_idle_on_load.txt``.
+
+Whole sign-off run on r2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first whole ``signoff run`` (``-j 8``, all checks, 50 minutes) was made on
+the r2 database at 0ca9b1a, whose flow inputs equal those of 11bc830. The
+summary, with the passing groups shortened (``runs/r2/signoff_whole.txt``)::
+
+   FAIL  structure    5 of 6 items passed
+           fail unread_input: 6 unread inputs not listed under [[allow]] what = "unread_input": s_axis_tdata[0], s_axis_tdata[10], ...
+   PASS  equiv        6 of 6 items passed
+   FAIL  crossings    4 of 6 items passed
+           fail unlisted/func: 21 crossings with no [[crossing]] entry: u_status_sync.ring_status[7] (core_clk) to u_ring_node.field_count[7] (ring_clk)
+           fail qualified/u_config_sync.holding: u_status_sync.holding: matches no crossing that an earlier entry has not taken
+   OPEN  electrical   13 of 19 items passed
+   PASS  slack        45 of 45 items passed
+   OPEN  antenna      0 of 1 items passed
+   OPEN  clocks       13 of 16 items passed
+   PASS  gatesim      20 of 20 items passed
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  drc          3 of 3 items passed, 2954 s
+   ERROR record       0 of 1 items passed
+           error run: runs/signoff.csv has no row for galago_ivtc: run once with --record, and commit it
+   SIGNOFF FAIL galago_ivtc (not signed off): 24 passed; failed: structure, crossings, record; open: antenna, clocks, electrical
+
+DRC, LVS, static IR drop, power and gate simulation pass on the first try.
+The two new failures are configuration. The six unread inputs are the two
+LSBs of each luma sample, which the 8-bit reduction drops, and are now listed
+under ``[[allow]]``. Synthesis names the status holding register after the
+``ring_status`` output that it drives, so the qualified crossing entry now
+names ``u_status_sync.ring_status``. A run of ``--only structure,crossings`` on
+the same database then passed both (7 of 7 and 6 of 6 items). The record
+check needs a run with ``--record``, which is kept for the run that is to be
+committed.
+
+The mutant draw of this run passed its bars but left three survivors:
+``u_core_reset.stage_1`` without reset, ``u_region_stats.search_full`` without
+reset, and ``!line_zero`` stuck at 1 in ``u_mcd.segment_done``.
+
+Two script faults were found while reading the correlation figures. The
+capacitance script and the RC fit matched SPEF names, from which they removed
+the escapes of bus brackets, against database names that keep them, so every
+bus-bit net (837 of 3,775 nets over 100 um) went unmatched. With one key on
+both sides, the r2 capacitance figure is 34.8% of 3,775 nets within 10%
+(median error 15.9%, extracted over global route 0.868 at the median), still
+a miss. The length that global routing gives a net is 8% above the routed
+length at the median and 32% above it at the 90th percentile, and the
+extracted capacitance per routed um ranges from 0.128 to 0.208 fF between
+the 10th and 90th percentiles. Even the best single scale on the global-route
+estimate brings only 44% of nets within 10%, so this bar is not reachable by
+fitting the layer RC alone.
+
+The RC fit on the routed lengths of r2 (13,469 nets of 20 um or more) was
+accepted and is now the technology set-up's table::
+
+   layer   share       R now       R fit       C now       C fit
+   met1    38.2%  8.9290e-04  1.2131e-03  1.7238e-04  1.7344e-04
+   met2    32.5%  8.9290e-04  1.2228e-03  1.3623e-04  1.3767e-04
+   met3    24.2%  1.5670e-04  1.6554e-04  2.1496e-04  1.9103e-04
+   met4     5.2%  1.5670e-04  1.6737e-04  1.4813e-04  1.2951e-04
+   C per-net error, current table: median 8.6%, 90th percentile 21.6%
+   C per-net error, fitted table:  median 8.8%, 90th percentile 20.9%
+   R per-net error, current table: median 12.5%, 90th percentile 18.3%
+   R per-net error, fitted table:  median 0.3%, 90th percentile 0.7%
+
+The fit against global-route lengths (``--lengths global``) was rejected by the
+script (median error 52.5%) and is not used.
+
+Fixes for r3
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - r2 miss
+     - Cause read from the reports
+     - Change for r3
+   * - Clock root input slew 1.122 ns
+     - 1,690 um of unbuffered wire from the ``core_clk`` port at x = 0 to
+       ``clkbuf_0_core_clk`` at (1584, 919)
+     - ``repair_clock_nets -max_wire_length 300`` after the tree
+       (``flow/cts.tcl``)
+   * - 371 diode pins over 0.75 ns at ss
+     - Antenna diodes added after the last slew repair, several to a net
+     - A buffer at each driven SRAM input (``flow/macro_buffers.tcl``), and
+       ``repair_design`` with an incremental route after the diodes
+       (``flow/antenna.tcl``)
+   * - Antenna on three ``u_old_b`` data inputs
+     - Long met4 wire ending on an SRAM pin
+     - The same SRAM input buffers leave a short wire on each pin
+   * - ``dout0[2]`` at 28.88 fF
+     - Repair margin of 10% against an estimate 16% low
+     - ``CAP_MARGIN`` and ``SLEW_MARGIN`` of 20
+   * - Port skew 0.524 ns, clock slew 318 ps at tt
+     - A leaf net of an inferred gate spanning 950 um (17 sinks on one
+       ``clkbuf_16``), and unbalanced gated branches
+     - ``-balance_levels``, leaf clusters of at most 20 sinks within 100 um
+   * - Enable flops 300 to 500 um from their gates, field and search enables
+       merged (DR-2)
+     - Placement by connectivity, register merging in synthesis
+     - Kept enable registers in ``stream_in``, and the four root gates with
+       their enable flops placed together at the core centre before the tree
+       (``flow/clock_roots.tcl``)
+   * - Statistics capture behind an inferred gate (SR-1)
+     - ``stats_data`` loaded under an enable
+     - ``stats_data`` loads in every cycle, since its word is used only in
+       the cycle after a read
