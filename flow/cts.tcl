@@ -1,10 +1,12 @@
-# Post-CTS timing repair
-
 # Buffer the wires from the clock ports to the tree roots. The tree builder
 # left the 1,690 um from the west-edge core_clk port to its root unbuffered in
-# run r2 (1.12 ns of slew at the root's input at the slow corner), and the
-# plan buffers the clock from the west edge to the middle of the band.
-repair_clock_nets -max_wire_length 300
+# run r2 (1.12 ns of slew at the root's input at the slow corner). A limit of
+# 300 um also buffered 44 wires inside the tree, on some branches only, and
+# the register skew at the slow corner rose from 0.86 to 2.53 ns. At 800 um
+# only the two port wires are buffered (trials of 500, 600 and 800 um on the
+# r3 placement gave 1.23, 0.89 and 0.86 ns of skew and 0.46, 0.44 and 0.59 ns
+# of worst clock slew at the slow corner).
+repair_clock_nets -max_wire_length 800
 
 # Read the constraints again now that the tree is built, so that port budgets count from the real clock arrival
 set ::clock_tree_built 1

@@ -390,3 +390,65 @@ Fixes for r3
      - ``stats_data`` loaded under an enable
      - ``stats_data`` loads in every cycle, since its word is used only in
        the cycle after a read
+
+r3: SRAM input buffers, root gates at the centre, clock tree trials
+-------------------------------------------------------------------
+
+Run r3 starts from synthesis at 387d3c8 (RTL changes for SR-1 and DR-2, the
+fitted layer RC, and the r3 fixes above). Synthesis gave 41,163 cells, and the
+field and search enables are now separate flops (``Kept registers: 0 arrays,
+7 register cells``). Placement ended with a worst slack of +1.92 ns (ideal
+clocks) at 46% utilization. The step before the tree moved the four root
+gates and their enable flops to the core centre and buffered 300 SRAM inputs
+(28 tied inputs left alone)::
+
+   clock roots: u_gate_search.u_cell at (1361.8, 920.7), enable register u_stream_in.search_clk_en$_DFF_PN1_ with 0 buffers
+   macro buffers: 300 inputs buffered, 28 tied or undriven inputs left
+
+The first tree used ``repair_clock_nets -max_wire_length 300`` after the tree.
+That found 46 long clock wires and put 83 buffers on them, on some branches
+only, after the tree builder had balanced the latencies. The clock report on
+the tree database (placement parasitics, ``DEV_PLACEMENT=1``) showed the
+damage, and hold repair stopped at -1.096 ns on scan links::
+
+   slow   ports     core_clk     117    4.682    6.903   2.221   FAIL
+   slow   registers core_clk    4454    4.682    7.211   2.529   FAIL
+   [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+The run was stopped in global routing. Trees were then built on the same
+placement in scratch variants, each judged by the same report:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Register skew, slow (ns)
+     - Port register spread, slow (ns)
+     - Worst clock slew, slow (ns)
+   * - Repair limit 300 um (r3 first tree)
+     - 2.529
+     - 2.221
+     - 0.403
+   * - 500 um
+     - 1.234
+     - 1.084
+     - 0.456
+   * - 600 um
+     - 0.885
+     - 0.853
+     - 0.444
+   * - 800 um
+     - 0.863
+     - 0.692
+     - 0.593
+   * - 800 um with the stock tree options
+     - 0.864
+     - 0.688
+     - 0.593
+
+A buffered trunk from each port to the centre, placed before the tree, was
+tried too. The tree builder then skipped every net already driven by a clock
+buffer (``CTS-0105``), the root net with all its loads included, so it was
+dropped. The limit of 800 um buffers only the two port wires, and was taken.
+The level balancing and the smaller leaf clusters make no difference to skew
+on this placement, and are kept because they leave 450 fewer clock pins.

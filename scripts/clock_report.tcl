@@ -42,7 +42,10 @@ if {[info exists ::env(CLOCK_REPORT_CORNER)]} {
   puts "Reading $odb"
   read_db $odb
   source [file join [file dirname $config] setRC.tcl]
-  if {$::development} {
+  if {[setting DEV_PLACEMENT 0] eq "1"} {
+    puts "DEVELOPMENT: wire parasitics estimated from placement, the SPEF is not read"
+    estimate_parasitics -placement
+  } elseif {$::development} {
     puts "DEVELOPMENT: wire parasitics estimated from global routing, the SPEF is not read"
     estimate_parasitics -global_routing
   } else {
