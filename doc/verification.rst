@@ -140,7 +140,7 @@ Runs
    * - ``workload``
      - Fields of W = 1,920 and H = 8 at the 1080i line period of 2,400 cycles: 3:2 film until the frame locks, 2:2 film, video, and 2:2 film with a ticker. It prints the marks and the figures ``line_cycles`` and ``map_latency_cycles``
    * - ``core_reset``
-     - Minimum-length core resets in mid-field and between fields, at every core cycle offset of a configuration transfer, at the start of lines 1 to 7 while the statistics of the line before are written back (line periods of 128 to 160 cycles), and at line 300 of a field of H = 320, followed by a field of H = 320 and twelve fields of 3:2 film that lock again. Registers start from random values
+     - Minimum-length core resets in mid-field and between fields, at every core cycle offset of a configuration transfer, at the start of lines 1 to 7 while the statistics of the line before are written back (line periods of 128 to 160 cycles), six of them inside the two or four cycles in which the last search hold of that line waits, and at line 300 of a field of H = 320, followed by a field of H = 320 and twelve fields of 3:2 film that lock again. Registers start from random values
    * - ``ring_reset``
      - Ring resets alone, in mid-traffic, during a held-back map and at every ring cycle offset of a configuration transfer, with the defaults committed by the ring. Registers start from random values
    * - ``both_resets``
@@ -157,3 +157,45 @@ Runs
      - Writes without a commit, commits during a field, three commits within one field, a commit before an early start, and commits that wait behind a held-back map
    * - ``narrow``
      - 3:2 film at W = 128 and H = 8 until the frame locks, then fields of H = 64. At H = 8: comb, clean and motion thresholds of 0x18, 0x24, 0x42 and 0x81 on pans of 1 to 8 steps, whose comb scores reach 184, with gaps of 0 to 3 cycles inside the lines; ``LOCK`` of 0x537 and 0xACE with 3:2 and 2:2 film until the frame locks and the regions turn film, then video until it unlocks; and moved pictures with lines back to back and gaps of 0 to 3 cycles, where field n is field n-2 moved by each of the 3 x ``SEARCH_WIDTH`` search offsets (75)
+
+Surviving mutants
+-----------------
+
+Three mutants of the sign-off draw survive the bench. Two change only the
+number of cycles that the core takes to offer ``s_axis_tready`` after a core
+reset, and the third changes nothing at the ports. *Galago-IVTC interface* (Resets) gives no such number, so no check of
+the bench can catch them without inventing one. The root gate enables are not
+ports, and the bench must not reach inside the design, so they are not checked
+either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Effect
+     - Test
+   * - 17, ``u_core_reset.stage_1`` is never reset
+     - The core leaves reset one ``core_clk`` cycle early. When a configuration
+       transfer already waits at the release, ``s_axis_tready`` rises one
+       cycle earlier. Nothing else changes at the ports
+     - None. The two synchronizer stages and the registered ready give only a
+       lower bound of three edges, which the mutant also meets
+   * - 91, ``u_region_stats.search_full`` is never reset
+     - A core reset that arrives while a search hold waits leaves the hold
+       set. The statistics unit finishes that write-back after the reset, so
+       the core is between fields up to five cycles later and ``s_axis_tready``
+       rises up to three cycles later. The words written are replaced in the
+       next field by the first line of their region row
+     - The ``core_reset`` run places six resets inside the wait, and the map
+       of every field after them is checked. The mutant still survives
+   * - 109, ``!line_zero`` stuck at 1 in ``u_mcd.segment_done``
+     - None at the ports. Line 0 is scored against stale lines of the line
+       store, and its sums are written to words 6 and 7 of the region row
+       that the search last saw. Every region row has a first line that is
+       scored (j = 0, RH, 2 RH and 3 RH are all below H - 1), and that line
+       writes its sums instead of adding them, so the stale words are
+       replaced before the statistics are read out
+     - None. The mutant is taken to be equivalent at the ports by the
+       argument beside it, which no formal proof has checked. With the mutant
+       applied by hand, the statistics read out at the end of each field were
+       the same as without it in all ten runs

@@ -415,6 +415,12 @@ def run_core_reset():
         run.field(source, next(pictures), period=period, reset_line=line)
         run.field(source, next(pictures), period=period)
 
+    # The even periods above step past the search hold of the last region, which waits
+    # for only two or four cycles. These odd and even periods land the reset inside it.
+    for line, period in ((2, 145), (3, 151), (4, 149), (5, 149), (5, 150), (7, 151)):
+        run.field(source, next(pictures), period=period, reset_line=line)
+        run.field(source, next(pictures), period=period)
+
     # Reset at line 300 of a tall field. The ring commits H = 320 again, and the
     # next field runs from line 0.
     run.program({HEIGHT: 80})
