@@ -452,3 +452,17 @@ buffer (``CTS-0105``), the root net with all its loads included, so it was
 dropped. The limit of 800 um buffers only the two port wires, and was taken.
 The level balancing and the smaller leaf clusters make no difference to skew
 on this placement, and are kept because they leave 450 fewer clock pins.
+
+Two attempts at global routing with the tree of 800 um stopped in the
+project's antenna hook. The hook repaired slew and load after the diodes,
+and ``repair_design`` stopped at once::
+
+   [INFO GRT-0012] Found 0 antenna violations.
+   repair_design -verbose -cap_margin 20 -slew_margin 20
+   [ERROR EST-0104] inconsistent parasitics state
+
+The first attempt called ``global_route -start_incremental`` ahead of
+``repair_design``, the second after it, as the stock global-route step does,
+and both stopped the same way. The hook now runs only ``repair_antennas``, as
+in r2, and the diodes' load is left to the SRAM input buffers and to the
+repair margins of 20%.
