@@ -144,6 +144,17 @@ finish: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(STAMPS)/finish.sha256
 	$(ORFS) $(BACK_END) do-finish do-gds
 
+# ECO round on the routed database with sign-off's parasitics, then finishing
+# Not yet in the sign-off chain: its detailed route stops with DRT-1231.
+ECO_PARASITICS ?= build/signoff/galago_ivtc/parasitics
+
+.PHONY: eco
+
+eco: $(RESULTS)/5_route.odb
+	$(ORFS) $(BACK_END) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) ECO_HOLD_MARGIN=0.05
+	$(ORFS) $(BACK_END) do-finish do-gds
+
 # Own checks on the routed, extracted database
 .PHONY: own-checks cap-correlation rc-fit slack-correlation clock-report sram-capture idle-power
 

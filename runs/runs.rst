@@ -466,3 +466,24 @@ The first attempt called ``global_route -start_incremental`` ahead of
 and both stopped the same way. The hook now runs only ``repair_antennas``, as
 in r2, and the diodes' load is left to the SRAM input buffers and to the
 repair margins of 20%.
+
+ECO round, tried on the r2 database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/eco.tcl`` reads the routed database with sign-off's extracted
+parasitics for the slow and fast corners, locks the placed cells, repairs slew,
+load and hold, and routes again only the nets whose pins changed. On a copy of
+the r2 database it repaired what it was meant to::
+
+   [INFO RSZ-0036] Found 7 capacitance violations.
+   [INFO RSZ-0039] Resized 185 instances.
+   [INFO RSZ-0038] Inserted 32 buffers in 61 nets.
+   [INFO RSZ-0032] Inserted 2 hold buffers.
+   eco: 675 nets to route again
+
+Detailed routing then stopped two minutes in::
+
+   [ERROR DRT-1231] Pin place5504/X does not have access point
+
+The round is therefore not part of ``make signoff`` yet. The next step is to
+destroy the wires of the nets at such pins as well and route again.
