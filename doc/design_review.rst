@@ -28,7 +28,7 @@ First review
      - The field gate closes after a field, and the first beat of the next field reaches a skid buffer and start-of-field detector that get no clock
      - high
      - Skid buffer, ``s_axis_tready``, start-of-field detection and every root gate's enable register run on the free clock
-     - ``drain``: 10,000 idle cycles, then two fields checked, on RTL and both netlists (gatesim)
+     - ``drain``: 10,000 idle cycles, then two fields checked, on RTL and both netlists (gatesim). Since 387d3c8 each root gate has its own kept enable register, and the step before the tree places the gates and their enable flops together at the core centre (run r3)
    * - DR-3
      - Memories start random in gate simulation, so the first field after reset adds to garbage, and a core reset at line 300 leaves partial sums behind
      - high
@@ -91,7 +91,7 @@ Second review
      - ``dout0`` goes unknown 1 ns after the rising edge that captures it. A capture register clocked 1.3 ns after the macro's ``clk0`` (an extra gate) gains setup, shows ample hold against data launched half a period earlier, and samples invalid data in silicon
      - high
      - Every ``dout0`` capture register sits beside its macro on the macro's own gated clock, with no further gate. On the final layout a timing script checks at every corner that capture clock arrival plus hold time is earlier than ``clk0`` arrival plus the derated 1 ns and the wire delay
-     - The capture-skew script on the routed database (``make sram-capture``), worst margin 0.935 ns on run r2. The statistics capture registers still sit behind a clock gate that synthesis inferred, which is open
+     - The capture-skew script on the routed database (``make sram-capture``), worst margin 0.778 ns on run r3. Since 387d3c8 the statistics capture register loads in every cycle and has no gate of its own
    * - SR-2
      - Two commits in one field: the holding register must stay stable for the first, so the second is either lost for good or mixed into the first
      - medium

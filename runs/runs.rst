@@ -55,6 +55,15 @@ table.
      - 0
      - 0 router violations, 3 antenna nets
      - 356,100 (sign-off)
+   * - r3
+     - af6b851
+     - GDS and the whole sign-off run
+     - +0.788 (sign-off, extracted)
+     - 0
+     - +0.055 (sign-off, shift, ff)
+     - 0
+     - 0 router violations, 0 antenna nets, DRC clean
+     - 348,690 (sign-off)
 
 p1: trial netlist through placement
 -----------------------------------
@@ -487,3 +496,91 @@ Detailed routing then stopped two minutes in::
 
 The round is therefore not part of ``make signoff`` yet. The next step is to
 destroy the wires of the nets at such pins as well and route again.
+
+r3 results
+~~~~~~~~~~
+
+With the port-wire limit of 800 um, the tree, global routing and detailed
+routing ran through. Global routing had no overflow (2,063,134 um). Antenna
+repair in global routing took two passes (the flow's and the project's, with a
+ratio margin of 30%), and detailed routing converged in seven iterations
+(19,815, 11,051, 9,708, 1,366, 79, 2, 0), after which one antenna round of 29
+diodes left no antenna net. Finishing wrote the database, DEF, SPEF and GDS
+at 21:38, about three hours after synthesis started.
+
+The whole sign-off run (``--record``, 60 minutes on 8 threads) gave, with the
+passing groups shortened (``runs/r3/signoff_whole.txt``)::
+
+   OPEN  electrical   11 of 19 items passed
+           fail slew/func/ss_100C_1v60: 158 pins over; worst scan_out[6] 0.8642 ns (at most 0.75), ANTENNA_315/DIODE 0.8574 ns (at most 0.75)
+           fail capacitance/func/ss_100C_1v60: 1 pins over; worst u_cadence.u_sram.u_macro/dout0[10] 55.24 fF (at most 27.56)
+   PASS  slack        45 of 45 items passed
+   FAIL  antenna      1 of 2 items passed
+           fail pending/*: nothing fails under the pending row galago_ivtc:antenna: remove the row
+   OPEN  clocks       14 of 16 items passed
+           fail slew/func/tt_025C_1v80: 322.06 ps (at most 150), u_mcd.u_min_tree.g_stage[0].result[16][10]$_DFF_P_/CLK; 72 of 4730 pins over
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  drc          3 of 3 items passed, 3083 s
+   figures: setup_slack_ns=0.78812 hold_slack_ns=0.055254 cell_area_um2=3.4869e+05 wire_length_um=1.4846e+06 power_mw=77.136
+   SIGNOFF FAIL galago_ivtc (not signed off): 26 passed; failed: antenna; open: clocks, electrical
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - r2
+     - r3
+   * - Setup, hold (ns)
+     - +0.721, +0.036
+     - +0.788, +0.055
+   * - Antenna nets
+     - 3
+     - 0
+   * - Slew misses at ss (pins)
+     - 426, worst 1.122 ns at the clock root
+     - 158, worst 0.864 ns at ``scan_out[6]``
+   * - SRAM output load
+     - 28.88 fF on ``u_region_stats`` ``dout0[2]``
+     - 55.24 fF on ``u_cadence`` ``dout0[10]``
+   * - Port-register arrival (sign-off)
+     - 0.524 ns from the mean, 17 over
+     - passes
+   * - Clock slew at tt (pins over 150 ps)
+     - 51, worst 318 ps
+     - 72, worst 322 ps
+   * - Own clock report, register skew at ss
+     - 1.121 ns
+     - 1.034 ns
+   * - Net capacitance within 10%
+     - 34.8% (after the name fix)
+     - 37.9%
+   * - Post-CTS slack within 0.4 ns of routed
+     - 64 of 100
+     - 26 of 100, mean -0.471 ns
+   * - Idle power
+     - 4.90%
+     - 5.54%
+   * - SRAM capture margin
+     - 0.935 ns
+     - 0.778 ns
+
+The antenna failure is the stale pending row, since r3 breaks no antenna
+rule, and the row is removed. The SRAM input buffers cured the antennas and
+the data-input slews. Two misses remain for the next run, each traced in the
+database:
+
+- ``u_cadence.u_sram.u_macro/dout0[10]`` drives a diode and the repair buffer
+  ``wire6600``, which global-route repair placed at (1783, 552), 820 um from
+  the pin at (1496, 19). Buffers at the SRAM outputs, placed at the pin as the
+  inputs now are, would leave only a short wire on each output.
+- The worst clock slew at the typical corner is on
+  ``clknet_1_0__leaf_search_clk_regs``, a leaf of 13 sinks of the search
+  array's register tree that spans 570 x 280 um from one ``clkbuf_16``. The
+  tree builder stops dividing at 15 sinks a region, and the leaf diameter
+  limit of 100 um did not hold on this net.
+
+The own clock report still measures 1.034 ns of register skew at the slow
+corner, against 0.86 ns at the tree stage with placement parasitics. The
+post-CTS slack of the worst endpoints is 0.47 ns more optimistic than routed
+at the mean, which follows the same growth of skew after extraction.
