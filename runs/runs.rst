@@ -584,3 +584,11 @@ The own clock report still measures 1.034 ns of register skew at the slow
 corner, against 0.86 ns at the tree stage with placement parasitics. The
 post-CTS slack of the worst endpoints is 0.47 ns more optimistic than routed
 at the mean, which follows the same growth of skew after extraction.
+
+With the stale antenna row removed from ``signoff/pending``, a partial run on
+the same r3 database (``--only antenna,clocks,electrical,record``) gave
+``PASS antenna``, and ``OPEN`` for clocks and electrical, whose misses all
+stand under their pending rows. Its ``record`` item reported an error only
+because none of the checks chosen gives a figure. The whole run has not been
+repeated with the new pending list, so the last whole verdict on record is
+the ``SIGNOFF FAIL`` above.
