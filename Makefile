@@ -106,7 +106,8 @@ scan-shift:
 
 # Clock tree, routing and finishing
 # These stages run the ORFS steps directly on the placed database, with the project's hooks
-BACK_END := SKIP_CTS_REPAIR_TIMING=1 POST_CTS_TCL=$(CURDIR)/flow/cts.tcl \
+include flow/backend.mk
+BACK_END := $(BACK_END_SETTINGS) SKIP_CTS_REPAIR_TIMING=1 POST_CTS_TCL=$(CURDIR)/flow/cts.tcl \
   PROJECT_SDC=$(CURDIR)/constraints/func.sdc PRE_CTS_TCL=$(CURDIR)/flow/pre_cts.tcl \
   PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/global_route.tcl POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/antenna.tcl \
   HOLD_SLACK_MARGIN=0.15 SETUP_SLACK_MARGIN=0.1 SKIP_REPORT_METRICS=1
@@ -115,10 +116,10 @@ BACK_END := SKIP_CTS_REPAIR_TIMING=1 POST_CTS_TCL=$(CURDIR)/flow/cts.tcl \
 
 CTS_INPUTS := $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc constraints/func.sdc flow/config.mk \
   flow/cts.tcl flow/pre_cts.tcl flow/padding.tcl flow/clock_roots.tcl flow/macro_buffers.tcl \
-  $(PLATFORM_STAMP)
+  flow/port_buffers.tcl flow/clock_nets.tcl flow/backend.mk $(PLATFORM_STAMP)
 ROUTE_INPUTS := $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk flow/global_route.tcl \
-  flow/antenna.tcl $(PLATFORM_STAMP)
-FINISH_INPUTS := $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/config.mk $(PLATFORM_STAMP)
+  flow/antenna.tcl flow/backend.mk $(PLATFORM_STAMP)
+FINISH_INPUTS := $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/config.mk flow/backend.mk $(PLATFORM_STAMP)
 
 $(STAMPS)/cts.sha256: $(RESULTS)/3_place.odb FORCE
 	@$(PYTHON) flow/stamp.py $@ $(CTS_INPUTS)

@@ -71,10 +71,42 @@ proc net_signature {net} {
 foreach net [$block getNets] {
   set before([$net getName]) [net_signature $net]
 }
+foreach inst [$block getInsts] {
+  set placed([$inst getName]) "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+}
+
+# Cells whose boxes meet a window, in database units, from a grid of bins
+set eco_bin [expr {50 * [$block getDbUnitsPerMicron]}]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  for {set bx [expr {[$box xMin] / $eco_bin}]} {$bx <= [$box xMax] / $eco_bin} {incr bx} {
+    for {set by [expr {[$box yMin] / $eco_bin}]} {$by <= [$box yMax] / $eco_bin} {incr by} {
+      lappend eco_bins($bx,$by) $inst
+    }
+  }
+}
+proc eco_insts_in {x0 y0 x1 y1} {
+  set found {}
+  for {set bx [expr {$x0 / $::eco_bin}]} {$bx <= $x1 / $::eco_bin} {incr bx} {
+    for {set by [expr {$y0 / $::eco_bin}]} {$by <= $y1 / $::eco_bin} {incr by} {
+      if {![info exists ::eco_bins($bx,$by)]} continue
+      foreach inst $::eco_bins($bx,$by) {
+        set box [$inst getBBox]
+        if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
+        dict set found $inst 1
+      }
+    }
+  }
+  return [dict keys $found]
+}
 
 # Repair slew and load, then hold
 global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+# Small margins: the parasitics are sign-off's own. The back end's 50% slew
+# margin here resized 9,089 cells of the r3 database in one round.
+set eco_slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
+set eco_cap_margin [expr {[info exists ::env(ECO_CAP_MARGIN)] ? $::env(ECO_CAP_MARGIN) : 10}]
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
 foreach inst $locked {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -83,18 +115,43 @@ foreach inst $locked {
 }
 detailed_placement
 
-# Route again every net whose pins changed
+# Route again every net whose pins changed, and the nets of the cells beside
+# each new, resized or moved cell: on the r2 database the router stopped with
+# DRT-1231 (a pin without an access point) at place5504/X, a cell that the
+# round had not touched, whose pin access the new neighbours had changed
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+  if {![info exists placed($name)] || $placed($name) ne $now} { lappend changed $inst }
+}
+set halo [expr {5 * [$block getDbUnitsPerMicron]}]
+set neighbour_nets {}
+foreach inst $changed {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $halo}]
+  set y0 [expr {[$box yMin] - $halo}]
+  set x1 [expr {[$box xMax] + $halo}]
+  set y1 [expr {[$box yMax] + $halo}]
+  foreach other [eco_insts_in $x0 $y0 $x1 $y1] {
+    foreach iterm [$other getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set neighbour_nets [$net getName] 1 }
+    }
+  }
+}
 set touched 0
 foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
   set name [$net getName]
-  if {[info exists before($name)] && $before($name) eq [net_signature $net]} continue
+  if {[info exists before($name)] && $before($name) eq [net_signature $net] && ![dict exists $neighbour_nets $name]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
   incr touched
 }
-puts "eco: $touched nets to route again"
+puts "eco: [llength $changed] cells new, resized or moved; $touched nets to route again"
 global_route -end_incremental
 repair_antennas -iterations 3 -ratio_margin 30
 detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1

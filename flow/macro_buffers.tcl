@@ -81,4 +81,69 @@ proc buffer_macro_inputs {cell distance} {
   puts "macro buffers: $count inputs buffered, $skipped tied or undriven inputs left"
 }
 
+# A buffer at every SRAM data output that drives logic
+#
+# In run r3, global-route repair placed the buffer on the cadence SRAM's
+# dout0[10] far from the pin, and the extracted load on the pin was 55.24 fF
+# against its 27.56 fF limit. A buffer just outside the halo in front of each
+# used dout0 pin leaves the macro one short net, marked dont_touch; the long
+# net starts at the buffer, where repair_design sizes and buffers it.
+proc buffer_macro_outputs {cell distance} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x0 [macro_buffer_um [$box xMin]]
+    set y0 [macro_buffer_um [$box yMin]]
+    set x1 [macro_buffer_um [$box xMax]]
+    set y1 [macro_buffer_um [$box yMax]]
+    set done 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set pin [[$iterm getMTerm] getName]
+      if {![regexp {^dout0} $pin]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [llength [$net getITerms]] < 2} continue
+      set pin_box [$iterm getBBox]
+      set px [expr {([macro_buffer_um [$pin_box xMin]] + [macro_buffer_um [$pin_box xMax]]) / 2.0}]
+      set py [expr {([macro_buffer_um [$pin_box yMin]] + [macro_buffer_um [$pin_box yMax]]) / 2.0}]
+      set gaps [list [expr {$px - $x0}] [expr {$x1 - $px}] [expr {$py - $y0}] [expr {$y1 - $py}]]
+      set side [lsearch -exact $gaps [tcl::mathfunc::min {*}$gaps]]
+      switch $side {
+        0 { set location [list [expr {$x0 - $distance}] $py] }
+        1 { set location [list [expr {$x1 + $distance}] $py] }
+        2 { set location [list $px [expr {$y0 - $distance}]] }
+        3 { set location [list $px [expr {$y1 + $distance}]] }
+      }
+      set sta_pin [get_pins -quiet "[$inst getName]/$pin"]
+      if {[llength $sta_pin] != 1} {
+        macro_buffer_fail "no timing pin [$inst getName]/$pin"
+      }
+      set loads {}
+      foreach load [get_pins -quiet -of_objects [get_nets -of_objects $sta_pin]] {
+        if {[get_property $load direction] eq "input"} { lappend loads $load }
+      }
+      if {![llength $loads]} {
+        macro_buffer_fail "no loads found for [$inst getName]/$pin"
+      }
+      insert_buffer -load_pins $loads -buffer_cell $cell -location $location \
+        -buffer_name sram_out_buf -net_name sram_out_net
+      set short [$iterm getNet]
+      if {$short eq "NULL" || [llength [$short getITerms]] != 2} {
+        macro_buffer_fail "[$inst getName]/$pin was not buffered"
+      }
+      $short setDoNotTouch 1
+      incr done
+    }
+    puts "macro buffers: [$inst getName]: $done outputs buffered"
+    incr count $done
+  }
+  if {$count == 0} {
+    macro_buffer_fail "no SRAM output was buffered"
+  }
+  puts "macro buffers: $count outputs buffered"
+}
+
 buffer_macro_inputs sky130_fd_sc_hd__buf_4 [expr {$::env(MACRO_HALO) + 2.0}]
+buffer_macro_outputs sky130_fd_sc_hd__buf_4 [expr {$::env(MACRO_HALO) + 2.0}]
