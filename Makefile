@@ -145,16 +145,25 @@ finish: $(RESULTS)/6_final.gds
 $(RESULTS)/6_final.gds: $(STAMPS)/finish.sha256
 	$(ORFS) $(BACK_END) do-finish do-gds
 
-# ECO round on the routed database with sign-off's parasitics, then finishing
-# Not yet in the sign-off chain: its detailed route stops with DRT-1231.
-ECO_PARASITICS ?= build/signoff/galago_ivtc/parasitics
+# ECO round on the routed database with sign-off's own extraction, then
+# finishing again (flow/eco.tcl). It runs once for each routed database: the
+# stamp holds the hashes of the database it wrote and of its scripts.
+ECO_SIGNOFF ?= build/signoff/eco_extraction
+ECO_HASH = sha256sum $(RESULTS)/5_route.odb flow/eco.tcl flow/backend.mk | sha256sum
 
 .PHONY: eco
 
-eco: $(RESULTS)/5_route.odb
+eco: finish
+	@if [ -f $(STAMPS)/eco.done ] && [ "$$($(ECO_HASH))" = "$$(cat $(STAMPS)/eco.done)" ]; then \
+	  echo "eco: the routed database has had its round"; exit 0; fi; \
+	rm -rf $(ECO_SIGNOFF); \
+	signoff run signoff/galago_ivtc.toml --only parasitics -j $(NUM_CORES) --out $(ECO_SIGNOFF) || true; \
 	$(ORFS) $(BACK_END) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=eco \
-	  ECO_PARASITICS=$(abspath $(ECO_PARASITICS)) ECO_HOLD_MARGIN=0.05
-	$(ORFS) $(BACK_END) do-finish do-gds
+	  ECO_PARASITICS=$(abspath $(ECO_SIGNOFF))/parasitics ECO_HOLD_MARGIN=0.05 && \
+	$(ORFS) $(BACK_END) do-finish do-gds && \
+	$(PYTHON) flow/stamp.py $(STAMPS)/finish.sha256 $(FINISH_INPUTS) && \
+	touch $(RESULTS)/6_final.gds && \
+	$(ECO_HASH) > $(STAMPS)/eco.done
 
 # Own checks on the routed, extracted database
 .PHONY: own-checks cap-correlation rc-fit slack-correlation clock-report sram-capture idle-power
@@ -180,7 +189,7 @@ idle-power:
 # Run every own check, and fail at the end if any failed
 OWN_CHECKS := fourstate scan-shift cap-correlation rc-fit slack-correlation clock-report sram-capture idle-power
 
-own-checks: finish
+own-checks: eco
 	@failed=""; for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
@@ -188,7 +197,7 @@ own-checks: finish
 	echo "Own checks passed"
 
 # The whole sign-off run and the project's own checks, from a clean checkout
-signoff: finish
+signoff: eco
 	@status=0; \
 	signoff run signoff/galago_ivtc.toml -j $(NUM_CORES) --out build/signoff/galago_ivtc || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

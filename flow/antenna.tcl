@@ -1,7 +1,68 @@
-# Antenna repair after global route
+# Antenna repair after global route, then stronger drivers on diode-laden nets
 
-# A repair_design here, after the diodes, stops with EST-0104 (inconsistent
-# parasitics state) in this OpenROAD, so the diodes' load is not repaired
-# again before detailed routing. The SRAM input buffers of flow/pre_cts.tcl
-# take away the long nets that needed most of the diodes in run r2.
 repair_antennas -iterations 5 -ratio_margin 30
+
+# In run r3 the diodes loaded nine long nets of weak drivers (buf_2 among
+# them) with 15 to 23 diodes each, and their 141 diode pins reached 0.857 ns
+# of slew at the slow corner (limit 0.75). A repair_design here stops with
+# EST-0104 (inconsistent parasitics state) in this OpenROAD, and a 50% slew
+# margin at repair crashed or stalled it (run r4), so the drivers are sized
+# up directly in the database instead: a driver of a net with at least
+# ANTENNA_DRIVER_DIODES (4) diodes goes to drive strength 4, and one with at
+# least twice that to 8, within its own cell family and outside the
+# don't-use list. The resized cells are legalized, and their nets routed
+# again, as the stock global-route step does after its repairs.
+proc antenna_driver_master {master strength} {
+  if {![regexp {^(.*)_([0-9]+)$} [$master getName] -> family now]} { return "" }
+  if {$now >= $strength} { return "" }
+  foreach size [list $strength 6 8 12 16] {
+    if {$size < $strength} continue
+    set name "${family}_$size"
+    if {[info exists ::env(DONT_USE_CELLS)]} {
+      set banned 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $name]} { set banned 1 }
+      }
+      if {$banned} continue
+    }
+    set candidate [[ord::get_db] findMaster $name]
+    if {$candidate ne "NULL"} { return $candidate }
+  }
+  return ""
+}
+
+set antenna_limit [expr {[info exists ::env(ANTENNA_DRIVER_DIODES)] ? $::env(ANTENNA_DRIVER_DIODES) : 4}]
+set antenna_resized 0
+set antenna_heavy 0
+global_route -start_incremental
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial]} continue
+  set diodes 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[string match *__diode_* [$master getName]]} {
+      incr diodes
+    } elseif {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$diodes < $antenna_limit || $driver eq ""} continue
+  incr antenna_heavy
+  set strength [expr {$diodes >= 2 * $antenna_limit ? 8 : 4}]
+  set stronger [antenna_driver_master [$driver getMaster] $strength]
+  if {$stronger eq ""} continue
+  puts "antenna drivers: [$net getName] has $diodes diodes, [$driver getName] [[$driver getMaster] getName] -> [$stronger getName]"
+  $driver swapMaster $stronger
+  incr antenna_resized
+}
+detailed_placement
+global_route -end_incremental
+puts "antenna drivers: $antenna_heavy nets with $antenna_limit or more diodes, $antenna_resized drivers sized up"
+check_placement -verbose
+
+# The rerouted nets are checked again
+if {[check_antennas]} {
+  repair_antennas -iterations 3 -ratio_margin 30
+}
+estimate_parasitics -global_routing

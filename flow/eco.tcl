@@ -6,9 +6,10 @@
 # same numbers, then routes only the nets that changed. The database before the
 # round is kept as 5_route_pre_eco.odb, and 5_route.odb is written in its
 # place, so that the flow's finishing steps make the GDS and final views.
-# The round is not yet part of make signoff: on the r2 database it repaired
-# 7 capacitance and most slew misses and 2 hold endpoints, and the detailed
-# route then stopped with DRT-1231 (a pin without an access point).
+# On the r2 database it repaired 7 capacitance and most slew misses and 2
+# hold endpoints, and the detailed route then stopped with DRT-1231 (a pin
+# without an access point); the route is now retried with those pins' nets
+# freed.
 
 proc eco_fail {message} {
   utl::error FLW 910 "eco: $message"
@@ -154,7 +155,46 @@ foreach net [$block getNets] {
 puts "eco: [llength $changed] cells new, resized or moved; $touched nets to route again"
 global_route -end_incremental
 repair_antennas -iterations 3 -ratio_margin 30
-detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+# The router can still stop with DRT-1231 at a pin that no edit touched (on
+# r3: clkbuf_1_0__f__35024_/X). The sky130hd closing notes met the same: the
+# wires of those nets are destroyed as well and the route is run again. The
+# pin names are read from this run's log, since the error that reaches Tcl
+# carries only the message number.
+set eco_log [file join $::env(LOG_DIR) "[expr {[info exists ::env(RUN_LOG_NAME_STEM)] ? $::env(RUN_LOG_NAME_STEM) : "eco"}].log"]
+set eco_seen {}
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1} message]} break
+  if {![string match *DRT-1231* $message] || $attempt >= 6} {
+    eco_fail "detailed route stopped: $message (attempt $attempt)"
+  }
+  set stream [open $eco_log]
+  set text [read $stream]
+  close $stream
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text]
+  set freed 0
+  foreach {match pin} $pins {
+    if {[dict exists $eco_seen $pin]} continue
+    dict set eco_seen $pin 1
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      eco_fail "DRT-1231 names $pin, which is not in the database"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr freed
+      }
+    }
+  }
+  if {!$freed} {
+    eco_fail "DRT-1231 again with no new pin to free (attempt $attempt)"
+  }
+  puts "eco: attempt $attempt stopped with DRT-1231; $freed more nets to route again"
+}
 check_antennas
 
 # Fill and connect
