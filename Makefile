@@ -148,6 +148,8 @@ $(RESULTS)/6_final.gds: $(STAMPS)/finish.sha256
 # ECO round on the routed database with sign-off's own extraction, then
 # finishing again (flow/eco.tcl). It runs once for each routed database: the
 # stamp holds the hashes of the database it wrote and of its scripts.
+# Not in the sign-off chain: on the r3 database its detailed route started
+# from 58,714 violations that did not fall, and then stopped with DRT-1231.
 ECO_SIGNOFF ?= build/signoff/eco_extraction
 ECO_HASH = sha256sum $(RESULTS)/5_route.odb flow/eco.tcl flow/backend.mk | sha256sum
 
@@ -189,7 +191,7 @@ idle-power:
 # Run every own check, and fail at the end if any failed
 OWN_CHECKS := fourstate scan-shift cap-correlation rc-fit slack-correlation clock-report sram-capture idle-power
 
-own-checks: eco
+own-checks: finish
 	@failed=""; for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
@@ -197,7 +199,7 @@ own-checks: eco
 	echo "Own checks passed"
 
 # The whole sign-off run and the project's own checks, from a clean checkout
-signoff: eco
+signoff: finish
 	@status=0; \
 	signoff run signoff/galago_ivtc.toml -j $(NUM_CORES) --out build/signoff/galago_ivtc || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

@@ -8,8 +8,11 @@
 # place, so that the flow's finishing steps make the GDS and final views.
 # On the r2 database it repaired 7 capacitance and most slew misses and 2
 # hold endpoints, and the detailed route then stopped with DRT-1231 (a pin
-# without an access point); the route is now retried with those pins' nets
-# freed.
+# without an access point). On the r3 database, with the neighbours' nets
+# freed as well, it resized 25 cells and routed 496 nets again, but the
+# detailed route started from 58,714 violations that did not fall in two
+# iterations, stopped with DRT-1231, and after the retry began from 116,658.
+# The round is therefore not part of make signoff.
 
 proc eco_fail {message} {
   utl::error FLW 910 "eco: $message"
