@@ -64,6 +64,15 @@ table.
      - 0
      - 0 router violations, 0 antenna nets, DRC clean
      - 348,690 (sign-off)
+   * - r4
+     - 49804bf
+     - GDS and the whole sign-off run
+     - +0.725 (sign-off, extracted)
+     - 0
+     - +0.075 (sign-off, ff, s_axis_tdata[5] into the slots)
+     - 0
+     - 0 router violations, 0 antenna nets, DRC clean
+     - 357,194 (sign-off)
 
 p1: trial netlist through placement
 -----------------------------------
@@ -592,3 +601,183 @@ stand under their pending rows. Its ``record`` item reported an error only
 because none of the checks chosen gives a figure. The whole run has not been
 repeated with the new pending list, so the last whole verdict on record is
 the ``SIGNOFF FAIL`` above.
+
+r4: clock-net repair, SRAM output and port buffers, antenna drivers
+-------------------------------------------------------------------
+
+Run r4 starts from the r3 placement (placement inputs unchanged since
+af6b851) and reruns the tree, routing and finishing on the flow inputs of
+49804bf. Each change answers one r3 miss, traced in the r3 database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - r3 miss
+     - Cause found in the r3 database
+     - Change for r4
+   * - Clock-pin slew at tt: 72 pins, worst 322 ps
+     - A ``clkbuf_16`` drove 12 to 17 leaf buffers over up to 570 x 280 um,
+       about 0.3 pF, which its own table puts at 0.31 ns at the typical
+       corner; the clock ports drove 470 um of wire; two root gates were
+       marginal
+     - ``flow/clock_nets.tcl`` after the tree: a clock buffer at each clock
+       port, clones of slow tree buffers beside them (two-means split of the
+       loads, no new level), synthesis clock gates sized to ``sdlclkp_4``,
+       the tree buffers of the largest gates moved beside them
+   * - ``dout0[10]`` of the cadence SRAM at 55.24 fF (limit 27.56)
+     - Global-route repair put the output's buffer far from the pin
+     - A ``buf_4`` just outside the halo in front of each used ``dout0``
+       pin, its short net ``dont_touch`` (224 outputs)
+   * - ``scan_out[6]`` at 0.864 ns
+     - The port's buffer stood 1,950 um from the port, and the routed net
+       ran 1,470 um on met1
+     - ``flow/port_buffers.tcl``: the lone buffer of each port moved beside
+       its port (106 ports)
+   * - 141 diode pins at 0.857 ns
+     - Nine long nets of ``buf_2`` and ``clkbuf_4`` drivers took 15 to 23
+       diodes each after the last repair
+     - The antenna hook sizes up the driver of each net with four or more
+       diodes (48 drivers in r4)
+
+Trials of the clock-net repair on the r3 tree, each judged by the typical
+slew at placement parasitics in a fresh session and by the own clock report
+(``DEV_PLACEMENT=1``, slow corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Variant
+     - Clock nets over 150 ps (tt, estimate)
+     - Register skew, slow (ns)
+     - Port-register spread, slow (ns)
+   * - r3 tree as built
+     - 44
+     - 0.863
+     - 0.692
+   * - Buffers at every slow gate and half way along single-load wires, clones beside drivers
+     - 0
+     - 1.881
+     - 1.881
+   * - Clones half way to their loads
+     - 2
+     - 1.507
+     - 1.364
+   * - Tree buffers moved beside every slow gate
+     - 2
+     - 1.522
+     - 1.522
+   * - Clones beside drivers, gates sized up, no series buffers (taken)
+     - 3
+     - 1.040
+     - 0.945
+
+Two tool faults were met on the way. A ``repair_design`` with the 50% slew
+margin that the sky130hd closing notes give for diode load crashed before
+the tree on the r4 netlist::
+
+   19000 |     +0.2% |    1142 |      30 |            26 |     25460
+   Command terminated by signal 11
+
+A backtrace showed a stack overflow in the timer's levelization
+(``sta::Levelize::visit``, 34,700 frames, under ``Resizer::resizeToTargetSlew``).
+The same margin stalled the global-route repair for over 15 minutes at
+33,000 of 47,007 nets, so the margin stays at 20% and the drivers of
+diode-laden nets are sized up directly. The ECO round (``flow/eco.tcl``),
+tried again on the r3 database with 10% margins, resized 25 cells and freed
+496 nets, but its detailed route began from 58,714 violations that did not
+fall in two iterations, then stopped with ``DRT-1231`` on
+``clkbuf_1_0__f__35024_/X``; after freeing those nets it began from 116,658.
+It stays out of ``make signoff``.
+
+The tree step (3 minutes) added 2 port buffers, 208 clones and sized up 14
+gates, then 1,276 hold buffers. Global routing (9 minutes) had no overflow (2,106,121 um; usage
+11.5%). Detailed routing took 50 minutes on 7 threads and converged in six
+iterations (19,387, 10,434, 9,771, 1,154, 21, 0); two antenna rounds of 23
+and 2 diodes then left no antenna net. Final wire: 1,521,124 um.
+
+r4 results
+~~~~~~~~~~
+
+The whole sign-off run (``--record``, 45 minutes on 8 threads, database of
+r4, configuration of a4560d8) gave, with the passing groups shortened
+(``runs/r4/signoff_whole.txt``)::
+
+   FAIL  electrical   19 of 20 items passed
+           fail pending/*: nothing fails under the pending row galago_ivtc:electrical:*: remove the row
+   PASS  slack        45 of 45 items passed
+   OPEN  clocks       13 of 16 items passed
+           fail port_skew/func/ss_100C_1v60/core_clk: 0.59825 ns (at most 0.5), u_stream_in.slot[0][53]$_DFFE_PP_/CLK at 5.407, mean 4.808; 36 of 117 port registers over
+           fail slew/func/tt_025C_1v80: 163.23 ps (at most 150), u_line_store.gather_n[19]$_DFFE_PP_/CLK; 2 of 4730 pins over
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          11 of 11 items passed
+   PASS  drc          3 of 3 items passed, 2686 s
+   SIGNOFF FAIL galago_ivtc (not signed off): 27 passed; failed: electrical; open: clocks
+
+Every slew, load and fanout item passes now; the electrical failure is only
+the pending row, which is removed. Figures against r3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - r3
+     - r4
+   * - Setup, hold (ns, sign-off)
+     - +0.788, +0.055
+     - +0.725, +0.075
+   * - Slew misses at ss (pins)
+     - 158, worst 0.864 ns
+     - 0
+   * - SRAM output load
+     - 55.24 fF on ``u_cadence`` ``dout0[10]``
+     - within limits
+   * - Clock slew at tt (pins over 150 ps)
+     - 72, worst 322 ps
+     - 2, worst 163 ps
+   * - Port-register arrival at ss (sign-off, at most 0.5 ns from the mean)
+     - passes
+     - 0.598 ns, 36 of 117 over
+   * - Cell area (um2), power (mW), wire (um)
+     - 348,690, 77.1, 1,484,640
+     - 357,194, 80.0, 1,521,124
+   * - IR drop, VPWR and VGND
+     - 0.206%, 0.195%
+     - 0.218%, 0.214%
+   * - Own clock report, register skew and port spread at ss (ns)
+     - 1.034, 0.910
+     - 1.058, 1.002
+   * - Net capacitance within 10%
+     - 37.9%
+     - 39.7%
+   * - Post-CTS slack within 0.4 ns of routed
+     - 26 of 100, mean -0.471 ns
+     - 38 of 100, mean -0.374 ns
+   * - Idle power
+     - 5.54%
+     - 5.98% (1.919 of 32.081 mW)
+   * - SRAM capture margin (worst)
+     - 0.778 ns
+     - 0.885 ns (fast, ``u_line_store.u_mid_b``)
+
+Scan shift, four-state simulation, SRAM capture and idle power pass on r4;
+the clock report and both correlation checks miss their bars
+(``runs/r4/``).
+
+The port-register miss is new. Read from the final database with the
+slow-corner extraction and no derate, the late port registers are the
+stream's capture slots ``u_stream_in.slot[0][*]`` (5.34 to 5.41 ns), which
+sit behind the synthesis clock gates ``_71433_`` and ``_71434_``; the early
+ones are the stream's ungated control flops (``s_axis_tready``, ``count``,
+``line_closed``, 4.46 to 4.49 ns). The clones split the slot flops' leaf
+nets, and the outlying slots (``slot[0][24..26]``, ``[51..53]``, some 700 um
+from their siblings) now hang on single long wires from clones beside the
+drivers. The next step is to balance those branches: a delay on the
+ungated port flops' branch with ``insert_buffer -load_pins``, or clones of
+the slot flops' drivers placed next to the outlying flops, judged by the
+port report of the tree database before routing. The worst of the two clock
+pins at 163 ps, ``u_line_store.gather_n[19]``, is the only load of
+``clock_clone_net_69``: the clone stands beside its driver at (1576, 1383)
+and the flop at (977, 1383), 600 um of wire (0.10 pF) on one
+``clkbuf_16``. The repair left such single-load wires to registers alone,
+to keep series buffers out of the branches; a clone placed near an outlying
+flop would serve both this and the port skew above.
