@@ -230,14 +230,14 @@ design still meets the period.
      - +0.6 ns worst slack
      - none
      - The ideal view lacks the tree's skew between launch and capture. The
-     - register skew target is 0.5 ns at the slow corner, and the fitted layer
-     - RC leaves about 9% median error in net capacitance, worth about 0.1 ns
-     - on the longest wire-dominated paths. The skew target is not met yet
-     - (1.058 ns in run r4), and the margin was not enough alone: run r2 lost
-     - 1.12 ns from placement (+1.84 ns) to routing (+0.72 ns) with a
-     - measured register skew of 1.12 ns, and run r4 lost 1.20 ns (+1.92 to
-     - +0.725 ns) with 1.058 ns; both ended positive only because placement
-     - had more than the margin.
+       register skew target is 0.5 ns at the slow corner, and the fitted layer
+       RC leaves about 9% median error in net capacitance, worth about 0.1 ns
+       on the longest wire-dominated paths. The skew target is not met yet
+       (1.058 ns in run r4), and the margin was not enough alone: run r2 lost
+       1.12 ns from placement (+1.84 ns) to routing (+0.72 ns) with a
+       measured register skew of 1.12 ns, and run r4 lost 1.20 ns (+1.92 to
+       +0.725 ns) with 1.058 ns; both ended positive only because placement
+       had more than the margin.
    * - Clock tree, after the SDC is read again
      - 0.1 ns (``SETUP_SLACK_MARGIN``)
      - 0.15 ns (``HOLD_SLACK_MARGIN``)
