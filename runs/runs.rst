@@ -779,5 +779,9 @@ pins at 163 ps, ``u_line_store.gather_n[19]``, is the only load of
 ``clock_clone_net_69``: the clone stands beside its driver at (1576, 1383)
 and the flop at (977, 1383), 600 um of wire (0.10 pF) on one
 ``clkbuf_16``. The repair left such single-load wires to registers alone,
-to keep series buffers out of the branches; a clone placed near an outlying
-flop would serve both this and the port skew above.
+to keep series buffers out of the branches. A trial after r4 on the r3 tree
+placed the clones of register groups 50% and 80% of the way to their loads:
+the port-register spread at placement parasitics stayed at 0.949 and
+0.908 ns (0.945 as taken), the register skew rose to 1.19 and 1.22 ns, and
+four clock nets stayed over 150 ps at tt. Moving clones does not balance the
+ports; a delay on the early, ungated branch is the next trial.
