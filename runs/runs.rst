@@ -714,7 +714,12 @@ r4, configuration of a4560d8) gave, with the passing groups shortened
    SIGNOFF FAIL galago_ivtc (not signed off): 27 passed; failed: electrical; open: clocks
 
 Every slew, load and fanout item passes now; the electrical failure is only
-the pending row, which is removed. Figures against r3:
+the pending row, which is removed. A partial run on the same database with
+the new pending list (``--only electrical,clocks``,
+``runs/r4/signoff_pending.txt``) gave ``PASS electrical`` and ``OPEN clocks``,
+whose three misses stand under the clocks row. The whole run has not been
+repeated with that list, so the last whole verdict on record is the
+``SIGNOFF FAIL`` above. Figures against r3:
 
 .. list-table::
    :header-rows: 1
