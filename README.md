@@ -17,7 +17,8 @@ fanout item among them. Clocks stay open (listed in `signoff/pending`): the
 port registers of `core_clk` spread 0.598 ns from their mean at the slow
 corner (at most 0.5), and two clock pins reach 163 ps at the typical corner
 (at most 150). The run's only failure was the electrical pending row, which
-nothing failed under any more and which is now removed. Three own
+nothing failed under any more and which is now removed; a partial run with
+the new list gave `PASS electrical` and `OPEN clocks`. Three own
 correlation and skew checks miss their bars.
 
 ## Targets and results
