@@ -138,8 +138,8 @@ The test command is `bash .ci/run`. It runs the reference model's
 self-test, `signoff run signoff/galago_ivtc.toml --only
 lock,design,bench,coverage,mutants`, the flow through placement,
 `signoff run --early` on the placed database, and the floorplan and scan check.
-It took 36 minutes on 4 threads at 374efab (`CI_THREADS` sets the count, 8 by
-default). It does not run the clock tree, routing or the whole sign-off run,
+It took 32 minutes with `CI_THREADS=6` on a fresh clone of b551f67, with an
+empty `HOME` (`CI_THREADS` sets the count, 8 by default). It does not run the clock tree, routing or the whole sign-off run,
 which `make signoff` does. In run r4 the stages took: the tree 3 minutes,
 global routing 9, detailed routing 50 on 7 threads, finishing 4, and the
 whole sign-off run 45 on 8 threads, with the own checks beside it (about 35
