@@ -32,8 +32,14 @@
 #   six flops 0.6 ns late; clones 60% of the way, with ports and gates
 #   repaired only by estimate, stacked three buffers at a port;
 # - a buffer-driven net with one load over CLOCK_NET_WIRE (300 um) that is
-#   not a register gets a clock buffer half way along, once; a shorter one,
-#   or one to a register, is left as it is.
+#   not a register gets a clock buffer half way along, once; a shorter one
+#   is left as it is;
+# - a clone that drives one register over CLOCK_NET_NEAR (200 um) away is
+#   moved half way to it, once, which adds no level. In run r4 a clone
+#   beside its driver fed one line-store register 600 um off, estimated
+#   here at 0.165 ns and extracted at 163 ps at the typical corner, the
+#   worst clock slew of the run; other registers on long single-load nets
+#   are left as they are.
 #
 # A net left over the limit after the last pass is listed in the log. Timing
 # repair and legalization follow in the post-tree hook.
@@ -268,6 +274,8 @@ set ::clock_net_reach [clock_net_setting CLOCK_NET_REACH 0.0]
 set ::clock_net_gates [clock_net_setting CLOCK_NET_GATES 0]
 set ::clock_net_series [clock_net_setting CLOCK_NET_SERIES 0]
 set clock_net_short {}
+set clock_net_moves 0
+set clock_net_near [clock_net_setting CLOCK_NET_NEAR 200]
 
 # Clock ports first, whatever their estimate: in r3 the port nets were routed
 # low and extracted at 0.26 and 0.31 ns at the typical corner, while the
@@ -324,6 +332,7 @@ for {set pass 1} {$pass <= 12} {incr pass} {
   set split_nets {}
   set short_nets {}
   set size_insts {}
+  set move_insts {}
   foreach item $slow {
     lassign $item net slew
     set driver [clock_net_driver $net]
@@ -369,6 +378,9 @@ for {set pass 1} {$pass <= 12} {incr pass} {
       set register [expr {[$load getInst] ne "NULL" && [[[$load getInst] getMaster] isSequential]}]
       if {$::clock_net_series && $length > $clock_net_wire && !$register && ![string match clock_mid_buf* [$inst getName]]} {
         lappend buffer_nets [list $net $slew "half way"]
+      } elseif {$register && $length > $clock_net_near && [string match clock_clone_* [$inst getName]] \
+          && ![info exists ::clock_net_moved([$inst getName])]} {
+        lappend move_insts [list $inst $net $slew $length [expr {($dx + $lx) / 2}] [expr {($dy + $ly) / 2}]]
       } else {
         lappend short_nets [list $net $slew]
       }
@@ -389,6 +401,13 @@ for {set pass 1} {$pass <= 12} {incr pass} {
     }
   }
   set clock_net_short $short_nets
+  foreach item $move_insts {
+    lassign $item inst net slew length x y
+    puts [format "clock nets: %s %.3f ns, one register %.0f um away, clone %s moved half way to it" [$net getName] $slew $length [$inst getName]]
+    $inst setLocation {*}[clock_net_clamp $x $y]
+    set ::clock_net_moved([$inst getName]) 1
+    incr clock_net_moves
+  }
   foreach item $size_insts {
     lassign $item inst master slew net
     puts [format "clock nets: %s %.3f ns, gate %s sized to %s" [$net getName] $slew [$inst getName] [$master getName]]
@@ -406,4 +425,4 @@ for {set pass 1} {$pass <= 12} {incr pass} {
   }
 }
 global_connect
-puts "clock nets: $clock_net_buffers buffers added, $clock_net_clones clones, $clock_net_sized gates sized up"
+puts "clock nets: $clock_net_buffers buffers added, $clock_net_clones clones, $clock_net_sized gates sized up, $clock_net_moves clones moved to a lone register"

@@ -11,6 +11,9 @@ repair_clock_nets -max_wire_length 800
 # Bring every clock net under the typical-corner slew limit (flow/clock_nets.tcl)
 source $::env(FLOW_DIR)/clock_nets.tcl
 
+# Bring the port registers of core_clk near their mean arrival (flow/port_skew.tcl)
+source $::env(FLOW_DIR)/port_skew.tcl
+
 # Read the constraints again now that the tree is built, so that port budgets count from the real clock arrival
 set ::clock_tree_built 1
 source $::env(PROJECT_SDC)

@@ -1,0 +1,248 @@
+# Port-register skew after the tree: shorten the tree builder's delay chains
+# ahead of late port registers
+#
+# Sign-off holds every register on a port path of a clock within 500 ps of
+# their mean arrival at each corner (the clocks check, with macros in the
+# design). In run r4 the 117 port registers of core_clk spread from 4.40 to
+# 5.41 ns at the slow corner, mean 4.81, and 36 were over. The late ones
+# were the 54 first-stage pixel registers of the stream input (slot[0]),
+# behind two clock gates that synthesis inferred. The tree builder had put
+# a chain of ten clkbuf_16 delay buffers (delaybuf_74 to delaybuf_83, about
+# 0.22 ns each) ahead of those gates to balance them with the free branch,
+# but counted too little for the gate and the two levels below it, so the
+# registers under them came 0.6 ns after the ungated stream controls.
+#
+# This step times the port registers with propagated clocks and placement
+# parasitics at the flow's slow corner, without derates. While the register
+# farthest from the mean is more than PORT_SKEW_TARGET (0.25 ns) from it, it
+# looks for a tree-builder delay buffer (delaybuf_*) on the clock path of
+# the latest register, and predicts the spread with every port register
+# under that buffer earlier by the buffer's delay. The buffer whose removal
+# narrows the worst deviation most is taken out: its loads move to its input
+# net. Where the worst register is early, this still brings the mean towards
+# it. The registers are timed again after each edit. No delay is added ahead
+# of an early register: it would also move the internal registers that
+# share its leaf net.
+#
+# The step then writes the arrivals at every port register to the log, so
+# that the tree's port figures can be read before routing.
+
+proc port_skew_fail {message} {
+  utl::error FLW 940 "port skew: $message"
+}
+
+proc port_skew_setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+  return $default
+}
+
+# Clock pins of the registers on port paths, by clock: inputs other than the
+# clocks, the resets and the two test controls, and every output
+proc port_skew_registers {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+  }
+  set control_ports [concat $clock_ports {core_clk ring_clk core_rst_n ring_rst_n scan_en scan_mode}]
+  # Database instances, since a timing name escapes the brackets of a bus bit
+  set cells {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] in $control_ports} continue
+    foreach pin [get_fanout -from $port -endpoints_only -flat] {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell ne ""} { dict set cells [sta::sta_to_db_inst $cell] 1 }
+    }
+  }
+  foreach port [all_outputs] {
+    foreach pin [get_fanin -to $port -startpoints_only -flat] {
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell ne ""} { dict set cells [sta::sta_to_db_inst $cell] 1 }
+    }
+  }
+  set registers {}
+  foreach inst [dict keys $cells] {
+    set master [$inst getMaster]
+    # Flops only: clock gates are not registers of the port paths
+    if {![$master isSequential] || [string match *sdlclkp* [$master getName]] || [string match *dlclkp* [$master getName]]} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    lappend registers $iterm
+  }
+  return $registers
+}
+
+# The clock port at the root of a register's clock path
+proc port_skew_clock_of {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 100} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq ""} { return "" }
+    set input ""
+    foreach candidate [[$driver getInst] getITerms] {
+      if {![$candidate isInputSignal] || [$candidate getNet] eq "NULL"} continue
+      if {[[$candidate getMTerm] getName] in {A CLK}} { set input $candidate }
+    }
+    if {$input eq ""} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc port_skew_arrival {name} {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} { port_skew_fail "no timing pin $name" }
+  set value [get_property $pin arrival_max_rise]
+  if {$value eq "" || $value eq "INF" || $value eq "-INF"} { port_skew_fail "no arrival at $name" }
+  return $value
+}
+
+# Instances on the clock path of a register pin, from the register up to the
+# port, each through its clock or data input
+proc port_skew_path {iterm} {
+  set path {}
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq ""} { return $path }
+    set inst [$driver getInst]
+    lappend path $inst
+    set input ""
+    foreach candidate [$inst getITerms] {
+      if {![$candidate isInputSignal] || [$candidate getNet] eq "NULL"} continue
+      set name [[$candidate getMTerm] getName]
+      if {$name in {A CLK}} { set input $candidate }
+    }
+    if {$input eq ""} { return $path }
+    set net [$input getNet]
+  }
+  port_skew_fail "clock path of [[$iterm getInst] getName] deeper than 100 cells"
+}
+
+proc port_skew_figures {arrivals} {
+  set sum 0.0
+  foreach value [dict values $arrivals] { set sum [expr {$sum + $value}] }
+  set mean [expr {$sum / [dict size $arrivals]}]
+  set worst_name ""; set worst 0.0
+  dict for {name value} $arrivals {
+    if {abs($value - $mean) > abs($worst)} { set worst [expr {$value - $mean}]; set worst_name $name }
+  }
+  return [list $mean $worst $worst_name]
+}
+
+set port_skew_target [port_skew_setting PORT_SKEW_TARGET 0.25]
+set port_skew_clock [port_skew_setting PORT_SKEW_CLOCK core_clk]
+set port_skew_block [ord::get_db_block]
+set port_skew_removed 0
+
+# Sign-off's functional mode holds the test inputs low; with them free, as
+# the flow leaves them, every register would be on a port path
+set_case_analysis 0 [get_ports {scan_en scan_mode}]
+set_propagated_clock [all_clocks]
+unset_timing_derate
+sta::network_changed
+estimate_parasitics -placement
+
+set port_skew_pins {}
+foreach iterm [port_skew_registers] {
+  if {[port_skew_clock_of $iterm] eq $port_skew_clock} {
+    lappend port_skew_pins "[[$iterm getInst] getName]/CLK"
+  }
+}
+if {![llength $port_skew_pins]} { port_skew_fail "no port registers on $port_skew_clock" }
+puts "port skew: [llength $port_skew_pins] port registers on $port_skew_clock"
+
+for {set round 1} {$round <= 8} {incr round} {
+  set arrivals {}
+  foreach name $port_skew_pins { dict set arrivals $name [port_skew_arrival $name] }
+  lassign [port_skew_figures $arrivals] mean worst worst_name
+  puts [format "port skew: round %d, mean %.3f ns, worst %s at %+.3f ns" $round $mean $worst_name $worst]
+  if {abs($worst) <= $port_skew_target} break
+
+  # Delay buffers on the latest register's path, and the port registers
+  # under each. Where the worst register is early, taking delay out above
+  # the late ones still brings the mean towards it.
+  set latest_name ""; set latest -1.0
+  dict for {name value} $arrivals {
+    if {$value > $latest} { set latest $value; set latest_name $name }
+  }
+  set worst_name $latest_name
+  set worst_iterm [[$port_skew_block findInst [file dirname $worst_name]] findITerm CLK]
+  set candidates {}
+  foreach inst [port_skew_path $worst_iterm] {
+    if {[string match delaybuf_* [$inst getName]]} { lappend candidates $inst }
+  }
+  if {![llength $candidates]} {
+    puts "port skew: no delay buffer on the clock path of the latest register, $worst_name"
+    break
+  }
+  set under {}
+  foreach name $port_skew_pins {
+    set iterm [[$port_skew_block findInst [file dirname $name]] findITerm CLK]
+    foreach inst [port_skew_path $iterm] {
+      if {[string match delaybuf_* [$inst getName]]} { dict lappend under [$inst getName] $name }
+    }
+  }
+  set best ""; set best_worst [expr {abs($worst)}]
+  foreach inst $candidates {
+    set name [$inst getName]
+    set delay [expr {[port_skew_arrival $name/X] - [port_skew_arrival $name/A]}]
+    set predicted $arrivals
+    foreach pin [dict get $under $name] {
+      dict set predicted $pin [expr {[dict get $arrivals $pin] - $delay}]
+    }
+    lassign [port_skew_figures $predicted] new_mean new_worst
+    if {abs($new_worst) < $best_worst - 0.02} {
+      set best $inst; set best_worst [expr {abs($new_worst)}]; set best_delay $delay
+      set best_count [llength [dict get $under $name]]
+    }
+  }
+  if {$best eq ""} {
+    puts "port skew: no delay buffer on the path of $worst_name narrows the spread"
+    break
+  }
+
+  # Move the buffer's loads to its input net, and remove it
+  set input [$best findITerm A]
+  set output [$best findITerm X]
+  set in_net [$input getNet]
+  set out_net [$output getNet]
+  if {$in_net eq "NULL" || $out_net eq "NULL"} { port_skew_fail "[$best getName] is not connected" }
+  set loads {}
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  puts [format "port skew: %s removed (%.3f ns, %d port registers below, %d loads moved), predicted worst %.3f ns" \
+    [$best getName] $best_delay $best_count [llength $loads] $best_worst]
+  $input disconnect
+  $output disconnect
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  odb::dbInst_destroy $best
+  odb::dbNet_destroy $out_net
+  incr port_skew_removed
+  sta::network_changed
+  estimate_parasitics -placement
+}
+
+# Arrivals after the step, for the record
+set arrivals {}
+foreach name $port_skew_pins { dict set arrivals $name [port_skew_arrival $name] }
+lassign [port_skew_figures $arrivals] mean worst worst_name
+set values [lsort -real [dict values $arrivals]]
+puts [format "port skew: %d delay buffers removed; %d port registers from %.3f to %.3f ns, mean %.3f, worst %s at %+.3f ns (slow corner, placement parasitics, no derate)" \
+  $port_skew_removed [llength $port_skew_pins] [lindex $values 0] [lindex $values end] $mean $worst_name $worst]
+foreach name [lsort $port_skew_pins] {
+  puts [format "port skew: arrival %.3f %s" [dict get $arrivals $name] $name]
+}
+
+# The constraints are read again after this step, with the test inputs free
+unset_case_analysis [get_ports {scan_en scan_mode}]
