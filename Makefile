@@ -2,7 +2,13 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
-NUM_CORES ?= 4
+# Thread counts. The router's result depends on its thread count, so each
+# back-end stage has its own, pinned to the count of the run on record (r6:
+# placement at 8, the tree step at 6, routing at 7); NUM_CORES also sets the
+# sign-off run's parallel jobs.
+NUM_CORES ?= 8
+CTS_CORES ?= 6
+ROUTE_CORES ?= 7
 FLOW_WORK ?= build/flow
 FLOW_VARIANT ?= base
 
@@ -133,12 +139,12 @@ $(STAMPS)/finish.sha256: $(RESULTS)/5_route.odb FORCE
 cts: $(RESULTS)/4_cts.odb
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sha256
-	$(ORFS) $(BACK_END) do-cts
+	$(ORFS) $(BACK_END) NUM_CORES=$(CTS_CORES) do-cts
 
 route: $(RESULTS)/5_route.odb
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sha256
-	$(ORFS) $(BACK_END) do-route
+	$(ORFS) $(BACK_END) NUM_CORES=$(ROUTE_CORES) do-route
 
 finish: $(RESULTS)/6_final.gds
 

@@ -233,6 +233,115 @@ for {set round 1} {$round <= 8} {incr round} {
   estimate_parasitics -placement
 }
 
+# Register skew: the same edit above the latest registers of the clock,
+# while the spread over all its registers narrows and the port registers
+# stay within the target (PORT_SKEW_REGISTERS = 0 leaves it out). In run r5
+# the tree spread the 4,454 registers of core_clk over 1.01 ns at the slow
+# corner by placement estimate, against the register skew target of 0.5 ns.
+
+# Register clock pins below an instance of the clock tree
+proc port_skew_below {inst} {
+  set found {}
+  set stack [list $inst]
+  while {[llength $stack]} {
+    set current [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+      foreach load [[$iterm getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        set sink [$load getInst]
+        set master [[$sink getMaster] getName]
+        set pin [[$load getMTerm] getName]
+        if {[regexp {__(clkbuf|clkinv|buf|inv|clkdlybuf)} $master] || ([string match *dlclkp* $master] && $pin eq "CLK")} {
+          lappend stack $sink
+        } elseif {$pin eq "CLK"} {
+          lappend found "[$sink getName]/CLK"
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc port_skew_spread {arrivals} {
+  set values [dict values $arrivals]
+  return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+
+set port_skew_register_removed 0
+if {[port_skew_setting PORT_SKEW_REGISTERS 1]} {
+  set register_target [port_skew_setting REGISTER_SKEW_TARGET 0.5]
+  set register_pins {}
+  foreach inst [$port_skew_block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [string match *dlclkp* [$master getName]]} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    if {[port_skew_clock_of $iterm] eq $port_skew_clock} { lappend register_pins "[$inst getName]/CLK" }
+  }
+  puts "port skew: [llength $register_pins] registers on $port_skew_clock"
+  for {set round 1} {$round <= 12} {incr round} {
+    set all {}
+    foreach name $register_pins { dict set all $name [port_skew_arrival $name] }
+    set ports {}
+    foreach name $port_skew_pins { dict set ports $name [dict get $all $name] }
+    set spread [port_skew_spread $all]
+    lassign [port_skew_figures $ports] mean port_worst
+    set port_bar [expr {max($port_skew_target, abs($port_worst))}]
+    set latest_name ""; set latest -1.0
+    dict for {name value} $all {
+      if {$value > $latest} { set latest $value; set latest_name $name }
+    }
+    puts [format "port skew: registers round %d, spread %.3f ns, latest %s at %.3f, port worst %+.3f" \
+      $round $spread $latest_name $latest $port_worst]
+    if {$spread <= $register_target} break
+    set best ""; set best_spread [expr {$spread - 0.02}]
+    foreach inst [port_skew_path [[$port_skew_block findInst [file dirname $latest_name]] findITerm CLK]] {
+      if {![string match delaybuf_* [$inst getName]]} continue
+      set name [$inst getName]
+      set delay [expr {[port_skew_arrival $name/X] - [port_skew_arrival $name/A]}]
+      set predicted $all
+      foreach pin [port_skew_below $inst] {
+        if {[dict exists $predicted $pin]} { dict set predicted $pin [expr {[dict get $all $pin] - $delay}] }
+      }
+      set new_spread [port_skew_spread $predicted]
+      set predicted_ports {}
+      foreach pin $port_skew_pins { dict set predicted_ports $pin [dict get $predicted $pin] }
+      lassign [port_skew_figures $predicted_ports] new_mean new_port_worst
+      if {$new_spread < $best_spread && abs($new_port_worst) <= $port_bar} {
+        set best $inst; set best_spread $new_spread; set best_delay $delay
+      }
+    }
+    if {$best eq ""} {
+      puts "port skew: no delay buffer above $latest_name narrows the register spread"
+      break
+    }
+    set input [$best findITerm A]
+    set output [$best findITerm X]
+    set in_net [$input getNet]
+    set out_net [$output getNet]
+    set loads {}
+    foreach iterm [$out_net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    puts [format "port skew: %s removed (%.3f ns, %d loads moved), predicted register spread %.3f ns" \
+      [$best getName] $best_delay [llength $loads] $best_spread]
+    $input disconnect
+    $output disconnect
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $in_net
+    }
+    odb::dbInst_destroy $best
+    odb::dbNet_destroy $out_net
+    incr port_skew_register_removed
+    sta::network_changed
+    estimate_parasitics -placement
+  }
+  puts "port skew: $port_skew_register_removed delay buffers removed for the register spread"
+}
+
 # Arrivals after the step, for the record
 set arrivals {}
 foreach name $port_skew_pins { dict set arrivals $name [port_skew_arrival $name] }
