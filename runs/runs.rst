@@ -73,6 +73,24 @@ table.
      - 0
      - 0 router violations, 0 antenna nets, DRC clean
      - 357,194 (sign-off)
+   * - r5
+     - 93ec715
+     - detailed routing, stopped for r6
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - not reached
+     - not measured
+   * - r6
+     - 4f998a2
+     - GDS and the whole sign-off run, ``SIGNOFF PASS``
+     - +0.686 (sign-off, extracted)
+     - 0
+     - +0.088 (sign-off, ff, ``old_b_hold[8]`` into ``tap_row[0][192]``)
+     - 0
+     - 0 router violations, 0 antenna nets, DRC clean
+     - 355,804 (sign-off)
 
 p1: trial netlist through placement
 -----------------------------------
@@ -790,3 +808,179 @@ the port-register spread at placement parasitics stayed at 0.949 and
 0.908 ns (0.945 as taken), the register skew rose to 1.19 and 1.22 ns, and
 four clock nets stayed over 150 ps at tt. Moving clones does not balance the
 ports; a delay on the early, ungated branch is the next trial.
+
+r5 and r6: delay chains above late registers, clones beside lone registers
+--------------------------------------------------------------------------
+
+Runs r5 and r6 start from the r3 placement again (placement inputs
+unchanged since af6b851) and rebuild the tree, routing and finishing. Both
+answer the two clock misses of r4, traced in the r4 database with the
+sign-off extraction at the slow corner and no derate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - r4 miss
+     - Cause found in the r4 database
+     - Change
+   * - Port registers of ``core_clk`` up to 0.598 ns from their mean at ss
+     - The 54 stream capture slots ``u_stream_in.slot[0][*]`` (5.24 to
+       5.41 ns) hang behind the synthesis gates ``_71433_`` and ``_71434_``,
+       whose clock pins the tree builder reached through a chain of ten
+       ``clkbuf_16`` delay buffers (``delaybuf_74`` to ``delaybuf_83``,
+       about 0.22 ns each) to balance them with the free branch, at 4.345 ns.
+       The gate and the two levels below it added another 0.9 to 1.1 ns, so
+       the slots came 0.6 ns after the ungated stream controls (4.46 to
+       4.56 ns) and the scan-chain ends (4.40 ns)
+     - ``flow/port_skew.tcl`` after the clock-net repair: while the port
+       register farthest from the mean is over 0.25 ns from it, it predicts
+       the spread with each tree-builder delay buffer above the latest port
+       register taken out, and removes the one that narrows it most (its
+       loads move to its input net), timing again after each edit
+   * - Clock slew at tt: 163 ps on 2 pins
+     - ``u_line_store.gather_n[19]`` and ``u_stream_in.slot[0][53]`` were
+       each the only load of a clone that stood beside its driver, 600 and
+       683 um away
+     - ``flow/clock_nets.tcl`` moves a clone that feeds one register over
+       200 um away half way to it, once (no new level): 11 clones in r5 and r6
+
+Run r5 had the port step alone. The trial first stopped with
+``FLW-0940 no port registers``: the timer's names escape the brackets of
+bus bits, so the registers were looked up by database instance instead, and
+the clock ports are named in the list of ports left out, since the
+clocks' source list did not exclude them. On the r4 tree the step then
+measured 117 port registers, the same count as sign-off's. In the r5 tree
+step it took out ``delaybuf_83``, ``82`` and ``81`` above the slots and
+``delaybuf_9`` above the weave map's output registers (34 port registers)::
+
+   port skew: round 1, mean 4.964 ns, worst u_line_store.gather_f1\[23\]$_DFFE_PP_/CLK at -0.528 ns
+   port skew: delaybuf_83_core_clk removed (0.218 ns, 54 port registers below, 2 loads moved), predicted worst 0.427 ns
+   ...
+   port skew: round 5, mean 4.630 ns, worst u_mcd.tap_row\[0\]\[100\]$_DFFE_PP_/CLK at +0.213 ns
+
+The own clock report on the r5 tree database (placement parasitics, slow
+corner) read a port-register spread of 0.394 ns against 0.920 on r4's, but
+a register skew of 1.009 ns: the latest registers, the status holding
+register ``u_status_sync.ring_status``, sit below other delay chains. Run r6
+adds a second phase to the same step, over all 4,454 registers of
+``core_clk``: it removes delay buffers above the latest register while the
+predicted spread narrows and the port registers stay within their target.
+It took out ``delaybuf_34``, ``27``, ``26`` and ``8``::
+
+   port skew: registers round 1, spread 1.024 ns, latest u_status_sync.ring_status\[18\]$_DFFE_PP_/CLK at 5.401, port worst +0.213
+   port skew: delaybuf_34_core_clk removed (0.286 ns, 2 loads moved), predicted register spread 0.751 ns
+   ...
+   port skew: registers round 5, spread 0.508 ns, latest u_mcd.region_segment\[0\]$_DFFE_PN0P_/CLK at 4.885, port worst +0.217
+   port skew: no delay buffer above u_mcd.region_segment\[0\]$_DFFE_PN0P_/CLK narrows the register spread
+
+Tree databases compared by the own clock report (``DEV_PLACEMENT=1``, no
+derate) and by the typical-corner slew at placement parasitics in a fresh
+session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Port spread, ss (ns)
+     - Register skew, ss (ns)
+     - Register skew, ff (ns)
+     - Worst register clock slew, tt (ns)
+     - Hold buffers
+   * - r4
+     - 0.920
+     - 1.009
+     - 0.416
+     - 0.136
+     - 1,276
+   * - r5 (port step)
+     - 0.394
+     - 1.009
+     - 0.416
+     - 0.103
+     - 1,149
+   * - r6 (port and register steps)
+     - 0.394
+     - 0.503
+     - 0.229
+     - 0.103
+     - 941
+
+Run r5 was stopped in detailed routing once r6's tree and global route were
+read, and r6 went on. The r6 tree step took 5 minutes on 6 threads; global
+routing had no overflow (2,096,806 um, usage 11.4%); detailed routing took
+61 minutes on 7 threads, beside another run, and converged (19,004
+violations at the first iteration, 0 at the end); two antenna rounds of 24
+and 1 diodes then left no violation. Finishing took 4 minutes.
+
+r6 results
+~~~~~~~~~~
+
+The whole sign-off run (``--record``, 40 minutes on 8 threads, database of
+r6, configuration of d932dbf, which takes the clocks row out of the pending
+list) passed every group (``runs/r6/signoff_whole.txt``, clock and slack
+items in ``runs/r6/signoff_clocks_slack.txt``)::
+
+   PASS  electrical   19 of 19 items passed, 327 s
+   PASS  slack        45 of 45 items passed, 329 s
+   PASS  clocks       16 of 16 items passed, 449 s
+   PASS  lvs          11 of 11 items passed, 1422 s
+   PASS  drc          3 of 3 items passed, 2363 s
+   SIGNOFF PASS galago_ivtc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+   pass port_skew/func/ss_100C_1v60/core_clk | 0.31565 ns (at most 0.5), u_line_store.gather_f1[23]$_DFFE_PP_/CLK at 4.405, mean 4.721; 0 of 117 port registers over
+   pass slew/func/tt_025C_1v80 | 142.09 ps (at most 150), u_config_sync.cfg[1]$_DFFE_PN1P_/CLK; 0 of 4730 pins over
+
+Figures against r4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - r4
+     - r6
+   * - Setup, hold (ns, sign-off)
+     - +0.725, +0.075
+     - +0.686, +0.088
+   * - Port-register arrival at ss (sign-off, at most 0.5 ns from the mean)
+     - 0.598 ns, 36 of 117 over
+     - 0.316 ns, none over (tt 0.183, ff 0.126)
+   * - Clock slew at tt (sign-off, at most 150 ps)
+     - 163 ps, 2 pins over
+     - 142 ps, none over
+   * - Own clock report at ss: register skew, port spread (ns)
+     - 1.058, 1.002
+     - 0.585, 0.500
+   * - Own clock report at ff: register skew, port spread (ns)
+     - 0.435, 0.418
+     - 0.257, 0.198
+   * - Cell area (um2), power (mW), wire (um)
+     - 357,194, 80.0, 1,521,124
+     - 355,804, 79.8, 1,511,559
+   * - IR drop, VPWR and VGND
+     - 0.218%, 0.214%
+     - 0.218%, 0.214%
+   * - Net capacitance within 10%
+     - 39.7%
+     - 39.6%
+   * - Post-CTS slack within 0.4 ns of routed
+     - 38 of 100, mean -0.374 ns
+     - 34 of 100, mean -0.430 ns
+   * - Idle power
+     - 5.98%
+     - 5.68% (1.811 of 31.890 mW)
+   * - SRAM capture margin (worst)
+     - 0.885 ns
+     - 0.876 ns (fast, ``u_line_store.u_mid_b``)
+
+Scan shift (eight chains, 636 to 637 flops and 276), four-state simulation,
+SRAM capture and idle power pass on r6; the own clock report and both
+correlation checks miss their bars (``runs/r6/``). The register skew of
+0.585 ns at the slow corner is over the project's 0.5 ns: the earliest
+registers (``u_line_store.gather_n[9]``, 4.270 ns) are not below any delay
+buffer that could be taken out, and the step adds no delay. The port-register
+spread is 0.500 ns against the project bar of 0.3 ns on the spread (sign-off
+judges the distance from the mean, 0.316 ns). The worst post-CTS endpoints
+are the comb units' ``step_above`` and ``extreme`` registers, about 1.0 ns
+worse routed than after the tree; the mean offset grew from -0.374 to
+-0.430 ns.
+
