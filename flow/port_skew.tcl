@@ -342,6 +342,150 @@ if {[port_skew_setting PORT_SKEW_REGISTERS 1]} {
   puts "port skew: $port_skew_register_removed delay buffers removed for the register spread"
 }
 
+# Early registers: a clock buffer in front of the lowest part of the tree
+# that holds the earliest register, while the spread narrows. Taking delay
+# out (above) leaves the earliest registers where the tree put them: in run
+# r6 the register spread of core_clk stopped at 0.585 ns at the slow corner
+# after routing, with u_line_store.gather_n[9] at 4.270 ns below no delay
+# buffer, and the port-register spread at 0.500 ns, against the project's
+# bars of 0.5 and 0.3 ns. Each added stage is a clkbuf_16, as the tree
+# builder's own delay buffers are (about 0.22 ns at the slow corner), placed
+# on the cell that it feeds. A candidate is the register's own clock pin or a
+# tree buffer on its clock path below any clock gate. The one that leaves the
+# fewest registers of the group earlier than the group's latest less its
+# target is taken (the larger part of the tree on a tie), provided that no
+# register then passes the latest of its group. The targets are held below
+# the project's bars at this stage's placement estimate, since routing
+# widened both spreads in run r6 (registers 0.503 to 0.585 ns, ports 0.394 to
+# 0.500): EARLY_REGISTER_TARGET 0.34 ns, EARLY_PORT_TARGET 0.16 ns. On the r6
+# tree this phase added 35 stages and reached 0.299 and 0.212 ns; the ring
+# clock's port registers went from 0.370 to 0.172 ns with one stage.
+# PORT_SKEW_EARLY = 0 leaves this phase out.
+
+proc port_skew_insert {iterm index} {
+  set block [ord::get_db_block]
+  set inst [$iterm getInst]
+  set net [$iterm getNet]
+  set master [[ord::get_db] findMaster $::port_skew_stage_cell]
+  if {$master eq "NULL"} { port_skew_fail "no cell $::port_skew_stage_cell" }
+  set buffer [odb::dbInst_create $block $master "clock_delay_buf_$index"]
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set out [odb::dbNet_create $block "clock_delay_net_$index"]
+  $out setSigType CLOCK
+  $iterm disconnect
+  $iterm connect $out
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $out
+}
+
+proc port_skew_spread_of {arrivals pins} {
+  set values {}
+  foreach pin $pins { lappend values [dict get $arrivals $pin] }
+  return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+}
+
+# One clock: its register pins, its port-register pins and the two targets
+proc port_skew_early {clock registers ports register_target port_target} {
+  set block [ord::get_db_block]
+  set inserted 0
+  set stage $::port_skew_stage
+  for {set round 1} {$round <= 40} {incr round} {
+    set arrivals {}
+    foreach name $registers { dict set arrivals $name [port_skew_arrival $name] }
+    set register_spread [port_skew_spread_of $arrivals $registers]
+    set port_spread [port_skew_spread_of $arrivals $ports]
+    puts [format "port skew: early round %d on %s, register spread %.3f ns, port spread %.3f ns" \
+      $round $clock $register_spread $port_spread]
+    set register_over [expr {$register_spread > $register_target}]
+    set port_over [expr {$port_spread > $port_target}]
+    if {!$register_over && !$port_over} break
+
+    # The group over its target, and its registers earlier than its latest
+    # by more than the target: each round moves some of them, without
+    # pushing any register of either group past its group's latest
+    set group [expr {$register_over ? $registers : $ports}]
+    set target [expr {$register_over ? $register_target : $port_target}]
+    set register_max [tcl::mathfunc::max {*}[lmap pin $registers {dict get $arrivals $pin}]]
+    set port_max [tcl::mathfunc::max {*}[lmap pin $ports {dict get $arrivals $pin}]]
+    set group_max [expr {$register_over ? $register_max : $port_max}]
+    set early_count 0
+    set earliest ""; set low 1e9
+    foreach name $group {
+      set value [dict get $arrivals $name]
+      if {$value < $group_max - $target} { incr early_count }
+      if {$value < $low} { set low $value; set earliest $name }
+    }
+    set clock_iterm [[$block findInst [file dirname $earliest]] findITerm CLK]
+
+    # Candidates: the register's clock pin, then each tree buffer above it up
+    # to the first clock gate
+    set candidates [list [list $clock_iterm [list $earliest]]]
+    foreach inst [port_skew_path $clock_iterm] {
+      set master [[$inst getMaster] getName]
+      if {![regexp {__clkbuf_} $master]} break
+      lappend candidates [list [$inst findITerm A] [port_skew_below $inst]]
+    }
+    set best ""; set best_count $early_count
+    foreach candidate $candidates {
+      lassign $candidate iterm below
+      set predicted $arrivals
+      foreach pin $below {
+        if {[dict exists $predicted $pin]} { dict set predicted $pin [expr {[dict get $arrivals $pin] + $stage}] }
+      }
+      if {[tcl::mathfunc::max {*}[lmap pin $registers {dict get $predicted $pin}]] > $register_max + 0.005} continue
+      if {[tcl::mathfunc::max {*}[lmap pin $ports {dict get $predicted $pin}]] > $port_max + 0.005} continue
+      set count 0
+      foreach name $group {
+        if {[dict get $predicted $name] < $group_max - $target} { incr count }
+      }
+      # Fewest early registers left; on a tie, the larger part of the tree
+      if {$count < $best_count || ($best ne "" && $count == $best_count && [llength $below] > $best_below)} {
+        set best $iterm; set best_count $count; set best_below [llength $below]
+      }
+    }
+    if {$best eq ""} {
+      puts "port skew: no stage above $earliest moves it without passing the latest register"
+      break
+    }
+    incr ::port_skew_inserted
+    puts [format "port skew: stage clock_delay_buf_%d in front of %s/%s (%d registers below), %d of %d early registers left by prediction" \
+      $::port_skew_inserted [[$best getInst] getName] [[$best getMTerm] getName] $best_below $best_count $early_count]
+    port_skew_insert $best $::port_skew_inserted
+    incr inserted
+    sta::network_changed
+    estimate_parasitics -placement
+  }
+  return $inserted
+}
+
+set ::port_skew_inserted 0
+if {[port_skew_setting PORT_SKEW_EARLY 1]} {
+  set ::port_skew_stage [port_skew_setting PORT_SKEW_STAGE 0.22]
+  set ::port_skew_stage_cell [port_skew_setting PORT_SKEW_STAGE_CELL sky130_fd_sc_hd__clkbuf_16]
+  if {![info exists register_pins]} { port_skew_fail "the early phase needs the register phase's list" }
+  port_skew_early $port_skew_clock $register_pins $port_skew_pins \
+    [port_skew_setting EARLY_REGISTER_TARGET 0.34] [port_skew_setting EARLY_PORT_TARGET 0.16]
+  # The ring clock: its port registers only, its registers held to their spread
+  set ring_registers {}
+  set ring_ports {}
+  foreach inst [$port_skew_block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [string match *dlclkp* [$master getName]]} continue
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    if {[port_skew_clock_of $iterm] eq "ring_clk"} { lappend ring_registers "[$inst getName]/CLK" }
+  }
+  foreach iterm [port_skew_registers] {
+    if {[port_skew_clock_of $iterm] eq "ring_clk"} { lappend ring_ports "[[$iterm getInst] getName]/CLK" }
+  }
+  if {[llength $ring_ports]} {
+    port_skew_early ring_clk $ring_registers $ring_ports 10.0 [port_skew_setting EARLY_PORT_TARGET 0.16]
+  }
+  puts "port skew: $::port_skew_inserted clock stages added above early registers"
+}
+
 # Arrivals after the step, for the record
 set arrivals {}
 foreach name $port_skew_pins { dict set arrivals $name [port_skew_arrival $name] }

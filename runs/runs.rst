@@ -984,3 +984,20 @@ are the comb units' ``step_above`` and ``extreme`` registers, about 1.0 ns
 worse routed than after the tree; the mean offset grew from -0.374 to
 -0.430 ns.
 
+
+The slack-correlation miss was traced on its worst functional endpoint,
+``u_comb_next.step_above[0][17]``, timed on the tree database with placement
+parasitics (1.873 ns) and on the final database with its SPEF (0.847 ns).
+The clock paths differ little (launch 5.201 against 4.939 ns, capture 16.974
+against 16.724 ns); the data path from ``u_stream_in.pixel_x`` is 1.02 ns
+longer routed (9.29 against 10.31 ns). Along it the total load of the
+high-fanout buffers and gates is 25 to 55% above the placement estimate
+(``place5122`` 0.116 against 0.163 pF, ``place4884`` 0.069 against 0.103,
+``_35082_`` 0.033 against 0.051), and each stage is 0.06 to 0.14 ns slower.
+The layer RC table of the technology set-up was fitted to extraction over
+routed wire lengths (``scripts/rc_fit.py``), so it carries none of the
+difference between a placement estimate's Steiner length and the routed
+length of a net with many loads. A fit of the placement-stage wire RC
+against placement-estimated lengths would fold that in; it changes the
+technology set-up, and with it every stage from synthesis, and has not been
+tried.
