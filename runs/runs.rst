@@ -1001,3 +1001,27 @@ length of a net with many loads. A fit of the placement-stage wire RC
 against placement-estimated lengths would fold that in; it changes the
 technology set-up, and with it every stage from synthesis, and has not been
 tried.
+
+``make signoff`` from a clean clone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fresh clone of 4f998a2, its ``build/`` linked to an empty cache folder,
+ran ``make signoff`` as one command with the Makefile's pinned thread counts,
+beside the r6 routing and sign-off runs. It rebuilt the technology set-up,
+synthesis, floorplan, placement, tree, routing, fill and GDS, then the whole
+sign-off run and the own checks, in 136 minutes. The database it built
+matches r6: setup +0.686292 ns, hold +0.087643 ns, cell area
+355,803.744 um2, wire 1,511,558.59 um, port skew 0.31565 ns and clock slew
+142.09 ps in the sign-off run, and the own checks gave r6's figures to the
+last digit (clock report 0.500, 0.355 and 0.585 ns; 66 endpoints beyond
+0.4 ns). Its sign-off verdict was ``SIGNOFF FAIL``, on that commit's
+configuration only::
+
+   FAIL  clocks       16 of 17 items passed, 364 s
+           fail pending/*: nothing fails under the pending row galago_ivtc:clocks:*: remove the row
+   FAIL  record       20 of 21 items passed, 0 s
+           fail excepted_endpoints: 1294, recorded as 1322 (within 0.02)
+   SIGNOFF FAIL galago_ivtc (not signed off): 28 passed; failed: clocks, record; not applicable: frozen, rebuilt, levels, faults
+
+The clocks row was taken out in d932dbf, and ``runs/signoff.csv`` held r4's
+figures until the r6 record (0e15b5f) wrote r6's. Every other group passed.
