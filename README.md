@@ -144,8 +144,9 @@ The test command is `bash .ci/run`. It runs the reference model's
 self-test, `signoff run signoff/galago_ivtc.toml --only
 lock,design,bench,coverage,mutants`, the flow through placement,
 `signoff run --early` on the placed database, and the floorplan and scan check.
-It took 24 minutes with `CI_THREADS=6` on a fresh clone of 0e15b5f, with an
-empty `HOME`, beside other runs (`CI_THREADS` sets the count, 8 by default). It does not run the clock tree, routing or the whole sign-off run,
+It passed in 32 minutes with `CI_THREADS=8` on a fresh clone of ef4d5cb,
+with an empty `HOME`, and in 24 minutes with `CI_THREADS=6` on 0e15b5f,
+beside other runs (`CI_THREADS` sets the count, 8 by default). It does not run the clock tree, routing or the whole sign-off run,
 which `make signoff` does. In run r7 the stages took: the tree 9 minutes on
 6 threads, global routing 7 and detailed routing 39 on 7 threads, finishing
 4, and the whole sign-off run 44 on 8 threads, with the own checks beside it
