@@ -174,13 +174,17 @@ eco: finish
 	$(ECO_HASH) > $(STAMPS)/eco.done
 
 # Own checks on the routed, extracted database
-.PHONY: own-checks cap-correlation rc-fit slack-correlation clock-report sram-capture idle-power
+.PHONY: own-checks cap-correlation rc-fit rc-fit-placement slack-correlation clock-report sram-capture idle-power
 
 cap-correlation:
 	openroad -exit -no_init scripts/cap_correlation.tcl
 
 rc-fit:
 	$(PYTHON) scripts/rc_fit.py
+
+# Signal and clock wire RC per Steiner um, the placement estimate's, against extraction
+rc-fit-placement:
+	$(PYTHON) scripts/rc_fit.py --lengths placement --out $(CHECKS_WORK)/rc_fit_placement
 
 slack-correlation:
 	openroad -exit -no_init scripts/slack_correlation.tcl
@@ -195,7 +199,7 @@ idle-power:
 	$(PYTHON) scripts/idle_power.py $(RESULTS)/6_final.v --spef $(RESULTS)/6_final.spef --build $(CHECKS_WORK)/idle_power
 
 # Run every own check, and fail at the end if any failed
-OWN_CHECKS := fourstate scan-shift cap-correlation rc-fit slack-correlation clock-report sram-capture idle-power
+OWN_CHECKS := fourstate scan-shift cap-correlation rc-fit rc-fit-placement slack-correlation clock-report sram-capture idle-power
 
 own-checks: finish
 	@failed=""; for check in $(OWN_CHECKS); do \

@@ -38,7 +38,22 @@ VIA_R = {
     "via3": 4.045766e-04,
     "via4": 5.800000e-06,
 }
-SIGNAL_WIRE_LAYER = "met2"
+
+# Wire R (kohm/um) and C (pF/um) per um of a net's Steiner length, which
+# estimate_parasitics -placement uses from placement to the clock tree.
+# Signal nets: fitted by scripts/rc_fit.py --lengths placement to OpenRCX
+# extraction of run r7 (the Steiner lengths of its tree database against its
+# final SPEF, 11,563 signal nets of 20 um or more). Extraction carries 0.177
+# fF per Steiner um at the median, flat over fanout (0.171 to 0.183 from two
+# to over twenty pins), against the 0.138 of met2 used before; the per-net C
+# error falls from a median of 23.0% to 11.0%. R is the wire's own, from the
+# routed per-layer lengths and the layer table above, since a via sits in
+# series with one pin and adds no delay along the wire: 1.235 ohm per Steiner
+# um at the median, against met2's 1.223.
+# Clock nets keep met3's layer values. Their fit gives 0.161 fF per um (16%
+# under met3's), but the tree step's targets (flow/port_skew.tcl) were set
+# against the present estimate, and launch and capture clocks move together.
+SIGNAL_WIRE_RC = (1.235e-03, 1.770e-04)
 CLOCK_WIRE_LAYER = "met3"
 
 # Layer limits
@@ -125,7 +140,8 @@ def set_rc():
     for via, resistance in VIA_R.items():
         lines.append(f"set_layer_rc -via {via} -resistance {resistance:.6e}")
     lines.append("")
-    lines.append(f"set_wire_rc -signal -layer {SIGNAL_WIRE_LAYER}")
+    resistance, capacitance = SIGNAL_WIRE_RC
+    lines.append(f"set_wire_rc -signal -resistance {resistance:.6e} -capacitance {capacitance:.6e}")
     lines.append(f"set_wire_rc -clock -layer {CLOCK_WIRE_LAYER}")
     return "\n".join(lines) + "\n"
 

@@ -27,6 +27,11 @@ MIN_SHARE = 0.01
 MAX_MEDIAN_ERROR = 0.10
 MAX_P90_ERROR = 0.25
 
+# A Steiner length carries each net's own routing detour, which no single
+# value per um removes, so the placement fit has wider bounds on its C error
+PLACEMENT_MAX_MEDIAN_ERROR = 0.15
+PLACEMENT_MAX_P90_ERROR = 0.35
+
 
 class FitError(Exception):
     pass
@@ -53,23 +58,30 @@ def parse_float(text, where):
         raise FitError(f"cannot parse '{text}' at {where}") from None
 
 
-def current_table(platform):
+def platform_module(platform):
     need_file(platform)
     spec = importlib.util.spec_from_file_location("galago_platform", platform)
     module = importlib.util.module_from_spec(spec)
     spec.loader.exec_module(module)
-    return dict(module.LAYER_RC), dict(module.VIA_R), module.SIGNAL_WIRE_LAYER, module.CLOCK_WIRE_LAYER
+    return module
 
 
-def wire_table(odb, source, out):
+def current_table(platform):
+    module = platform_module(platform)
+    return dict(module.LAYER_RC), dict(module.VIA_R), module.SIGNAL_WIRE_RC, module.CLOCK_WIRE_LAYER
+
+
+def wire_table(odb, source, out, stem="wires", liberty=()):
     need_file(odb)
-    table = out / "wires.tsv"
-    environment = dict(os.environ, RC_FIT_ODB=str(odb), RC_FIT_WIRES=str(table), RC_FIT_SOURCE=source)
+    table = out / f"{stem}.tsv"
+    table.unlink(missing_ok=True)
+    environment = dict(os.environ, RC_FIT_ODB=str(odb), RC_FIT_WIRES=str(table), RC_FIT_SOURCE=source,
+                       RC_FIT_LIBERTY=" ".join(str(path) for path in liberty))
     command = ["openroad", "-exit", "-no_init", "-threads", "2", str(PROJECT / "scripts" / "rc_fit_wires.tcl")]
-    with open(out / "wires.log", "w") as stream:
+    with open(out / f"{stem}.log", "w") as stream:
         result = subprocess.run(command, env=environment, stdout=stream, stderr=subprocess.STDOUT)
     if result.returncode != 0 or not table.is_file():
-        raise FitError(f"wire dump failed, see {out / 'wires.log'}")
+        raise FitError(f"wire dump failed, see {out / (stem + '.log')}")
 
     with open(table) as stream:
         header = stream.readline().rstrip("\n").split("\t")
@@ -189,6 +201,103 @@ def summary(values):
     return float(np.median(values)), float(np.percentile(values, 90))
 
 
+def placement_fit(args, results, out):
+    # Wire R and C per um of Steiner length, as estimate_parasitics -placement
+    # uses them, for signal and clock nets apart
+    module = platform_module(project_path(args.platform))
+    layer_rc = dict(module.LAYER_RC)
+    present = {"signal": module.SIGNAL_WIRE_RC, "clock": layer_rc[module.CLOCK_WIRE_LAYER]}
+    steiner_odb = project_path(args.odb) if args.odb else results / "4_cts.odb"
+    routed_odb = project_path(args.routed_odb) if args.routed_odb else results / "6_final.odb"
+    spef = project_path(args.spef) if args.spef else results / "6_final.spef"
+    liberty_dir = project_path(args.liberty_dir)
+    liberty = [Path(module.SLOW_LIB)] + sorted(liberty_dir.glob("*.lib"))
+    if len(liberty) < 2:
+        raise FitError(f"no macro Liberty in {liberty_dir}")
+    for path in liberty:
+        need_file(path)
+
+    log(f"Steiner lengths from {steiner_odb}")
+    columns, steiner = wire_table(steiner_odb, "placement", out, "steiner", liberty)
+    if columns != ["signal", "clock"]:
+        raise FitError(f"Steiner table has columns {' '.join(columns)}")
+    log(f"{len(steiner)} nets")
+    log(f"routed wires from {routed_odb}")
+    layers, routed = wire_table(routed_odb, "routed", out, "routed")
+    log(f"extraction from {spef}")
+    capacitance, _ = read_spef(spef)
+    log(f"{len(capacitance)} extracted nets")
+
+    # The wire's own resistance: routed length per layer times the layer
+    # table, without the vias, which sit in series with single pins
+    layer_ohm = np.array([layer_rc[name][0] * 1e3 if name in layer_rc else 0.0 for name in layers])
+    wire_ohm = {name: float(row @ layer_ohm) for name, row in routed.items()}
+
+    rows = []
+    problems = []
+    fitted = {}
+    with open(out / "nets_placement.tsv", "w") as stream:
+        stream.write("net\tkind\tsteiner_um\tc_ff\tc_now_ff\tc_fit_ff\twire_ohm\n")
+        for index, kind in enumerate(columns):
+            names = [name for name, row in steiner.items() if row[index] >= args.min_length
+                     and capacitance.get(name, 0.0) > 0]
+            if len(names) < 100:
+                raise FitError(f"only {len(names)} {kind} nets of {args.min_length:g} um or more with extraction")
+            length = np.array([steiner[name][index] for name in names])
+            observed_c = np.array([capacitance[name] for name in names])
+            c_now = present[kind][1] * 1e3
+            c_fit = float(np.median(observed_c / length))
+            with_r = np.array([wire_ohm.get(name, 0.0) > 0 for name in names])
+            observed_r = np.array([wire_ohm.get(name, 0.0) for name in names])[with_r]
+            r_now = present[kind][0] * 1e3
+            r_fit = float(np.median(observed_r / length[with_r])) if with_r.sum() >= 100 else 0.0
+            c_before = summary(np.abs(c_now * length - observed_c) / observed_c)
+            c_after = summary(np.abs(c_fit * length - observed_c) / observed_c)
+            r_before = summary(np.abs(r_now * length[with_r] - observed_r) / observed_r)
+            r_after = summary(np.abs(r_fit * length[with_r] - observed_r) / observed_r)
+            log(f"{kind}: {len(names)} nets, C {c_now:.4f} now, {c_fit:.4f} fitted fF per Steiner um "
+                f"(extracted over Steiner length, 10th to 90th percentile "
+                f"{np.percentile(observed_c / length, 10):.4f} to {np.percentile(observed_c / length, 90):.4f})")
+            log(f"{kind}: C per-net error, present value: median {c_before[0]:.1%}, 90th percentile {c_before[1]:.1%}")
+            log(f"{kind}: C per-net error, fitted value:  median {c_after[0]:.1%}, 90th percentile {c_after[1]:.1%}")
+            log(f"{kind}: R {r_now:.4f} now, {r_fit:.4f} fitted ohm per Steiner um over {int(with_r.sum())} routed nets; "
+                f"wire R per-net error median {r_before[0]:.1%} now, {r_after[0]:.1%} fitted")
+            if c_after[0] > PLACEMENT_MAX_MEDIAN_ERROR or c_after[1] > PLACEMENT_MAX_P90_ERROR:
+                problems.append(f"{kind} C fit misses the extraction (median {c_after[0]:.1%}, "
+                                f"90th percentile {c_after[1]:.1%})")
+            if c_fit <= 0 or r_fit <= 0:
+                problems.append(f"{kind} fitted to zero")
+            fitted[kind] = (r_fit * 1e-3, c_fit * 1e-3)
+            rows.append((kind, len(names), present[kind][0], r_fit * 1e-3, present[kind][1], c_fit * 1e-3,
+                         c_before[0], c_after[0], c_after[1]))
+            ohms = dict(zip([name for name, keep in zip(names, with_r) if keep], observed_r))
+            for name, value, cap in zip(names, length, observed_c):
+                stream.write(f"{name}\t{kind}\t{value:.3f}\t{cap:.4f}\t{c_now * value:.4f}\t{c_fit * value:.4f}\t"
+                             f"{ohms.get(name, 0.0):.3f}\n")
+
+    print(f"{'wire':<7} {'nets':>6} {'R now':>11} {'R fit':>11} {'C now':>11} {'C fit':>11}  kohm/um pF/um")
+    with open(out / "placement_rc.tsv", "w") as stream:
+        stream.write("kind\tnets\tr_now\tr_fit\tc_now_pf_um\tc_fit_pf_um\tc_error_median_now\t"
+                     "c_error_median_fit\tc_error_p90_fit\n")
+        for kind, count, r_now, r_fit, c_now, c_fit, before, after, after_p90 in rows:
+            print(f"{kind:<7} {count:6d} {r_now:11.4e} {r_fit:11.4e} {c_now:11.4e} {c_fit:11.4e}")
+            stream.write(f"{kind}\t{count}\t{r_now:.6e}\t{r_fit:.6e}\t{c_now:.6e}\t{c_fit:.6e}\t"
+                         f"{before:.4f}\t{after:.4f}\t{after_p90:.4f}\n")
+
+    (out / "wire_rc.py").unlink(missing_ok=True)
+    if problems:
+        for problem in problems:
+            log(problem)
+        raise FitError(f"fit rejected, tables in {out}")
+    r_value, c_value = fitted["signal"]
+    r_clock, c_clock = fitted["clock"]
+    (out / "wire_rc.py").write_text(
+        f"# Fitted to OpenRCX on {steiner_odb.name} (Steiner lengths) and {spef.name}\n"
+        f"SIGNAL_WIRE_RC = ({r_value:.3e}, {c_value:.3e})\n"
+        f"# Clock nets: ({r_clock:.3e}, {c_clock:.3e})\n")
+    log(f"tables and proposed values in {out}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--results", default=os.environ.get("RC_FIT_RESULTS", RESULTS))
@@ -196,11 +305,19 @@ def main():
     parser.add_argument("--spef", default=os.environ.get("RC_FIT_SPEF"))
     parser.add_argument("--platform", default="flow/platform.py")
     parser.add_argument("--out", default=os.environ.get("RC_FIT_OUT", "build/checks/rc_fit"))
-    parser.add_argument("--lengths", choices=["routed", "global"], default="routed")
+    parser.add_argument("--lengths", choices=["routed", "global", "placement"], default="routed")
+    parser.add_argument("--routed-odb", help="routed database of the placement fit")
+    parser.add_argument("--liberty-dir", default="build/platform/sky130hd/lib",
+                        help="run-time macro Liberty of the technology set-up, for the placement fit")
     parser.add_argument("--min-length", type=float, default=20.0)
     args = parser.parse_args()
 
     results = project_path(args.results)
+    if args.lengths == "placement":
+        out = project_path(args.out)
+        out.mkdir(parents=True, exist_ok=True)
+        placement_fit(args, results, out)
+        return
     stage = "6_final.odb" if args.lengths == "routed" else "5_1_grt.odb"
     odb = project_path(args.odb) if args.odb else results / stage
     spef = project_path(args.spef) if args.spef else results / "6_final.spef"
@@ -208,7 +325,7 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
 
     # Read the current table and both sides
-    layer_rc, via_r, signal_layer, clock_layer = current_table(project_path(args.platform))
+    layer_rc, via_r, signal_rc, clock_layer = current_table(project_path(args.platform))
     log(f"{args.lengths} wires from {odb}")
     layers, wires = wire_table(odb, args.lengths, out)
     log(f"{len(wires)} nets, layers {' '.join(layers)}")
@@ -330,7 +447,8 @@ def main():
         commands.append(f"set_layer_rc -layer {name} -resistance {r_value:.6e} -capacitance {c_value:.6e}")
     for name, r_now in via_r.items():
         commands.append(f"set_layer_rc -via {name} -resistance {fitted_vias.get(name, r_now):.6e}")
-    commands += ["", f"set_wire_rc -signal -layer {signal_layer}", f"set_wire_rc -clock -layer {clock_layer}"]
+    commands += ["", f"set_wire_rc -signal -resistance {signal_rc[0]:.6e} -capacitance {signal_rc[1]:.6e}",
+                 f"set_wire_rc -clock -layer {clock_layer}"]
     (out / "setRC.tcl").write_text("\n".join(commands) + "\n")
     log(f"tables and proposed values in {out}")
 

@@ -1,4 +1,4 @@
-# Wire per layer for the RC fit
+# Wire per layer, or Steiner length per net, for the RC fit
 
 proc fail {message} {
   puts "rc_fit: $message"
@@ -13,15 +13,63 @@ foreach name {RC_FIT_ODB RC_FIT_WIRES} {
 if {![file isfile $env(RC_FIT_ODB)]} {
   fail "missing file $env(RC_FIT_ODB)"
 }
-read_db $env(RC_FIT_ODB)
 
-# Take the global route or the detailed route
+# Take the global route, the detailed route or the placement estimate
 set source routed
 if {[info exists env(RC_FIT_SOURCE)] && $env(RC_FIT_SOURCE) ne ""} {
   set source $env(RC_FIT_SOURCE)
 }
-if {$source ni {routed global}} {
-  fail "RC_FIT_SOURCE must be routed or global, not $source"
+if {$source ni {routed global placement}} {
+  fail "RC_FIT_SOURCE must be routed, global or placement, not $source"
+}
+
+# The placement estimate needs the timer, so read the Liberty first
+if {$source eq "placement"} {
+  if {![info exists env(RC_FIT_LIBERTY)] || [llength $env(RC_FIT_LIBERTY)] == 0} {
+    fail "RC_FIT_LIBERTY is not set"
+  }
+  foreach path $env(RC_FIT_LIBERTY) {
+    if {![file isfile $path]} {
+      fail "missing file $path"
+    }
+    read_liberty $path
+  }
+}
+read_db $env(RC_FIT_ODB)
+
+# Placement: the Steiner length of each net, as estimate_parasitics -placement
+# builds it, read back as wire capacitance at a known 0.1 fF per um on
+# signal and clock nets alike
+if {$source eq "placement"} {
+  set unit_cap 1.0e-4
+  set_wire_rc -signal -resistance 1.0e-3 -capacitance $unit_cap
+  set_wire_rc -clock -resistance 1.0e-3 -capacitance $unit_cap
+  estimate_parasitics -placement
+  set block [ord::get_db_block]
+  set stream [open $env(RC_FIT_WIRES) w]
+  puts $stream [join {net type signal clock} "\t"]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    set timing_net [sta::find_net [$net getName]]
+    if {$timing_net eq "NULL" || $timing_net eq ""} {
+      fail "net [$net getName] has no timing net"
+    }
+    set length [expr {[$timing_net wire_capacitance [sta::cmd_scene] max] * 1e12 / $unit_cap}]
+    set type [$net getSigType]
+    if {$type eq "CLOCK"} {
+      set row [list [$net getName] $type 0.000 [format %.3f $length]]
+    } else {
+      set row [list [$net getName] $type [format %.3f $length] 0.000]
+    }
+    puts $stream [join $row "\t"]
+    incr count
+  }
+  close $stream
+  puts "rc_fit: wrote $count nets from the placement estimate to $env(RC_FIT_WIRES)"
+  exit 0
 }
 if {$source eq "global" && ![grt::have_routes]} {
   fail "no global routes in $env(RC_FIT_ODB)"
