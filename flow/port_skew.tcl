@@ -264,6 +264,13 @@ proc port_skew_below {inst} {
   return $found
 }
 
+# Registers later than a bound
+proc port_skew_late_count {arrivals bound} {
+  set count 0
+  foreach value [dict values $arrivals] { if {$value > $bound} { incr count } }
+  return $count
+}
+
 proc port_skew_spread {arrivals} {
   set values [dict values $arrivals]
   return [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
@@ -281,7 +288,7 @@ if {[port_skew_setting PORT_SKEW_REGISTERS 1]} {
     if {[port_skew_clock_of $iterm] eq $port_skew_clock} { lappend register_pins "[$inst getName]/CLK" }
   }
   puts "port skew: [llength $register_pins] registers on $port_skew_clock"
-  for {set round 1} {$round <= 12} {incr round} {
+  for {set round 1} {$round <= 30} {incr round} {
     set all {}
     foreach name $register_pins { dict set all $name [port_skew_arrival $name] }
     set ports {}
@@ -296,7 +303,10 @@ if {[port_skew_setting PORT_SKEW_REGISTERS 1]} {
     puts [format "port skew: registers round %d, spread %.3f ns, latest %s at %.3f, port worst %+.3f" \
       $round $spread $latest_name $latest $port_worst]
     if {$spread <= $register_target} break
-    set best ""; set best_spread [expr {$spread - 0.02}]
+    set earliest [tcl::mathfunc::min {*}[dict values $all]]
+    set late_count [port_skew_late_count $all [expr {$earliest + $register_target}]]
+    set best ""; set best_spread [expr {$spread - 0.02}]; set best_late $late_count
+    set fallback ""; set fallback_late $late_count
     foreach inst [port_skew_path [[$port_skew_block findInst [file dirname $latest_name]] findITerm CLK]] {
       if {![string match delaybuf_* [$inst getName]]} continue
       set name [$inst getName]
@@ -306,12 +316,25 @@ if {[port_skew_setting PORT_SKEW_REGISTERS 1]} {
         if {[dict exists $predicted $pin]} { dict set predicted $pin [expr {[dict get $all $pin] - $delay}] }
       }
       set new_spread [port_skew_spread $predicted]
+      set new_late [port_skew_late_count $predicted [expr {$earliest + $register_target}]]
       set predicted_ports {}
       foreach pin $port_skew_pins { dict set predicted_ports $pin [dict get $predicted $pin] }
       lassign [port_skew_figures $predicted_ports] new_mean new_port_worst
-      if {$new_spread < $best_spread && abs($new_port_worst) <= $port_bar} {
-        set best $inst; set best_spread $new_spread; set best_delay $delay
+      if {abs($new_port_worst) > $port_bar} continue
+      if {$new_spread < $best_spread} {
+        set best $inst; set best_spread $new_spread; set best_delay $delay; set best_late $new_late
       }
+      if {$new_spread <= $spread + 0.001 && $new_late < $fallback_late} {
+        set fallback $inst; set fallback_spread $new_spread; set fallback_delay $delay; set fallback_late $new_late
+      }
+    }
+    # A removal that narrows the spread comes first. Where several branches
+    # share the latest arrival none does (run r8: u_status_sync and the
+    # stream input's search_row both at 5.71 ns), and the one that leaves
+    # the fewest registers later than the earliest plus the target, without
+    # widening the spread, is taken instead.
+    if {$best eq "" && $fallback ne ""} {
+      set best $fallback; set best_spread $fallback_spread; set best_delay $fallback_delay; set best_late $fallback_late
     }
     if {$best eq ""} {
       puts "port skew: no delay buffer above $latest_name narrows the register spread"
@@ -325,8 +348,8 @@ if {[port_skew_setting PORT_SKEW_REGISTERS 1]} {
     foreach iterm [$out_net getITerms] {
       if {[$iterm isInputSignal]} { lappend loads $iterm }
     }
-    puts [format "port skew: %s removed (%.3f ns, %d loads moved), predicted register spread %.3f ns" \
-      [$best getName] $best_delay [llength $loads] $best_spread]
+    puts [format "port skew: %s removed (%.3f ns, %d loads moved), predicted register spread %.3f ns, %d of %d registers late" \
+      [$best getName] $best_delay [llength $loads] $best_spread $best_late $late_count]
     $input disconnect
     $output disconnect
     foreach iterm $loads {
@@ -351,10 +374,12 @@ if {[port_skew_setting PORT_SKEW_REGISTERS 1]} {
 # bars of 0.5 and 0.3 ns. Each added stage is a clkbuf_16, as the tree
 # builder's own delay buffers are (about 0.22 ns at the slow corner), placed
 # on the cell that it feeds. A candidate is the register's own clock pin or a
-# tree buffer on its clock path below any clock gate. The one that leaves the
-# fewest registers of the group earlier than the group's latest less its
-# target is taken (the larger part of the tree on a tie), provided that no
-# register then passes the latest of its group. The targets are held below
+# tree buffer on its clock path below any clock gate. The one that most
+# reduces the group's shortfall (the sum, over its registers earlier than
+# the group's latest less its target, of how much earlier they are) is
+# taken, provided that no register then passes the latest of its group.
+# Up to 60 stages go in (40 stopped the port registers at 0.228 ns in the
+# first trial of run r9, still narrowing). The targets are held below
 # the project's bars at this stage's placement estimate, since routing
 # widened both spreads in run r6 (registers 0.503 to 0.585 ns, ports 0.394 to
 # 0.500): EARLY_REGISTER_TARGET 0.34 ns, EARLY_PORT_TARGET 0.16 ns. On the r6
@@ -391,7 +416,7 @@ proc port_skew_early {clock registers ports register_target port_target} {
   set block [ord::get_db_block]
   set inserted 0
   set stage $::port_skew_stage
-  for {set round 1} {$round <= 40} {incr round} {
+  for {set round 1} {$round <= 60} {incr round} {
     set arrivals {}
     foreach name $registers { dict set arrivals $name [port_skew_arrival $name] }
     set register_spread [port_skew_spread_of $arrivals $registers]
@@ -411,10 +436,14 @@ proc port_skew_early {clock registers ports register_target port_target} {
     set port_max [tcl::mathfunc::max {*}[lmap pin $ports {dict get $arrivals $pin}]]
     set group_max [expr {$register_over ? $register_max : $port_max}]
     set early_count 0
+    set deficit 0.0
     set earliest ""; set low 1e9
     foreach name $group {
       set value [dict get $arrivals $name]
-      if {$value < $group_max - $target} { incr early_count }
+      if {$value < $group_max - $target} {
+        incr early_count
+        set deficit [expr {$deficit + $group_max - $target - $value}]
+      }
       if {$value < $low} { set low $value; set earliest $name }
     }
     set clock_iterm [[$block findInst [file dirname $earliest]] findITerm CLK]
@@ -427,7 +456,7 @@ proc port_skew_early {clock registers ports register_target port_target} {
       if {![regexp {__clkbuf_} $master]} break
       lappend candidates [list [$inst findITerm A] [port_skew_below $inst]]
     }
-    set best ""; set best_count $early_count
+    set best ""; set best_count $early_count; set best_deficit [expr {$deficit - 0.01}]
     foreach candidate $candidates {
       lassign $candidate iterm below
       set predicted $arrivals
@@ -437,16 +466,24 @@ proc port_skew_early {clock registers ports register_target port_target} {
       if {[tcl::mathfunc::max {*}[lmap pin $registers {dict get $predicted $pin}]] > $register_max + 0.005} continue
       if {[tcl::mathfunc::max {*}[lmap pin $ports {dict get $predicted $pin}]] > $port_max + 0.005} continue
       set count 0
+      set new_deficit 0.0
       foreach name $group {
-        if {[dict get $predicted $name] < $group_max - $target} { incr count }
+        set value [dict get $predicted $name]
+        if {$value < $group_max - $target} {
+          incr count
+          set new_deficit [expr {$new_deficit + $group_max - $target - $value}]
+        }
       }
-      # Fewest early registers left; on a tie, the larger part of the tree
-      if {$count < $best_count || ($best ne "" && $count == $best_count && [llength $below] > $best_below)} {
-        set best $iterm; set best_count $count; set best_below [llength $below]
+      # Most of the early registers' shortfall made good. Counting only
+      # the registers brought past the bound, as run r7 did, stops where one
+      # stage lifts none of them far enough (run r8: the ring clock's
+      # earliest port register 0.53 ns before its latest).
+      if {$new_deficit < $best_deficit} {
+        set best $iterm; set best_count $count; set best_below [llength $below]; set best_deficit $new_deficit
       }
     }
     if {$best eq ""} {
-      puts "port skew: no stage above $earliest moves it without passing the latest register"
+      puts "port skew: no stage above $earliest lifts the early registers without passing the latest register"
       break
     }
     incr ::port_skew_inserted

@@ -206,7 +206,9 @@ def placement_fit(args, results, out):
     # uses them, for signal and clock nets apart
     module = platform_module(project_path(args.platform))
     layer_rc = dict(module.LAYER_RC)
-    present = {"signal": module.SIGNAL_WIRE_RC, "clock": layer_rc[module.CLOCK_WIRE_LAYER]}
+    # A set-up from before the signal fit names a layer instead
+    signal_rc = getattr(module, "SIGNAL_WIRE_RC", None) or layer_rc[module.SIGNAL_WIRE_LAYER]
+    present = {"signal": signal_rc, "clock": layer_rc[module.CLOCK_WIRE_LAYER]}
     steiner_odb = project_path(args.odb) if args.odb else results / "4_cts.odb"
     routed_odb = project_path(args.routed_odb) if args.routed_odb else results / "6_final.odb"
     spef = project_path(args.spef) if args.spef else results / "6_final.spef"
