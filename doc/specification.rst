@@ -230,17 +230,19 @@ design still meets the period.
      - +0.6 ns worst slack
      - none
      - The ideal view lacks the tree's skew between launch and capture. The
-       register skew target is 0.5 ns at the slow corner, and the fitted layer
-       RC leaves about 9% median error in net capacitance, worth about 0.1 ns
+       register skew target is 0.5 ns at the slow corner, and the
+       placement estimate's signal wire C, fitted to extraction since run r8,
+       leaves about 11% median error in net capacitance, worth about 0.1 ns
        on the longest wire-dominated paths. The skew target is met since
-       run r7 (0.490 ns; 0.585 ns in r6, 1.058 ns in r4), but the margin was
-       not enough alone: run r2 lost 1.12 ns from placement (+1.84 ns) to
-       routing (+0.72 ns) with a measured register skew of 1.12 ns, run r4
-       lost 1.20 ns (+1.92 to +0.725 ns) with 1.058 ns, and run r7 lost
-       1.26 ns (+1.92 to +0.664 ns) with 0.490 ns. Most of the loss is the
-       placement estimate's load on high-fanout nets, 25 to 55% under the
-       extracted load on the worst paths (run r6); all runs ended positive
-       only because placement had more than the margin.
+       run r7 (0.404 ns in r9, 0.490 ns in r7; 0.585 ns in r6, 1.058 ns in
+       r4), but the margin was not enough alone before the fit: run r2 lost
+       1.12 ns from placement (+1.84 ns) to routing (+0.72 ns) with a
+       measured register skew of 1.12 ns, run r4 lost 1.20 ns (+1.92 to
+       +0.725 ns) with 1.058 ns, and run r7 lost 1.26 ns (+1.92 to +0.664 ns)
+       with 0.490 ns, most of it the placement estimate's load on
+       high-fanout nets, 25 to 55% under the extracted load on the worst
+       paths (run r6). With the fitted C, run r9 lost 0.62 ns (+1.74 to
+       +1.120 ns) with 0.404 ns, about the 0.6 ns of this margin.
    * - Clock tree, after the SDC is read again
      - 0.1 ns (``SETUP_SLACK_MARGIN``)
      - 0.15 ns (``HOLD_SLACK_MARGIN``)
