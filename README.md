@@ -174,6 +174,7 @@ depends on them.
 | `make fourstate` | Four-state simulation: no control output unknown after reset |
 | `make scan-shift` | Shift simulation through every scan chain of the final netlist |
 | `make cts route finish` | Clock tree, routing, fill and GDS |
+| `make rc-fit`, `make rc-fit-placement` | Fit the per-layer RC (routed lengths) and the placement estimate's wire RC (Steiner lengths) to the final SPEF; part of the own checks |
 | `make own-checks` | The own checks on the routed, extracted database |
 | `make eco` | ECO round on the routed database with sign-off's extraction (does not converge, not in the sign-off chain) |
 | `make signoff` | Everything, then the whole sign-off run and the own checks |
