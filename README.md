@@ -155,9 +155,10 @@ The test command is `bash .ci/run`. It runs the reference model's
 self-test, `signoff run signoff/galago_ivtc.toml --only
 lock,design,bench,coverage,mutants`, the flow through placement,
 `signoff run --early` on the placed database, and the floorplan and scan check.
-It passed in 32 minutes with `CI_THREADS=8` on a fresh clone of ef4d5cb,
-with an empty `HOME`, and in 24 minutes with `CI_THREADS=6` on 0e15b5f,
-beside other runs (`CI_THREADS` sets the count, 8 by default). It does not run the clock tree, routing or the whole sign-off run,
+It passed in 23 minutes with `CI_THREADS=8` on a fresh clone of d554ed5
+(the r9 record), with an empty `HOME` and no other environment than `PATH`,
+`PDK_ROOT` and `FLOW_HOME`, beside another run, and before that in 32
+minutes on ef4d5cb (`CI_THREADS` sets the count, 8 by default). It does not run the clock tree, routing or the whole sign-off run,
 which `make signoff` does. In run r9 the stages took: placement 26 minutes
 on 8 threads (r8), the tree 17 minutes on 6 threads, global routing 10 and
 detailed routing 51 on 7 threads, finishing 4, and the whole sign-off run 34
