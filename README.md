@@ -119,11 +119,12 @@ Open:
   capacitance bar. The slack misses left are all on the safe side: long
   buffered wires, which run on met3 and met4 at about 0.14 fF per um, read
   too slow at the fitted 0.177, and the enable of a clock gate that the tree
-  stage moves 600 um (`_71434_`) is repaired only at global route. Timed on
-  r9's own databases, a signal C of 0.160 to 0.166 fF per um would leave one
-  endpoint beyond the bar, that enable (`runs/r9/slack_prediction.txt`); a
-  repair of slew and load after the tree step would cover it. Neither has
-  been run.
+  stage moves 600 um (`_71434_`) is repaired only at global route. A trial
+  run, r10 (`runs/r10/trial.patch`: signal C 0.166 fF per um and a repair
+  of slew and load after the tree step), passed the slack correlation (0
+  beyond, mean -0.145 ns), but its tree failed the own clock report (0.579
+  ns over the registers, 0.488 ns port spread) and it had no sign-off run,
+  so it is not on main.
 - The ECO round (`make eco`) is written but does not work: on the r3
   database its detailed route began from 58,714 violations that did not
   fall, then stopped with DRT-1231. It is not in the sign-off chain, and runs
@@ -134,8 +135,10 @@ Open:
   diode load is handled by sizing up drivers directly. At 20% it runs
   before the tree (23 seconds).
 - The tree step adds stages in `clkbuf_16` steps of about 0.22 ns, so the
-  port registers of `core_clk` stopped at 0.237 ns by its own estimate
-  (target 0.16): one stage more would have passed the latest register.
+  port registers of `core_clk` stopped at 0.237 ns by its own estimate in r9
+  (target 0.16): one stage more would have passed the latest register. On
+  the r10 trial's placement it ended at 0.362 ns, and the routed clock
+  report failed; the step does not yet reach its targets on every placement.
 - Three mutants survive the bench (`doc/verification.rst`, Surviving
   mutants): two change only the reset-to-ready cycle count, which the
   interface document does not fix, and one is argued equivalent at the ports
