@@ -117,8 +117,8 @@ Open:
   net's coupling to its neighbours differs, and global routing adds its own
   length error; no layer RC estimate on global routes can reach the
   capacitance bar. The slack misses left are all on the safe side: long
-  buffered wires, which run on met3 and met4 at about 0.14 fF per um, read
-  too slow at the fitted 0.177, and the enable of a clock gate that the tree
+  buffered wires (0.138 fF per Steiner um extracted over 500 um, on r9) read
+  too slow at the fitted median of 0.177, and the enable of a clock gate that the tree
   stage moves 600 um (`_71434_`) is repaired only at global route. A trial
   run, r10 (`runs/r10/trial.patch`: signal C 0.166 fF per um and a repair
   of slew and load after the tree step), passed the slack correlation (0
