@@ -14,6 +14,13 @@ source $::env(FLOW_DIR)/clock_nets.tcl
 # Bring the port registers of core_clk near their mean arrival (flow/port_skew.tcl)
 source $::env(FLOW_DIR)/port_skew.tcl
 
+# Repair slew, load and wire length after the tree step. The tree stage
+# moves clock gates that synthesis inferred, away from their enables'
+# drivers: in runs r7 and r9 one such enable (_71434_/GATE) read 1.6 ns
+# worse after the tree than routed, until global routing repaired it.
+estimate_parasitics -placement
+repair_design_helper
+
 # Read the constraints again now that the tree is built, so that port budgets count from the real clock arrival
 set ::clock_tree_built 1
 source $::env(PROJECT_SDC)

@@ -42,18 +42,21 @@ VIA_R = {
 # Wire R (kohm/um) and C (pF/um) per um of a net's Steiner length, which
 # estimate_parasitics -placement uses from placement to the clock tree.
 # Signal nets: fitted by scripts/rc_fit.py --lengths placement to OpenRCX
-# extraction of run r7 (the Steiner lengths of its tree database against its
-# final SPEF, 11,563 signal nets of 20 um or more). Extraction carries 0.177
-# fF per Steiner um at the median, flat over fanout (0.171 to 0.183 from two
-# to over twenty pins), against the 0.138 of met2 used before; the per-net C
-# error falls from a median of 23.0% to 11.0%. R is the wire's own, from the
-# routed per-layer lengths and the layer table above, since a via sits in
-# series with one pin and adds no delay along the wire: 1.235 ohm per Steiner
-# um at the median, against met2's 1.223.
+# extraction (the Steiner lengths of the tree database against the final
+# SPEF, signal nets of 20 um or more). Extraction carried 0.177 fF per
+# Steiner um at the median on run r7 and 0.178 on r9, flat over fanout,
+# against the 0.138 of met2 used before r8. The long buffered wires that
+# bind setup carry less (0.138 over 500 um on r9), and at the median the
+# post-tree slack of the worst endpoints read too slow by up to 0.54 ns.
+# C is set to 0.166, where the slack prediction on r9's databases centred
+# (trial r10: no endpoint of the 100 worst beyond 0.4 ns). R is the wire's
+# own, from the routed per-layer lengths and the layer table above, since a
+# via sits in series with one pin and adds no delay along the wire: 1.235
+# ohm per Steiner um at the median, against met2's 1.223.
 # Clock nets keep met3's layer values. Their fit gives 0.161 fF per um (16%
 # under met3's), but the tree step's targets (flow/port_skew.tcl) were set
 # against the present estimate, and launch and capture clocks move together.
-SIGNAL_WIRE_RC = (1.235e-03, 1.770e-04)
+SIGNAL_WIRE_RC = (1.235e-03, 1.660e-04)
 CLOCK_WIRE_LAYER = "met3"
 
 # Layer limits

@@ -365,27 +365,29 @@ if {[port_skew_setting PORT_SKEW_REGISTERS 1]} {
   puts "port skew: $port_skew_register_removed delay buffers removed for the register spread"
 }
 
-# Early registers: a clock buffer in front of the lowest part of the tree
-# that holds the earliest register, while the spread narrows. Taking delay
-# out (above) leaves the earliest registers where the tree put them: in run
-# r6 the register spread of core_clk stopped at 0.585 ns at the slow corner
-# after routing, with u_line_store.gather_n[9] at 4.270 ns below no delay
-# buffer, and the port-register spread at 0.500 ns, against the project's
-# bars of 0.5 and 0.3 ns. Each added stage is a clkbuf_16, as the tree
-# builder's own delay buffers are (about 0.22 ns at the slow corner), placed
-# on the cell that it feeds. A candidate is the register's own clock pin or a
-# tree buffer on its clock path below any clock gate. The one that most
-# reduces the group's shortfall (the sum, over its registers earlier than
-# the group's latest less its target, of how much earlier they are) is
-# taken, provided that no register then passes the latest of its group.
-# Up to 60 stages go in (40 stopped the port registers at 0.228 ns in the
-# first trial of run r9, still narrowing). The targets are held below
-# the project's bars at this stage's placement estimate, since routing
-# widened both spreads in run r6 (registers 0.503 to 0.585 ns, ports 0.394 to
-# 0.500): EARLY_REGISTER_TARGET 0.34 ns, EARLY_PORT_TARGET 0.16 ns. On the r6
-# tree this phase added 35 stages and reached 0.299 and 0.212 ns; the ring
-# clock's port registers went from 0.370 to 0.172 ns with one stage.
-# PORT_SKEW_EARLY = 0 leaves this phase out.
+# Early registers: clock stages in front of the parts of the tree that hold
+# the earliest registers. Taking delay out (above) leaves the earliest
+# registers where the tree put them: in run r6 the register spread of
+# core_clk stopped at 0.585 ns at the slow corner after routing, against the
+# project's bars of 0.5 ns over the registers and 0.3 ns over the port
+# registers. Each stage is a clkbuf_16, as the tree builder's own delay
+# buffers are (about 0.22 ns at the slow corner), placed on the cell that it
+# feeds. A candidate is an early register's clock pin, or a clock buffer or
+# clock gate on its clock path up to the first other cell. Each is scored by
+# the shortfall that one stage makes good (over its registers earlier than
+# their group's latest less the group's target, port registers weighted 20
+# times), and is left out if a register below it would pass its group's
+# latest. Every round takes the best candidates on disjoint subtrees, then
+# times the tree again. One stage a round, as runs r6 to r9 did, took 50
+# rounds on the r9 tree and ran out of its 60 on the placement of trial r10
+# (0.362 ns over the port registers); in rounds of disjoint stages that
+# placement reached 0.342 ns over the registers and 0.212 ns over the port
+# registers in three rounds with 65 stages. The targets are held below the
+# bars at this stage's placement estimate, since routing widened both
+# spreads in run r6 (registers 0.503 to 0.585 ns, ports 0.394 to 0.500):
+# EARLY_REGISTER_TARGET 0.34 ns, EARLY_PORT_TARGET 0.16 ns. The ring clock's
+# port registers get the same treatment, its other registers only held to
+# their latest. PORT_SKEW_EARLY = 0 leaves this phase out.
 
 proc port_skew_insert {iterm index} {
   set block [ord::get_db_block]
@@ -416,81 +418,98 @@ proc port_skew_early {clock registers ports register_target port_target} {
   set block [ord::get_db_block]
   set inserted 0
   set stage $::port_skew_stage
-  for {set round 1} {$round <= 60} {incr round} {
+  set port_set {}
+  foreach pin $ports { dict set port_set $pin 1 }
+  for {set round 1} {$round <= $::port_skew_early_rounds} {incr round} {
     set arrivals {}
     foreach name $registers { dict set arrivals $name [port_skew_arrival $name] }
     set register_spread [port_skew_spread_of $arrivals $registers]
     set port_spread [port_skew_spread_of $arrivals $ports]
     puts [format "port skew: early round %d on %s, register spread %.3f ns, port spread %.3f ns" \
       $round $clock $register_spread $port_spread]
-    set register_over [expr {$register_spread > $register_target}]
-    set port_over [expr {$port_spread > $port_target}]
-    if {!$register_over && !$port_over} break
+    if {$register_spread <= $register_target && $port_spread <= $port_target} break
 
-    # The group over its target, and its registers earlier than its latest
-    # by more than the target: each round moves some of them, without
-    # pushing any register of either group past its group's latest
-    set group [expr {$register_over ? $registers : $ports}]
-    set target [expr {$register_over ? $register_target : $port_target}]
+    # Bounds: a register earlier than its group's latest less the target is early
     set register_max [tcl::mathfunc::max {*}[lmap pin $registers {dict get $arrivals $pin}]]
     set port_max [tcl::mathfunc::max {*}[lmap pin $ports {dict get $arrivals $pin}]]
-    set group_max [expr {$register_over ? $register_max : $port_max}]
-    set early_count 0
-    set deficit 0.0
-    set earliest ""; set low 1e9
-    foreach name $group {
+    set register_bound [expr {$register_max - $register_target}]
+    set port_bound [expr {$port_max - $port_target}]
+    set early {}
+    foreach name $registers {
       set value [dict get $arrivals $name]
-      if {$value < $group_max - $target} {
-        incr early_count
-        set deficit [expr {$deficit + $group_max - $target - $value}]
-      }
-      if {$value < $low} { set low $value; set earliest $name }
+      set short [expr {max(0.0, $register_bound - $value)}]
+      set port_short 0.0
+      if {[dict exists $port_set $name]} { set port_short [expr {max(0.0, $port_bound - $value)}] }
+      if {$short > 0.0 || $port_short > 0.0} { dict set early $name [list $short $port_short] }
     }
-    set clock_iterm [[$block findInst [file dirname $earliest]] findITerm CLK]
 
-    # Candidates: the register's clock pin, then each tree buffer above it up
-    # to the first clock gate
-    set candidates [list [list $clock_iterm [list $earliest]]]
-    foreach inst [port_skew_path $clock_iterm] {
-      set master [[$inst getMaster] getName]
-      if {![regexp {__clkbuf_} $master]} break
-      lappend candidates [list [$inst findITerm A] [port_skew_below $inst]]
-    }
-    set best ""; set best_count $early_count; set best_deficit [expr {$deficit - 0.01}]
-    foreach candidate $candidates {
-      lassign $candidate iterm below
-      set predicted $arrivals
-      foreach pin $below {
-        if {[dict exists $predicted $pin]} { dict set predicted $pin [expr {[dict get $arrivals $pin] + $stage}] }
+    # Candidates: each early register's clock pin and every clock buffer or
+    # clock gate above it, scored by the shortfall that one stage makes good
+    set below_of {}
+    set scores {}
+    dict for {name shorts} $early {
+      set clock_iterm [[$block findInst [file dirname $name]] findITerm CLK]
+      set nodes [list [list pin:$name $clock_iterm [list $name]]]
+      foreach inst [port_skew_path $clock_iterm] {
+        set master [[$inst getMaster] getName]
+        if {[regexp {__clkbuf_} $master]} {
+          set input [$inst findITerm A]
+        } elseif {[string match *dlclkp* $master]} {
+          set input [$inst findITerm CLK]
+        } else break
+        set key inst:[$inst getName]
+        if {![dict exists $below_of $key]} { dict set below_of $key [port_skew_below $inst] }
+        lappend nodes [list $key $input [dict get $below_of $key]]
       }
-      if {[tcl::mathfunc::max {*}[lmap pin $registers {dict get $predicted $pin}]] > $register_max + 0.005} continue
-      if {[tcl::mathfunc::max {*}[lmap pin $ports {dict get $predicted $pin}]] > $port_max + 0.005} continue
-      set count 0
-      set new_deficit 0.0
-      foreach name $group {
-        set value [dict get $predicted $name]
-        if {$value < $group_max - $target} {
-          incr count
-          set new_deficit [expr {$new_deficit + $group_max - $target - $value}]
+      foreach node $nodes {
+        lassign $node key input below
+        if {[dict exists $scores $key]} continue
+        set feasible 1
+        set gain 0.0
+        set port_gain 0.0
+        foreach pin $below {
+          if {![dict exists $arrivals $pin]} continue
+          set value [expr {[dict get $arrivals $pin] + $stage}]
+          if {$value > $register_max + 0.005} { set feasible 0; break }
+          if {[dict exists $port_set $pin] && $value > $port_max + 0.005} { set feasible 0; break }
+          if {[dict exists $early $pin]} {
+            lassign [dict get $early $pin] short port_short
+            set gain [expr {$gain + min($stage, $short)}]
+            set port_gain [expr {$port_gain + min($stage, $port_short)}]
+          }
         }
-      }
-      # Most of the early registers' shortfall made good. Counting only
-      # the registers brought past the bound, as run r7 did, stops where one
-      # stage lifts none of them far enough (run r8: the ring clock's
-      # earliest port register 0.53 ns before its latest).
-      if {$new_deficit < $best_deficit} {
-        set best $iterm; set best_count $count; set best_below [llength $below]; set best_deficit $new_deficit
+        if {!$feasible} { dict set scores $key -1.0; continue }
+        dict set scores $key [expr {$gain + $::port_skew_port_weight * $port_gain}]
+        dict set below_of $key $below
+        dict set input_of $key $input
       }
     }
-    if {$best eq ""} {
-      puts "port skew: no stage above $earliest lifts the early registers without passing the latest register"
+
+    # Stages on disjoint subtrees, best first
+    set order [lsort -real -decreasing -stride 2 -index 1 $scores]
+    set taken {}
+    set chosen {}
+    foreach {key score} $order {
+      if {$score < 0.01} break
+      set below [dict get $below_of $key]
+      set overlap 0
+      foreach pin $below { if {[dict exists $taken $pin]} { set overlap 1; break } }
+      if {$overlap} continue
+      foreach pin $below { dict set taken $pin 1 }
+      lappend chosen $key
+      if {[llength $chosen] >= $::port_skew_batch} break
+    }
+    if {![llength $chosen]} {
+      puts "port skew: no stage lifts the early registers of $clock without passing the latest register"
       break
     }
-    incr ::port_skew_inserted
-    puts [format "port skew: stage clock_delay_buf_%d in front of %s/%s (%d registers below), %d of %d early registers left by prediction" \
-      $::port_skew_inserted [[$best getInst] getName] [[$best getMTerm] getName] $best_below $best_count $early_count]
-    port_skew_insert $best $::port_skew_inserted
-    incr inserted
+    foreach key $chosen {
+      incr ::port_skew_inserted
+      port_skew_insert [dict get $input_of $key] $::port_skew_inserted
+      incr inserted
+    }
+    puts [format "port skew: %d stages added on %s, %d early registers before them" \
+      [llength $chosen] $clock [dict size $early]]
     sta::network_changed
     estimate_parasitics -placement
   }
