@@ -520,6 +520,9 @@ set ::port_skew_inserted 0
 if {[port_skew_setting PORT_SKEW_EARLY 1]} {
   set ::port_skew_stage [port_skew_setting PORT_SKEW_STAGE 0.22]
   set ::port_skew_stage_cell [port_skew_setting PORT_SKEW_STAGE_CELL sky130_fd_sc_hd__clkbuf_16]
+  set ::port_skew_early_rounds [port_skew_setting PORT_SKEW_EARLY_ROUNDS 12]
+  set ::port_skew_batch [port_skew_setting PORT_SKEW_BATCH 400]
+  set ::port_skew_port_weight [port_skew_setting PORT_SKEW_PORT_WEIGHT 20]
   if {![info exists register_pins]} { port_skew_fail "the early phase needs the register phase's list" }
   port_skew_early $port_skew_clock $register_pins $port_skew_pins \
     [port_skew_setting EARLY_REGISTER_TARGET 0.34] [port_skew_setting EARLY_PORT_TARGET 0.16]
