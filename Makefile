@@ -154,8 +154,7 @@ $(RESULTS)/6_final.gds: $(STAMPS)/finish.sha256
 # ECO round on the routed database with sign-off's own extraction, then
 # finishing again (flow/eco.tcl). It runs once for each routed database: the
 # stamp holds the hashes of the database it wrote and of its scripts.
-# Not in the sign-off chain: on the r3 database its detailed route started
-# from 58,714 violations that did not fall, and then stopped with DRT-1231.
+# Not in the sign-off chain, since runs r6 to r11 left no violation for it.
 ECO_SIGNOFF ?= build/signoff/eco_extraction
 ECO_HASH = sha256sum $(RESULTS)/5_route.odb flow/eco.tcl flow/backend.mk | sha256sum
 

@@ -6,13 +6,15 @@
 # same numbers, then routes only the nets that changed. The database before the
 # round is kept as 5_route_pre_eco.odb, and 5_route.odb is written in its
 # place, so that the flow's finishing steps make the GDS and final views.
-# On the r2 database it repaired 7 capacitance and most slew misses and 2
-# hold endpoints, and the detailed route then stopped with DRT-1231 (a pin
-# without an access point). On the r3 database, with the neighbours' nets
-# freed as well, it resized 25 cells and routed 496 nets again, but the
-# detailed route started from 58,714 violations that did not fall in two
-# iterations, stopped with DRT-1231, and after the retry began from 116,658.
-# The round is therefore not part of make signoff.
+# Every cell that was placed before the round stays LOCKED until the route is
+# done. Earlier versions unlocked them ahead of detailed_placement and ran
+# repair_antennas with a 30% ratio margin: on the r9 database that inserted
+# 32 diodes, the legalizer moved cells under existing wires, and the first
+# router pass found 1,146 violations (58,714 on r3, which then stopped with
+# DRT-1231). With the cells held and one antenna pass without margin, a round
+# on r9 resized one cell, routed 5 nets again, and the router went from 920
+# violations in its first pass (shapes of untouched nets that it reads back
+# from the database) to 1 after its fourth.
 
 proc eco_fail {message} {
   utl::error FLW 910 "eco: $message"
@@ -79,31 +81,6 @@ foreach inst [$block getInsts] {
   set placed([$inst getName]) "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
 }
 
-# Cells whose boxes meet a window, in database units, from a grid of bins
-set eco_bin [expr {50 * [$block getDbUnitsPerMicron]}]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  for {set bx [expr {[$box xMin] / $eco_bin}]} {$bx <= [$box xMax] / $eco_bin} {incr bx} {
-    for {set by [expr {[$box yMin] / $eco_bin}]} {$by <= [$box yMax] / $eco_bin} {incr by} {
-      lappend eco_bins($bx,$by) $inst
-    }
-  }
-}
-proc eco_insts_in {x0 y0 x1 y1} {
-  set found {}
-  for {set bx [expr {$x0 / $::eco_bin}]} {$bx <= $x1 / $::eco_bin} {incr bx} {
-    for {set by [expr {$y0 / $::eco_bin}]} {$by <= $y1 / $::eco_bin} {incr by} {
-      if {![info exists ::eco_bins($bx,$by)]} continue
-      foreach inst $::eco_bins($bx,$by) {
-        set box [$inst getBBox]
-        if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} continue
-        dict set found $inst 1
-      }
-    }
-  }
-  return [dict keys $found]
-}
-
 # Repair slew and load, then hold
 global_route -start_incremental
 # Small margins: the parasitics are sign-off's own. The back end's 50% slew
@@ -112,43 +89,21 @@ set eco_slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLE
 set eco_cap_margin [expr {[info exists ::env(ECO_CAP_MARGIN)] ? $::env(ECO_CAP_MARGIN) : 10}]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
-foreach inst $locked {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
+# Place only the new and resized cells, beside the locked ones
 detailed_placement
 
-# Route again every net whose pins changed, and the nets of the cells beside
-# each new, resized or moved cell: on the r2 database the router stopped with
-# DRT-1231 (a pin without an access point) at place5504/X, a cell that the
-# round had not touched, whose pin access the new neighbours had changed
+# Route again every net whose pins changed
 set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
   if {![info exists placed($name)] || $placed($name) ne $now} { lappend changed $inst }
 }
-set halo [expr {5 * [$block getDbUnitsPerMicron]}]
-set neighbour_nets {}
-foreach inst $changed {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $halo}]
-  set y0 [expr {[$box yMin] - $halo}]
-  set x1 [expr {[$box xMax] + $halo}]
-  set y1 [expr {[$box yMax] + $halo}]
-  foreach other [eco_insts_in $x0 $y0 $x1 $y1] {
-    foreach iterm [$other getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} { dict set neighbour_nets [$net getName] 1 }
-    }
-  }
-}
 set touched 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
   set name [$net getName]
-  if {[info exists before($name)] && $before($name) eq [net_signature $net] && ![dict exists $neighbour_nets $name]} continue
+  if {[info exists before($name)] && $before($name) eq [net_signature $net]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -157,7 +112,8 @@ foreach net [$block getNets] {
 }
 puts "eco: [llength $changed] cells new, resized or moved; $touched nets to route again"
 global_route -end_incremental
-repair_antennas -iterations 3 -ratio_margin 30
+# Repair antennas once, without margin, since the routing source is now the detailed route
+repair_antennas -iterations 1
 # The router can still stop with DRT-1231 at a pin that no edit touched (on
 # r3: clkbuf_1_0__f__35024_/X). The sky130hd closing notes met the same: the
 # wires of those nets are destroyed as well and the route is run again. The
@@ -198,7 +154,21 @@ for {set attempt 1} {1} {incr attempt} {
   }
   puts "eco: attempt $attempt stopped with DRT-1231; $freed more nets to route again"
 }
-check_antennas
+
+# Stop on any violation that the router left
+need_file $::env(REPORTS_DIR)/5_eco_drc.rpt
+set stream [open $::env(REPORTS_DIR)/5_eco_drc.rpt]
+set left [regexp -all {violation type:} [read $stream]]
+close $stream
+if {$left} { eco_fail "detailed route left $left violations, see $::env(REPORTS_DIR)/5_eco_drc.rpt" }
+if {[check_antennas]} { eco_fail "antenna violations remain after the route" }
+
+# Release the cells that the round held
+foreach inst $locked {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
 
 # Fill and connect
 filler_placement $::env(FILL_CELLS)
