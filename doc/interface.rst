@@ -661,6 +661,12 @@ agree on the configuration after the reset. ``STATUS`` [0] reads 0 from the
 core's reset until the core has applied that commit. While the ring is held
 in reset the core therefore also holds off the stream. A transfer in flight
 when the core reset arrives is completed or repeated, never half applied.
+If you hold ``core_rst_n`` low for at least four ``ring_clk`` cycles while
+``ring_rst_n`` is high, the ring's transfer already waits at the release, and
+``s_axis_tready`` rises on the sixth rising edge of ``core_clk`` after the
+release, whatever the core was doing when the reset arrived. After a shorter
+reset it rises no earlier, and a release close to an edge, inside the
+synchronizer's recovery or removal time, can add one cycle.
 
 Ring reset alone. The register file and snapshot return to their defaults,
 and the ring commits them on its own when it leaves reset. The core keeps its

@@ -110,6 +110,14 @@ the first offered beat of each line to its last accepted beat. The workload
 run prints the largest of each as ``FIGURE map_latency_cycles N`` and
 ``FIGURE line_cycles N``.
 
+After every release of ``core_rst_n`` the bench counts the rising edges of
+``core_clk`` up to the one that raises ``s_axis_tready``, and checks the count
+against *Galago-IVTC interface* (Resets). The rise must never come earlier
+than stated, and after a reset long enough for the ring's transfer to wait, it
+must come on the stated edge. The bench releases a core reset alone at a
+falling edge of ``core_clk``, half a cycle away from the rising edges, so the
+extra cycle of a release close to an edge does not arise.
+
 The bench is also the ring: it drives ``ring_in`` as the previous analyzer
 and takes ``ring_out`` as the next one, where each frame returns with the
 done bit set. Frames addressed to other analyzers (hop count above 0) pass
@@ -140,7 +148,7 @@ Runs
    * - ``workload``
      - Fields of W = 1,920 and H = 8 at the 1080i line period of 2,400 cycles: 3:2 film until the frame locks, 2:2 film, video, and 2:2 film with a ticker. It prints the marks and the figures ``line_cycles`` and ``map_latency_cycles``
    * - ``core_reset``
-     - Minimum-length core resets in mid-field and between fields, at every core cycle offset of a configuration transfer, at the start of lines 1 to 7 while the statistics of the line before are written back (line periods of 128 to 160 cycles), six of them inside the two or four cycles in which the last search hold of that line waits, and at line 300 of a field of H = 320, followed by a field of H = 320 and twelve fields of 3:2 film that lock again. Registers start from random values
+     - Minimum-length core resets in mid-field and between fields, at every core cycle offset of a configuration transfer, at the start of lines 1 to 7 while the statistics of the line before are written back (line periods of 128 to 160 cycles), and at line 300 of a field of H = 320, followed by a field of H = 320 and twelve fields of 3:2 film that lock again. Six resets of 16 cycles land inside the two or four cycles in which the last search hold of a line waits, so that the ring's transfer waits at their release. Registers start from random values
    * - ``ring_reset``
      - Ring resets alone, in mid-traffic, during a held-back map and at every ring cycle offset of a configuration transfer, with the defaults committed by the ring. Registers start from random values
    * - ``both_resets``
@@ -161,12 +169,14 @@ Runs
 Surviving mutants
 -----------------
 
-Three mutants of the sign-off draw survive the bench. Two change only the
-number of cycles that the core takes to offer ``s_axis_tready`` after a core
-reset, and the third changes nothing at the ports. *Galago-IVTC interface* (Resets) gives no such number, so no check of
-the bench can catch them without inventing one. The root gate enables are not
-ports, and the bench must not reach inside the design, so they are not checked
-either.
+The sign-off draw left mutants 17, 91 and 109 uncaught before the release
+timing check was added. Each was applied by hand to a copy of the RTL outside
+the repository, and the ten runs of the bench were run on it with Verilator,
+built as the sign-off builds the bench. The unchanged RTL passes all ten runs.
+The sign-off run of the lock, design, bench, coverage and mutants checks then
+caught 30 of 30 mutants over all modules and 19 of 20 in control logic, with
+109 as the only survivor. The root gate enables are not ports, and the bench
+must not reach inside the design, so they are not checked.
 
 .. list-table::
    :header-rows: 1
@@ -174,28 +184,53 @@ either.
    * - Mutant
      - Effect
      - Test
+     - Result
    * - 17, ``u_core_reset.stage_1`` is never reset
-     - The core leaves reset one ``core_clk`` cycle early. When a configuration
-       transfer already waits at the release, ``s_axis_tready`` rises one
-       cycle earlier. Nothing else changes at the ports
-     - None. The two synchronizer stages and the registered ready give only a
-       lower bound of three edges, which the mutant also meets
+     - The core leaves reset one ``core_clk`` cycle early, so
+       ``s_axis_tready`` rises one edge before the stated one
+     - The release timing check, in every run
+     - Caught. By hand, ``core_reset`` failed at its minimum-length resets
+       between fields, where ``s_axis_tready`` rose at edge 5. The sign-off
+       run caught it in ``core_reset``
    * - 91, ``u_region_stats.search_full`` is never reset
      - A core reset that arrives while a search hold waits leaves the hold
-       set. The statistics unit finishes that write-back after the reset, so
-       the core is between fields up to five cycles later and ``s_axis_tready``
-       rises up to three cycles later. The words written are replaced in the
-       next field by the first line of their region row
-     - The ``core_reset`` run places six resets inside the wait, and the map
-       of every field after them is checked. The mutant still survives
+       set. The statistics unit finishes that write-back after the release,
+       and only then is the core between fields, so ``s_axis_tready`` rises
+       late
+     - The six resets of 16 cycles that ``core_reset`` places inside the wait,
+       timed to the edge
+     - Caught. By hand, ``core_reset`` failed at all six, where
+       ``s_axis_tready`` rose at edge 8 or 10. The sign-off run caught it in
+       ``core_reset``
    * - 109, ``!line_zero`` stuck at 1 in ``u_mcd.segment_done``
-     - None at the ports. Line 0 is scored against stale lines of the line
-       store, and its sums are written to words 6 and 7 of the region row
-       that the search last saw. Every region row has a first line that is
-       scored (j = 0, RH, 2 RH and 3 RH are all below H - 1), and that line
+     - None found at the ports. Line 0 is scored against stale lines of the
+       line store, and its sums are written to words 6 and 7 of the region
+       row that the search last saw. Every region row has a first line that
+       is scored (j = 0, RH, 2 RH and 3 RH are all below H - 1), and that line
        writes its sums instead of adding them, so the stale words are
-       replaced before the statistics are read out
-     - None. The mutant is taken to be equivalent at the ports by the
-       argument beside it, which no formal proof has checked. With the mutant
-       applied by hand, the statistics read out at the end of each field were
-       the same as without it in all ten runs
+       replaced before the statistics are read out. The statistics memory
+       cannot be read on the ring, and the interface defines no register or
+       map beat that depends on its words before the read-out
+     - None
+     - Survives. By hand, all ten runs passed on it. The proof below is
+       undecided
+
+``formal/run.sh`` derives mutant 109 from the RTL and asks ABC's PDR engine,
+through SymbiYosys, to prove a miter. In the miter one stream unit drives two
+copies of the search and statistics units, one with the mutant. The read-out
+words and their valid flag must agree in every cycle, and so must the busy
+flag whenever the stream unit is idle, the only time that it reads the flag.
+The line store outputs, the comb counts, ``cfg_hold`` and ``map_done`` are
+free inputs shared by both copies. The applied configuration can load any
+geometry that the register file can hold, but only between fields. The clock
+gates and the statistics SRAM are modelled, the SRAM output is free after an
+edge without a read, and every register starts from zero.
+
+A first form of the miter compared the busy flag in every cycle, and the
+engine found a counterexample after about 50 core cycles. A field abandoned
+in the cycle in which a line 0 search job of the mutant starts its read
+leaves the mutant busy for one cycle longer, while the stream unit drains the
+abandoned field and does not read the flag. With the comparison narrowed to
+idle cycles, the engine reached frame 108 in 20 minutes with neither a proof
+nor a counterexample. The proof is undecided, so mutant 109 stays a survivor
+and the argument beside it is still unchecked.

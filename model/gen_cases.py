@@ -34,6 +34,9 @@ UNUSED_ADDRESSES = (0x0A, 0x0B, 0x0F, 0x13, 0x20, 0x40, 0x7F, 0x80, 0xFF)
 LINE_1080I = 2400
 LINE_NARROW = 160
 
+# Core reset longer than four ring cycles, so that the ring's transfer waits at the release
+LONG_CORE_RESET = 16
+
 # Configuration of most runs: W = 128, H = 8
 SMALL = {WIDTH: 1, HEIGHT: 2, COMB_T0: 8, COMB_T1: 20, COMB_T2: 40, CLEAN_T: 24,
          MOTION_T: 48, LOCK: 0x0348}
@@ -417,8 +420,10 @@ def run_core_reset():
 
     # The even periods above step past the search hold of the last region, which waits
     # for only two or four cycles. These odd and even periods land the reset inside it.
+    # The resets are long, so that the bench times s_axis_tready from the release exactly.
     for line, period in ((2, 145), (3, 151), (4, 149), (5, 149), (5, 150), (7, 151)):
-        run.field(source, next(pictures), period=period, reset_line=line)
+        run.field(source, next(pictures), period=period, reset_line=line,
+                  reset_length=LONG_CORE_RESET)
         run.field(source, next(pictures), period=period)
 
     # Reset at line 300 of a tall field. The ring commits H = 320 again, and the

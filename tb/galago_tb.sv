@@ -20,6 +20,8 @@ module galago_tb;
   localparam int DRAIN_LIMIT = 20000;
   localparam int END_QUIET_CYCLES = 5000;
   localparam int POLL_LIMIT = 200;
+  localparam int READY_EDGE = 6;
+  localparam int TRANSFER_RING_CYCLES = 4;
 
   // Bench limits
   localparam int SCENARIO_WORDS = 1 << 20;
@@ -132,6 +134,12 @@ module galago_tb;
   int          reset_line = -1;
   int          reset_length = 0;
 
+  // Release timing
+  realtime     core_reset_fall_ns = 0.0;
+  bit          ring_out_of_reset = 1'b0;
+  bit          release_exact = 1'b0;
+  int          release_edges = -1;
+
   // Register file as the scenario left it, and the last commit
   int          reg_width = WIDTH_RESET;
   int          reg_height = HEIGHT_RESET;
@@ -195,6 +203,8 @@ module galago_tb;
   int          frames_forgotten = 0;
   int          core_resets = 0;
   int          ring_resets = 0;
+  int          releases_timed = 0;
+  int          releases_exact = 0;
   int          marks = 0;
   int          protocol_errors = 0;
   longint      core_cycles_checked = 0;
@@ -222,7 +232,8 @@ module galago_tb;
              maps_received, map_beats, map_mismatches, maps_cut, expected_words.size() / MAP_ENTRIES);
     $display("  ring      %0d writes, %0d reads, %0d polls (%0d reads), %0d frames back, %0d passed on, %0d forgotten",
              ring_writes, ring_reads, polls, poll_reads, frames_returned, frames_passed, frames_forgotten);
-    $display("  resets    %0d core, %0d ring, %0d marks", core_resets, ring_resets, marks);
+    $display("  resets    %0d core, %0d ring, %0d marks, %0d core releases timed (%0d to the edge)", core_resets,
+             ring_resets, marks, releases_timed, releases_exact);
     $display("  timing    longest %0d-pixel line %0d cycles, longest map latency %0d cycles (%0d maps under backpressure)",
              FULL_LINE_PIXELS, line_cycles_max, map_latency_max, maps_held_back);
     $display("  protocol  %0d core and %0d ring cycles checked, %0d violations",
@@ -519,6 +530,47 @@ module galago_tb;
     map_stalled <= resets_applied && core_rst_n && map_valid && !map_ready;
     held_map_data <= map_data;
     held_map_last <= map_last;
+  end
+
+  // Core reset release timing. After a core reset of TRANSFER_RING_CYCLES ring cycles or more with the
+  // ring out of reset, the ring's transfer already waits, so s_axis_tready must rise at READY_EDGE
+  // exactly. After any other release it waits for the transfer and must not rise earlier.
+  task automatic check_release(input int ready_edge);
+    releases_timed++;
+    if (release_exact) releases_exact++;
+    if (ready_edge < READY_EDGE || (release_exact && ready_edge != READY_EDGE))
+      bench_error($sformatf("s_axis_tready rose at core_clk edge %0d after the core reset release, %s %0d",
+                            ready_edge, release_exact ? string'("expected") : string'("not before"), READY_EDGE));
+    else
+      $display("core reset release: s_axis_tready rose at core_clk edge %0d%s", ready_edge,
+               release_exact ? string'(", with the transfer waiting") : string'(""));
+  endtask
+
+  // Note when each core reset starts, and whether the ring stays out of reset through it
+  always @(negedge core_rst_n) begin
+    core_reset_fall_ns = $realtime;
+    ring_out_of_reset = ring_rst_n;
+  end
+
+  always @(negedge ring_rst_n) ring_out_of_reset = 1'b0;
+
+  // Start counting at the release
+  always @(posedge core_rst_n) begin
+    if (resets_applied) begin
+      release_exact = ring_out_of_reset && $realtime - core_reset_fall_ns >= TRANSFER_RING_CYCLES * RING_PERIOD_NS;
+      release_edges = 0;
+    end
+  end
+
+  // Count the edges from the release, where the value sampled at an edge was set by the edge before
+  always @(posedge core_clk) begin
+    if (core_rst_n && release_edges >= 0) begin
+      release_edges++;
+      if (s_axis_tready) begin
+        check_release(release_edges - 1);
+        release_edges = -1;
+      end
+    end
   end
 
   // Protocol checker, ring domain
