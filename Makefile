@@ -197,6 +197,11 @@ sram-capture:
 idle-power:
 	$(PYTHON) scripts/idle_power.py $(RESULTS)/6_final.v --spef $(RESULTS)/6_final.spef --build $(CHECKS_WORK)/idle_power
 
+# Port equivalence of mutant 109 by a miter proof (undecided in 20 minutes, so not among the own checks)
+.PHONY: formal
+formal:
+	bash formal/run.sh $(CHECKS_WORK)/formal
+
 # Run every own check, and fail at the end if any failed
 OWN_CHECKS := fourstate scan-shift cap-correlation rc-fit rc-fit-placement slack-correlation clock-report sram-capture idle-power
 

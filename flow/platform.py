@@ -43,20 +43,20 @@ VIA_R = {
 # estimate_parasitics -placement uses from placement to the clock tree.
 # Signal nets: fitted by scripts/rc_fit.py --lengths placement to OpenRCX
 # extraction (the Steiner lengths of the tree database against the final
-# SPEF, signal nets of 20 um or more). Extraction carried 0.177 fF per
-# Steiner um at the median on run r7 and 0.178 on r9, flat over fanout,
-# against the 0.138 of met2 used before r8. The long buffered wires that
-# bind setup carry less (0.138 over 500 um on r9), and at the median the
-# post-tree slack of the worst endpoints read too slow by up to 0.54 ns.
-# C is set to 0.166, where the slack prediction on r9's databases centred
-# (trial r10: no endpoint of the 100 worst beyond 0.4 ns). R is the wire's
-# own, from the routed per-layer lengths and the layer table above, since a
-# via sits in series with one pin and adds no delay along the wire: 1.235
-# ohm per Steiner um at the median, against met2's 1.223.
+# SPEF, signal nets of 20 um or more). C per Steiner um falls with length:
+# 0.181 to 0.183 fF under 200 um and 0.138 to 0.156 over 500 um on runs r9
+# and r11. At the per-net median (0.177, run r9) the worst paths through
+# long buffered wires read too slow after the tree, and at 0.166 (run r11)
+# those through short nets read too fast (slot[0] of the stream input, 0.41
+# to 0.47 ns). C is the total extracted wire C over the total Steiner length
+# (0.172 on r9, 0.173 on r11), since the worst paths mix both kinds. R is
+# the wire's own, from the routed per-layer lengths and the layer table
+# above, since a via sits in series with one pin and adds no delay along the
+# wire: 1.235 ohm per Steiner um at the median, against met2's 1.223.
 # Clock nets keep met3's layer values. Their fit gives 0.161 fF per um (16%
 # under met3's), but the tree step's targets (flow/port_skew.tcl) were set
 # against the present estimate, and launch and capture clocks move together.
-SIGNAL_WIRE_RC = (1.235e-03, 1.660e-04)
+SIGNAL_WIRE_RC = (1.235e-03, 1.720e-04)
 CLOCK_WIRE_LAYER = "met3"
 
 # Layer limits

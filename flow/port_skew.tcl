@@ -384,8 +384,9 @@ if {[port_skew_setting PORT_SKEW_REGISTERS 1]} {
 # placement reached 0.342 ns over the registers and 0.212 ns over the port
 # registers in three rounds with 65 stages. The targets are held below the
 # bars at this stage's placement estimate, since routing widened both
-# spreads in run r6 (registers 0.503 to 0.585 ns, ports 0.394 to 0.500):
-# EARLY_REGISTER_TARGET 0.34 ns, EARLY_PORT_TARGET 0.16 ns. The ring clock's
+# spreads: registers 0.503 to 0.585 ns and ports 0.394 to 0.500 in run r6,
+# registers 0.342 to 0.504 ns in run r11. EARLY_REGISTER_TARGET is 0.30 ns,
+# EARLY_PORT_TARGET 0.16 ns. The ring clock's
 # port registers get the same treatment, its other registers only held to
 # their latest. PORT_SKEW_EARLY = 0 leaves this phase out.
 
@@ -525,7 +526,7 @@ if {[port_skew_setting PORT_SKEW_EARLY 1]} {
   set ::port_skew_port_weight [port_skew_setting PORT_SKEW_PORT_WEIGHT 20]
   if {![info exists register_pins]} { port_skew_fail "the early phase needs the register phase's list" }
   port_skew_early $port_skew_clock $register_pins $port_skew_pins \
-    [port_skew_setting EARLY_REGISTER_TARGET 0.34] [port_skew_setting EARLY_PORT_TARGET 0.16]
+    [port_skew_setting EARLY_REGISTER_TARGET 0.30] [port_skew_setting EARLY_PORT_TARGET 0.16]
   # The ring clock: its port registers only, its registers held to their spread
   set ring_registers {}
   set ring_ports {}
