@@ -91,7 +91,7 @@ Second review
      - ``dout0`` goes unknown 1 ns after the rising edge that captures it. A capture register clocked 1.3 ns after the macro's ``clk0`` (an extra gate) gains setup, shows ample hold against data launched half a period earlier, and samples invalid data in silicon
      - high
      - Every ``dout0`` capture register sits beside its macro on the macro's own gated clock, with no further gate. On the final layout a timing script checks at every corner that capture clock arrival plus hold time is earlier than ``clk0`` arrival plus the derated 1 ns and the wire delay
-     - The capture-skew script on the routed database (``make sram-capture``), worst margin 0.856 ns on run r9 (0.848 ns on r7, 0.876 ns on r6, 0.885 ns on r4, 0.778 ns on r3; since r4 a buffer at each ``dout0`` pin adds to the data path's wire term). Since 387d3c8 the statistics capture register loads in every cycle and has no gate of its own
+     - The capture-skew script on the routed database (``make sram-capture``), worst margin 0.737 ns on run r12 (0.511 ns on r11, 0.856 ns on r9, 0.848 ns on r7, 0.876 ns on r6, 0.885 ns on r4, 0.778 ns on r3; since r4 a buffer at each ``dout0`` pin adds to the data path's wire term). Since 387d3c8 the statistics capture register loads in every cycle and has no gate of its own
    * - SR-2
      - Two commits in one field: the holding register must stay stable for the first, so the second is either lost for good or mixed into the first
      - medium
@@ -111,7 +111,7 @@ Second review
      - After a core reset the DMA's waiting beat is taken before the ring's automatic commit arrives, so the first field runs on the defaults
      - medium
      - After a core reset ``s_axis_tready`` stays low until the automatic commit has been applied. A ring held in reset therefore also holds off the stream
-     - ``core_reset``: a field offered from the first cycle after each reset, checked against the committed configuration
+     - ``core_reset``: a field offered from the first cycle after each reset, checked against the committed configuration, and the rise of ``s_axis_tready`` timed from every release against *Galago-IVTC interface* (Resets)
    * - SR-6
      - Top field: field n line H-1 was never scored although both its neighbours exist, and comb counts from one stream line fell into two region rows
      - medium
