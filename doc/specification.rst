@@ -227,7 +227,7 @@ design still meets the period.
      - The netlist has no wires yet. ABC maps for delay at the full period, and
        placement is the first stage whose slack is read.
    * - Placement, ideal clocks
-     - +0.6 ns worst slack
+     - +1.1 ns worst slack
      - none
      - The ideal view lacks the tree's skew between launch and capture. The
        register skew target is 0.5 ns at the slow corner, and the
@@ -242,7 +242,10 @@ design still meets the period.
        with 0.490 ns, most of it the placement estimate's load on
        high-fanout nets, 25 to 55% under the extracted load on the worst
        paths (run r6). With the fitted C, run r9 lost 0.62 ns (+1.74 to
-       +1.120 ns) with 0.404 ns, about the 0.6 ns of this margin.
+       +1.120 ns) with 0.404 ns. Runs r11 and r12, with lower signal C and
+       the tree builder moving clock gates away from their enables, lost
+       1.11 ns (+1.44 to +0.330 ns) and 1.02 ns (+1.64 to +0.617 ns), so
+       the margin is set at 1.1 ns.
    * - Clock tree, after the SDC is read again
      - 0.1 ns (``SETUP_SLACK_MARGIN``)
      - 0.15 ns (``HOLD_SLACK_MARGIN``)
