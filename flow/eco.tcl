@@ -111,6 +111,14 @@ foreach net [$block getNets] {
   incr touched
 }
 puts "eco: [llength $changed] cells new, resized or moved; $touched nets to route again"
+
+# Leave the database as it is when the repair changed nothing. A route of
+# the unchanged r12 database started from 557 violations that the router
+# reads back from it, and its clean-up left an antenna violation behind.
+if {![llength $changed] && !$touched} {
+  puts "eco: nothing to repair, 5_route.odb is left unchanged"
+  exit 0
+}
 global_route -end_incremental
 # Repair antennas once, without margin, since the routing source is now the detailed route
 repair_antennas -iterations 1
@@ -155,13 +163,20 @@ for {set attempt 1} {1} {incr attempt} {
   puts "eco: attempt $attempt stopped with DRT-1231; $freed more nets to route again"
 }
 
+# Repair antennas that the route broke, and route again
+for {set round 1} {[check_antennas] && $round <= 3} {incr round} {
+  puts "eco: antenna violations after the route, repair round $round"
+  repair_antennas -iterations 1
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_drc.rpt -verbose 1
+}
+if {[check_antennas]} { eco_fail "antenna violations remain after the route" }
+
 # Stop on any violation that the router left
 need_file $::env(REPORTS_DIR)/5_eco_drc.rpt
 set stream [open $::env(REPORTS_DIR)/5_eco_drc.rpt]
 set left [regexp -all {violation type:} [read $stream]]
 close $stream
 if {$left} { eco_fail "detailed route left $left violations, see $::env(REPORTS_DIR)/5_eco_drc.rpt" }
-if {[check_antennas]} { eco_fail "antenna violations remain after the route" }
 
 # Release the cells that the round held
 foreach inst $locked {

@@ -133,11 +133,13 @@ Open:
   port shows it, and a miter proof at the ports of the statistics unit
   (`make formal`, `formal/run.sh`) was undecided after 20 minutes, so the
   argument that it is equivalent stays unchecked (`doc/verification.rst`).
-- The ECO round (`make eco`) was rewritten after a trial on the r9 database
-  (every placed cell held until the route, one antenna pass without margin):
-  the trial's router ended with 0 violations and no antenna violation, but
-  the result was not finished into a GDS or signed off. The round is not in
-  the sign-off chain, and runs r6 to r12 needed none.
+- The ECO round (`make eco`) was rewritten after trials on the r9 and r12
+  databases (every placed cell held until the route, one antenna pass
+  without margin, no route when nothing changed, antenna repair after the
+  route): on r9 the router ended with 0 violations and no antenna
+  violation, but no trial result was finished into a GDS or signed off, and
+  the antenna repair after the route has not met a case. The round is not
+  in the sign-off chain, and runs r6 to r12 needed none.
 - The tree builder of this OpenROAD moves clock gates that synthesis
   inferred to the middle of the nets that they drive (`_71433_` and
   `_71434_` by about 550 um in r11), away from their enable logic. The
