@@ -31,7 +31,8 @@ rebuilt by `make finish` in a clean clone of that commit, from the
 technology set-up to the GDS. Its whole sign-off run (`--record`) ran on that
 database with the sign-off configuration and bench of 5c17716, and the own
 checks ran beside it on the same database. Later commits change only
-documents and run records.
+documents, run records and the ECO round, which is not in the sign-off
+chain.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -169,10 +170,11 @@ The test command is `bash .ci/run`. It runs the reference model's
 self-test, `signoff run signoff/galago_ivtc.toml --only
 lock,design,bench,coverage,mutants`, the flow through placement,
 `signoff run --early` on the placed database, and the floorplan and scan check.
-It passed in 18 minutes with `CI_THREADS=8` on a fresh clone of 7a67e06
-(the r12 record), with an empty `HOME` and no other environment than
-`PATH`, `PDK_ROOT` and `FLOW_HOME`, and in 23 minutes on 5c17716 beside the
-r12 tree and routing stages (`CI_THREADS` sets the count, 8 by default). It does not run the clock
+It passed in 19 minutes with `CI_THREADS=8` on a fresh clone of 410b4af,
+and in 18 minutes on 7a67e06 (the r12 record), each with an empty `HOME`
+and no other environment than `PATH`, `PDK_ROOT` and `FLOW_HOME`, and in 23
+minutes on 5c17716 beside the r12 tree and routing stages (`CI_THREADS`
+sets the count, 8 by default). It does not run the clock
 tree, routing or the whole sign-off run, which `make signoff` does. In run
 r12 the stages took: synthesis and floorplan 2 minutes, placement 14
 minutes on 8 threads, the tree 5 minutes on 6 threads, global routing 8 and
