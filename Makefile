@@ -173,13 +173,17 @@ eco: finish
 	$(ECO_HASH) > $(STAMPS)/eco.done
 
 # Own checks on the routed, extracted database
-.PHONY: own-checks cap-correlation rc-fit rc-fit-placement slack-correlation clock-report sram-capture idle-power
+.PHONY: own-checks cap-correlation rc-fit rc-fit-global rc-fit-placement slack-correlation clock-report sram-capture idle-power
 
 cap-correlation:
 	openroad -exit -no_init scripts/cap_correlation.tcl
 
 rc-fit:
 	$(PYTHON) scripts/rc_fit.py
+
+# Layer C over global-route lengths, which the table's C follows
+rc-fit-global:
+	$(PYTHON) scripts/rc_fit.py --lengths global --out $(CHECKS_WORK)/rc_fit_global
 
 # Signal and clock wire RC per Steiner um, the placement estimate's, against extraction
 rc-fit-placement:
@@ -203,7 +207,7 @@ formal:
 	bash formal/run.sh $(CHECKS_WORK)/formal
 
 # Run every own check, and fail at the end if any failed
-OWN_CHECKS := fourstate scan-shift cap-correlation rc-fit rc-fit-placement slack-correlation clock-report sram-capture idle-power
+OWN_CHECKS := fourstate scan-shift cap-correlation rc-fit rc-fit-global rc-fit-placement slack-correlation clock-report sram-capture idle-power
 
 own-checks: finish
 	@failed=""; for check in $(OWN_CHECKS); do \

@@ -19,16 +19,21 @@ SLOW_LIB = CELL_LIBS / "sky130_fd_sc_hd__ss_100C_1v60.lib"
 FAST_LIB = CELL_LIBS / "sky130_fd_sc_hd__ff_n40C_1v95.lib"
 SRAMS = ["sky130_sram_2kbyte_1rw1r_32x512_8", "sky130_sram_1kbyte_1rw1r_32x256_8"]
 
-# Per-layer wire R (kohm/um) and C (pF/um) before routing, and via R (kohm).
-# Fitted by scripts/rc_fit.py to OpenRCX extraction of run r2 (routed lengths,
-# 13,469 nets of 20 um or more; C per-net error median 8.8%, R 0.3%). Layers
-# and cuts under 1% of the wire (li1, met5, via4) keep the stock values.
+# Per-layer wire R (kohm/um) and C (pF/um), which the estimate on global
+# routes uses, and via R (kohm), fitted by scripts/rc_fit.py to OpenRCX
+# extraction. R comes from run r2 over routed lengths (13,469 nets of 20 um or
+# more, per-net error median 0.3%). C comes from run r12 over global-route
+# lengths (3,872 nets over 100 um, the nets of the capacitance correlation),
+# because a global route runs 8% longer than its routed wire at the median
+# and puts the pin access on met1: with the routed-length C the per-net error
+# had a median of 13.2%, and fitted it has 10.7%. Layers and cuts under 1% of
+# the wire (li1, met5, via4) keep the stock values.
 LAYER_RC = {
     "li1": (7.1760e-02, 1.49900e-04),
-    "met1": (1.2131e-03, 1.73440e-04),
-    "met2": (1.2228e-03, 1.37667e-04),
-    "met3": (1.6554e-04, 1.91027e-04),
-    "met4": (1.6737e-04, 1.29507e-04),
+    "met1": (1.2131e-03, 1.31160e-04),
+    "met2": (1.2228e-03, 1.19510e-04),
+    "met3": (1.6554e-04, 1.88880e-04),
+    "met4": (1.6737e-04, 1.30590e-04),
     "met5": (1.7810e-05, 1.54087e-04),
 }
 VIA_R = {
@@ -53,11 +58,11 @@ VIA_R = {
 # the wire's own, from the routed per-layer lengths and the layer table
 # above, since a via sits in series with one pin and adds no delay along the
 # wire: 1.235 ohm per Steiner um at the median, against met2's 1.223.
-# Clock nets keep met3's layer values. Their fit gives 0.161 fF per um (16%
-# under met3's), but the tree step's targets (flow/port_skew.tcl) were set
-# against the present estimate, and launch and capture clocks move together.
+# Clock nets keep the routed-length values of met3. Their fit gives 0.161 fF
+# per um (16% under these), but the tree step's targets (flow/port_skew.tcl)
+# were set against them, and launch and capture clocks move together.
 SIGNAL_WIRE_RC = (1.235e-03, 1.720e-04)
-CLOCK_WIRE_LAYER = "met3"
+CLOCK_WIRE_RC = (1.6554e-04, 1.91027e-04)
 
 # Layer limits
 MIN_ROUTING_LAYER = "met1"
@@ -145,7 +150,8 @@ def set_rc():
     lines.append("")
     resistance, capacitance = SIGNAL_WIRE_RC
     lines.append(f"set_wire_rc -signal -resistance {resistance:.6e} -capacitance {capacitance:.6e}")
-    lines.append(f"set_wire_rc -clock -layer {CLOCK_WIRE_LAYER}")
+    resistance, capacitance = CLOCK_WIRE_RC
+    lines.append(f"set_wire_rc -clock -resistance {resistance:.6e} -capacitance {capacitance:.6e}")
     return "\n".join(lines) + "\n"
 
 

@@ -32,6 +32,14 @@ MAX_P90_ERROR = 0.25
 PLACEMENT_MAX_MEDIAN_ERROR = 0.15
 PLACEMENT_MAX_P90_ERROR = 0.35
 
+# A global route carries its own detour and pin access too, so the fit of C
+# over global-route lengths has the same bounds. It is made over the nets of
+# the capacitance correlation, over 100 um, and leaves R to the routed fit,
+# since a global route's via counts are not those of the routed wire.
+GLOBAL_MAX_MEDIAN_ERROR = 0.15
+GLOBAL_MAX_P90_ERROR = 0.35
+GLOBAL_MIN_LENGTH = 100.0
+
 
 class FitError(Exception):
     pass
@@ -66,9 +74,16 @@ def platform_module(platform):
     return module
 
 
+def clock_wire_rc(module):
+    # A set-up from before the explicit clock values names a layer instead
+    if hasattr(module, "CLOCK_WIRE_RC"):
+        return module.CLOCK_WIRE_RC
+    return dict(module.LAYER_RC)[module.CLOCK_WIRE_LAYER]
+
+
 def current_table(platform):
     module = platform_module(platform)
-    return dict(module.LAYER_RC), dict(module.VIA_R), module.SIGNAL_WIRE_RC, module.CLOCK_WIRE_LAYER
+    return dict(module.LAYER_RC), dict(module.VIA_R), module.SIGNAL_WIRE_RC, clock_wire_rc(module)
 
 
 def wire_table(odb, source, out, stem="wires", liberty=()):
@@ -208,7 +223,7 @@ def placement_fit(args, results, out):
     layer_rc = dict(module.LAYER_RC)
     # A set-up from before the signal fit names a layer instead
     signal_rc = getattr(module, "SIGNAL_WIRE_RC", None) or layer_rc[module.SIGNAL_WIRE_LAYER]
-    present = {"signal": signal_rc, "clock": layer_rc[module.CLOCK_WIRE_LAYER]}
+    present = {"signal": signal_rc, "clock": clock_wire_rc(module)}
     steiner_odb = project_path(args.odb) if args.odb else results / "4_cts.odb"
     routed_odb = project_path(args.routed_odb) if args.routed_odb else results / "6_final.odb"
     spef = project_path(args.spef) if args.spef else results / "6_final.spef"
@@ -311,8 +326,11 @@ def main():
     parser.add_argument("--routed-odb", help="routed database of the placement fit")
     parser.add_argument("--liberty-dir", default="build/platform/sky130hd/lib",
                         help="run-time macro Liberty of the technology set-up, for the placement fit")
-    parser.add_argument("--min-length", type=float, default=20.0)
+    parser.add_argument("--min-length", type=float,
+                        help=f"shortest net fitted, in um (20, or {GLOBAL_MIN_LENGTH:g} over global routes)")
     args = parser.parse_args()
+    if args.min_length is None:
+        args.min_length = GLOBAL_MIN_LENGTH if args.lengths == "global" else 20.0
 
     results = project_path(args.results)
     if args.lengths == "placement":
@@ -327,7 +345,7 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
 
     # Read the current table and both sides
-    layer_rc, via_r, signal_rc, clock_layer = current_table(project_path(args.platform))
+    layer_rc, via_r, signal_rc, clock_rc = current_table(project_path(args.platform))
     log(f"{args.lengths} wires from {odb}")
     layers, wires = wire_table(odb, args.lengths, out)
     log(f"{len(wires)} nets, layers {' '.join(layers)}")
@@ -361,13 +379,21 @@ def main():
     share = np.where(routing, totals / totals[routing].sum(), totals / max(totals[cuts].sum(), 1.0))
     fit_c = routing & (share >= MIN_SHARE)
     fit_r = (routing | cuts) & (share >= MIN_SHARE)
+    if args.lengths == "global":
+        fit_r[:] = False
+    max_median, max_p90 = MAX_MEDIAN_ERROR, MAX_P90_ERROR
+    if args.lengths == "global":
+        max_median, max_p90 = GLOBAL_MAX_MEDIAN_ERROR, GLOBAL_MAX_P90_ERROR
 
     # Fit C in fF per um and R in ohm per um and per cut
     start_c = np.array([layer_rc[name][1] * 1e3 if name in layer_rc else 0.0 for name in layers])
     start_r = np.array([layer_rc[name][0] * 1e3 if name in layer_rc else via_r[name] * 1e3 for name in layers])
     fitted_c = fit(quantities, observed_c, start_c, fit_c)
     has_r = observed_r > 0
-    if has_r.sum() >= 3 * len(layers):
+    if not fit_r.any():
+        log("R kept at the current table")
+        fitted_r = start_r.copy()
+    elif has_r.sum() >= 3 * len(layers):
         fitted_r = fit(quantities[has_r], observed_r[has_r], start_r, fit_r)
     else:
         log("no resistances in the extraction, R kept at the current table")
@@ -384,7 +410,7 @@ def main():
         after = summary(errors(rows, observed, fitted))
         log(f"{label} per-net error, current table: median {before[0]:.1%}, 90th percentile {before[1]:.1%}")
         log(f"{label} per-net error, fitted table:  median {after[0]:.1%}, 90th percentile {after[1]:.1%}")
-        if after[0] > MAX_MEDIAN_ERROR or after[1] > MAX_P90_ERROR:
+        if after[0] > max_median or after[1] > max_p90:
             problems.append(f"{label} fit misses the extraction (median {after[0]:.1%}, "
                             f"90th percentile {after[1]:.1%})")
     for index, name in enumerate(layers):
@@ -450,7 +476,7 @@ def main():
     for name, r_now in via_r.items():
         commands.append(f"set_layer_rc -via {name} -resistance {fitted_vias.get(name, r_now):.6e}")
     commands += ["", f"set_wire_rc -signal -resistance {signal_rc[0]:.6e} -capacitance {signal_rc[1]:.6e}",
-                 f"set_wire_rc -clock -layer {clock_layer}"]
+                 f"set_wire_rc -clock -resistance {clock_rc[0]:.6e} -capacitance {clock_rc[1]:.6e}"]
     (out / "setRC.tcl").write_text("\n".join(commands) + "\n")
     log(f"tables and proposed values in {out}")
 
