@@ -172,6 +172,82 @@ eco: finish
 	touch $(RESULTS)/6_final.gds && \
 	$(ECO_HASH) > $(STAMPS)/eco.done
 
+# Hand-off views from the final routed database
+HANDOFF ?= build/handoff
+HANDOFF_WORK ?= $(CHECKS_WORK)/handoff
+HANDOFF_CORES ?= 2
+HANDOFF_ODB ?= $(RESULTS)/6_final.odb
+HANDOFF_SLOW := ss_100C_1v60
+HANDOFF_FAST := ff_n40C_1v95
+PDK_ROOT ?= /opt/pdk
+
+# The platform's OpenRCX rules hold one model, close to nominal, so each
+# corner takes the kit's rules as sign-off does: maximum RC at slow, minimum
+# at fast.
+HANDOFF_RCX_SLOW ?= $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+HANDOFF_RCX_FAST ?= $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.min.calibre
+HANDOFF_VIA_LEF ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+
+# The views read these; another SPEF can stand in for the extracted one
+HANDOFF_SPEF_SLOW ?= $(HANDOFF)/spef/galago_ivtc_$(HANDOFF_SLOW).spef
+HANDOFF_SPEF_FAST ?= $(HANDOFF)/spef/galago_ivtc_$(HANDOFF_FAST).spef
+
+HANDOFF_INPUTS := $(HANDOFF_ODB) $(RESULTS)/6_final.v $(RESULTS)/6_final.gds $(RESULTS)/6_final.sdc \
+  constraints/func.sdc constraints/shift.sdc $(PLATFORM_OUT)/config.mk \
+  $(HANDOFF_RCX_SLOW) $(HANDOFF_RCX_FAST) $(HANDOFF_VIA_LEF)
+HANDOFF_RUN := $(ORFS) NUM_CORES=$(HANDOFF_CORES) LOG_DIR=$(abspath $(HANDOFF_WORK)) \
+  HANDOFF_WORK=$(abspath $(HANDOFF_WORK)) HANDOFF_ODB=$(abspath $(HANDOFF_ODB)) run
+
+.PHONY: handoff handoff-views
+
+handoff: finish
+	$(MAKE) --no-print-directory handoff-views
+
+# Only reads the final files, and stops if one is missing
+handoff-views:
+	@missing=""; for file in $(HANDOFF_INPUTS); do [ -s $$file ] || missing="$$missing $$file"; done; \
+	if [ -n "$$missing" ]; then echo "handoff: missing input:$$missing"; exit 1; fi; \
+	echo "handoff: inputs present, writing $(HANDOFF)"
+	rm -rf $(HANDOFF) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF)/gds $(HANDOFF)/netlist $(HANDOFF)/sdc $(HANDOFF_WORK)
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/gds/galago_ivtc.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/netlist/galago_ivtc.v
+	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/sdc/
+	cp $(RESULTS)/6_final.sdc $(HANDOFF)/sdc/galago_ivtc_flow.sdc
+	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff_parasitics.tcl RUN_LOG_NAME_STEM=parasitics_slow \
+	  HANDOFF_CORNER=slow HANDOFF_RCX_RULES=$(HANDOFF_RCX_SLOW) HANDOFF_VIA_LEF=$(HANDOFF_VIA_LEF) \
+	  HANDOFF_SPEF=$(abspath $(HANDOFF)/spef/galago_ivtc_$(HANDOFF_SLOW).spef)
+	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff_parasitics.tcl RUN_LOG_NAME_STEM=parasitics_fast \
+	  HANDOFF_CORNER=fast HANDOFF_RCX_RULES=$(HANDOFF_RCX_FAST) HANDOFF_VIA_LEF=$(HANDOFF_VIA_LEF) \
+	  HANDOFF_SPEF=$(abspath $(HANDOFF)/spef/galago_ivtc_$(HANDOFF_FAST).spef)
+	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff_timing.tcl RUN_LOG_NAME_STEM=timing_slow \
+	  HANDOFF_CORNER=slow HANDOFF_SPEF=$(abspath $(HANDOFF_SPEF_SLOW)) HANDOFF_SDC=$(CURDIR)/constraints/func.sdc \
+	  HANDOFF_LIBERTY=$(abspath $(HANDOFF)/lib/galago_ivtc_func_$(HANDOFF_SLOW).lib)
+	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff_timing.tcl RUN_LOG_NAME_STEM=timing_fast \
+	  HANDOFF_CORNER=fast HANDOFF_SPEF=$(abspath $(HANDOFF_SPEF_FAST)) HANDOFF_SDC=$(CURDIR)/constraints/func.sdc \
+	  HANDOFF_LIBERTY=$(abspath $(HANDOFF)/lib/galago_ivtc_func_$(HANDOFF_FAST).lib)
+	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff_abstract.tcl RUN_LOG_NAME_STEM=abstract \
+	  HANDOFF_LEF=$(abspath $(HANDOFF)/lef/galago_ivtc.lef) \
+	  HANDOFF_SUPPLY_NETLIST=$(abspath $(HANDOFF)/netlist/galago_ivtc_supply.v)
+	$(PYTHON) scripts/check_handoff.py --odb $(HANDOFF_ODB) --work $(HANDOFF_WORK) \
+	  --netlist $(HANDOFF)/netlist/galago_ivtc.v --supply-netlist $(HANDOFF)/netlist/galago_ivtc_supply.v \
+	  --lef $(HANDOFF)/lef/galago_ivtc.lef --slow $(HANDOFF)/lib/galago_ivtc_func_$(HANDOFF_SLOW).lib \
+	  --fast $(HANDOFF)/lib/galago_ivtc_func_$(HANDOFF_FAST).lib
+	$(PYTHON) flow/handoff_manifest.py $(HANDOFF) --source $(HANDOFF_ODB) \
+	  --made-by "gds/galago_ivtc.gds=copy of the flow's 6_final.gds" \
+	  --made-by "netlist/galago_ivtc.v=copy of the flow's 6_final.v" \
+	  --made-by "netlist/galago_ivtc_supply.v=write_verilog -include_pwr_gnd, flow/handoff_abstract.tcl" \
+	  --made-by "lef/galago_ivtc.lef=write_abstract_lef -bloat_occupied_layers, flow/handoff_abstract.tcl" \
+	  --made-by "spef/*$(HANDOFF_SLOW).spef=OpenRCX with $(notdir $(HANDOFF_RCX_SLOW)), flow/handoff_parasitics.tcl" \
+	  --made-by "spef/*$(HANDOFF_FAST).spef=OpenRCX with $(notdir $(HANDOFF_RCX_FAST)), flow/handoff_parasitics.tcl" \
+	  --made-by "lib/*$(HANDOFF_SLOW).lib=write_timing_model, mode func, $(notdir $(HANDOFF_SPEF_SLOW)), flow/handoff_timing.tcl" \
+	  --made-by "lib/*$(HANDOFF_FAST).lib=write_timing_model, mode func, $(notdir $(HANDOFF_SPEF_FAST)), flow/handoff_timing.tcl" \
+	  --made-by "sdc/func.sdc=copy of constraints/func.sdc (mode func)" \
+	  --made-by "sdc/shift.sdc=copy of constraints/shift.sdc (mode shift)" \
+	  --made-by "sdc/galago_ivtc_flow.sdc=copy of the flow's 6_final.sdc (both modes, test inputs free)" \
+	  --note "Corners: slow sky130_fd_sc_hd__$(HANDOFF_SLOW) with maximum RC, fast sky130_fd_sc_hd__$(HANDOFF_FAST) with minimum RC" \
+	  --note "SRAM timing is an estimate: typical-only models, derated 10% in sign-off"
+
 # Own checks on the routed, extracted database
 .PHONY: own-checks cap-correlation rc-fit rc-fit-global rc-fit-placement slack-correlation clock-report sram-capture idle-power
 

@@ -83,3 +83,19 @@ Test
 ``scan_en`` and ``scan_mode`` must be held low in functional use. There are
 eight scan chains, ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 6 on
 ``core_clk`` and chain 7 on ``ring_clk``. Shift both clocks at 25 MHz.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the block's views to ``build/handoff``, with a
+manifest that gives each file's sha256 and what made it: the final GDS, an
+abstract LEF, the final netlist and one with supply pins, the SDC of both
+modes and the flow's own, and for each corner a SPEF and a Liberty timing
+view of the functional mode. The corners are slow (ss, 1.60 V, 100 C) with
+maximum RC and fast (ff, 1.95 V, -40 C) with minimum RC, extracted as
+sign-off extracts them. The SRAM macros have typical-only models, which
+sign-off derates by 10%, so timing through them is an estimate. The views
+carry no derate, port driver or load, so the encoder applies its own to the
+instance. The abstract obstructs every layer over the block, met5 included,
+so a met5 route between the straps (see Power) needs a view with the straps
+alone.

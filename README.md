@@ -191,6 +191,7 @@ Makefile pins the thread counts of r6 to r12 (`NUM_CORES` 8, `CTS_CORES` 6,
 | `make fourstate` | Four-state simulation: no control output unknown after reset |
 | `make scan-shift` | Shift simulation through every scan chain of the final netlist |
 | `make cts route finish` | Clock tree, routing, fill and GDS |
+| `make handoff` | Hand-off views in `build/handoff` from the final database: GDS, abstract LEF, netlists, SDC, and a SPEF and a Liberty view per corner, checked and listed in a manifest (`make handoff-views` only reads the final files) |
 | `make rc-fit`, `make rc-fit-placement` | Fit the per-layer RC (routed lengths) and the placement estimate's wire RC (Steiner lengths) to the final SPEF; part of the own checks |
 | `make own-checks` | The own checks on the routed, extracted database |
 | `make eco` | ECO round on the routed database with sign-off's extraction (tried on r9, not in the sign-off chain) |
