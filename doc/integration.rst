@@ -99,3 +99,6 @@ carry no derate, port driver or load, so the encoder applies its own to the
 instance. The abstract obstructs every layer over the block, met5 included,
 so a met5 route between the straps (see Power) needs a view with the straps
 alone.
+The mode SDCs take their port budgets from ``at_mean_arrival``, which the
+sign-off command's ``/opt/signoff/sdc.tcl`` defines, so they must be read on
+a machine that has that command, or with both budgets typed in.
