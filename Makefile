@@ -249,7 +249,7 @@ handoff-views:
 	  --note "SRAM timing is an estimate: typical-only models, derated 10% in sign-off"
 
 # Own checks on the routed, extracted database
-.PHONY: own-checks cap-correlation rc-fit rc-fit-global rc-fit-placement slack-correlation clock-report sram-capture idle-power
+.PHONY: own-checks cap-correlation rc-fit rc-fit-global cap-ceiling rc-fit-placement slack-correlation clock-report sram-capture idle-power
 
 cap-correlation:
 	openroad -exit -no_init scripts/cap_correlation.tcl
@@ -260,6 +260,11 @@ rc-fit:
 # Layer C over global-route lengths, which the table's C follows
 rc-fit-global:
 	$(PYTHON) scripts/rc_fit.py --lengths global --out $(CHECKS_WORK)/rc_fit_global
+
+# The best that any layer estimate could give on the correlation's nets, from the tables above
+cap-ceiling:
+	$(PYTHON) scripts/cap_ceiling.py --compare $(CHECKS_WORK)/cap_correlation/compare.tsv \
+	  --routed $(CHECKS_WORK)/rc_fit/wires.tsv --global-wires $(CHECKS_WORK)/rc_fit_global/wires.tsv
 
 # Signal and clock wire RC per Steiner um, the placement estimate's, against extraction
 rc-fit-placement:
@@ -283,7 +288,7 @@ formal:
 	bash formal/run.sh $(CHECKS_WORK)/formal
 
 # Run every own check, and fail at the end if any failed
-OWN_CHECKS := fourstate scan-shift cap-correlation rc-fit rc-fit-global rc-fit-placement slack-correlation clock-report sram-capture idle-power
+OWN_CHECKS := fourstate scan-shift cap-correlation rc-fit rc-fit-global cap-ceiling rc-fit-placement slack-correlation clock-report sram-capture idle-power
 
 own-checks: finish
 	@failed=""; for check in $(OWN_CHECKS); do \
