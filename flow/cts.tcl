@@ -18,8 +18,15 @@ source $::env(FLOW_DIR)/port_skew.tcl
 # moves clock gates that synthesis inferred, away from their enables'
 # drivers: in runs r7 and r9 one such enable (_71434_/GATE) read 1.6 ns
 # worse after the tree than routed, until global routing repaired it.
+# The slew margin is 35%, above the 20% of the other stages, because the
+# Steiner estimate misses extraction by 28% on one net in ten and sign-off's
+# slow corner reads 6% more C than the flow's extraction (run r13). At 20%
+# the repair at global route then resized 56 drivers that the tree database
+# had left, and a 660 um net (net6622) still ended at 0.764 ns, over the
+# 0.75 ns limit.
+set tree_slew_margin 35
 estimate_parasitics -placement
-repair_design_helper
+repair_design -verbose -cap_margin $::env(CAP_MARGIN) -slew_margin $tree_slew_margin
 
 # Read the constraints again now that the tree is built, so that port budgets count from the real clock arrival
 set ::clock_tree_built 1
@@ -28,6 +35,11 @@ estimate_parasitics -placement
 
 # Repair setup and hold against propagated clocks
 repair_timing_helper
+
+# Repair the nets that the hold buffers loaded
+# On the r13 placement they left 462 nets within the margin.
+estimate_parasitics -placement
+repair_design -verbose -cap_margin $::env(CAP_MARGIN) -slew_margin $tree_slew_margin
 
 # Legalize the clock and repair buffers
 detailed_placement
