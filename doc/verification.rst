@@ -203,34 +203,125 @@ must not reach inside the design, so they are not checked.
        ``s_axis_tready`` rose at edge 8 or 10. The sign-off run caught it in
        ``core_reset``
    * - 109, ``!line_zero`` stuck at 1 in ``u_mcd.segment_done``
-     - None found at the ports. Line 0 is scored against stale lines of the
-       line store, and its sums are written to words 6 and 7 of the region
-       row that the search last saw. Every region row has a first line that
-       is scored (j = 0, RH, 2 RH and 3 RH are all below H - 1), and that line
-       writes its sums instead of adding them, so the stale words are
-       replaced before the statistics are read out. The statistics memory
-       cannot be read on the ring, and the interface defines no register or
-       map beat that depends on its words before the read-out
+     - None found at the ports. The mutant scores line 0 against stale lines
+       of the line store and writes those sums to words 6 and 7 of the region
+       row that the search last saw. A field abandoned in the cycle in which
+       such a write-back starts its read leaves the statistics unit busy one
+       cycle longer. Neither reaches a port (see below)
      - None
-     - Survives. By hand, all ten runs passed on it. The proof below is
-       undecided
+     - Survives. The sign-off run passed all ten runs on it. The split proof
+       below decides the search side, and the statistics side is undecided
 
-``formal/run.sh`` derives mutant 109 from the RTL and asks ABC's PDR engine,
-through SymbiYosys, to prove a miter. In the miter one stream unit drives two
-copies of the search and statistics units, one with the mutant. The read-out
-words and their valid flag must agree in every cycle, and so must the busy
-flag whenever the stream unit is idle, the only time that it reads the flag.
-The line store outputs, the comb counts, ``cfg_hold`` and ``map_done`` are
-free inputs shared by both copies. The applied configuration can load any
-geometry that the register file can hold, but only between fields. The clock
-gates and the statistics SRAM are modelled, the SRAM output is free after an
-edge without a read, and every register starts from zero.
+Mutant 109 at the ports
+~~~~~~~~~~~~~~~~~~~~~~~
 
-A first form of the miter compared the busy flag in every cycle, and the
-engine found a counterexample after about 50 core cycles. A field abandoned
-in the cycle in which a line 0 search job of the mutant starts its read
-leaves the mutant busy for one cycle longer, while the stream unit drains the
-abandoned field and does not read the flag. With the comparison narrowed to
-idle cycles, the engine reached frame 108 in 20 minutes with neither a proof
-nor a counterexample. The proof is undecided, so mutant 109 stays a survivor
-and the argument beside it is still unchecked.
+The longer busy flag falls inside the drain of the abandoned field. The
+abandonment puts the stream unit into its drain state for 12 cycles, and the
+unit reads the flag only when it is to stay idle. The statistics clock runs
+through the drain in both designs, so the extra cycle changes no register
+that a port depends on.
+
+The stale words are replaced before anything reads them. The statistics are
+read out only after a complete field, and an abandoned field gives no
+read-out and no map. Every region row has a first line that is scored,
+because ``HEIGHT`` is at least 2, so RH is at least 2 and lines 0, RH, 2 RH
+and 3 RH all lie below H - 1. That line covers all eight columns of the row
+and writes its sums instead of adding them. A core reset keeps the memory,
+and the next complete field rewrites every word in the same way.
+
+The extra write-backs cost no other write-back. On line 0 the comb
+write-backs are first-line jobs of 6 cycles and the mutant's search jobs take
+2 or 4, while handoffs of each kind come at least 16 cycles apart. The
+mutant's last job of line 0 ends before the first handoff of line 1. The
+search unit's capture registers and the statistics unit's read data leave
+the blocks, but the cadence matcher takes them only with ``stats_valid``.
+
+Proof of mutant 109
+~~~~~~~~~~~~~~~~~~~
+
+A first proof put the stream unit and both copies of the search and
+statistics units into one miter. Compared in every cycle, the busy flag gave
+the counterexample of the abandoned field above. Compared only while idle,
+ABC's PDR engine reached frame 108 in 20 minutes with no result. That miter
+was replaced by the split below.
+
+``formal/run.sh`` derives mutant 109 from the RTL and runs the proof in two
+miters through SymbiYosys. Each task runs in its own folder with a limit of
+30 minutes, and a task that ends without PASS leaves the proof undecided.
+Every register starts from zero, the clock gates are modelled, and the core
+clock changes at every solver step.
+
+The search miter feeds one stream unit to two copies of the search unit, one
+with the mutant. The busy flag, the line store outputs and ``map_done`` are
+free inputs, and the applied configuration can load any geometry that the
+register file holds, only between fields and while the crossing holds the
+stream off. Its event rules bound the stream and segment signals that the
+statistics miter takes as given, for one tracked region held constant.
+
+The statistics miter drives two copies of the statistics unit from free
+stream and segment signals, registered on ``core_clk`` as in the design and
+bounded by those rules. The mutant's copy receives every segment of the
+design with its tags and sums, and segments of its own with free values.
+The memory model keeps one word at a free constant address, the same in
+both copies, and gives free data for every other read. The checks are the
+busy flag while the stream unit is to stay idle, the read-out valid flag and
+index, and the read-out data of the tracked word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Task
+     - Shows
+     - Engine
+     - Result
+   * - search ``lemma``
+     - After the mutant's line 0 segments, the design's next segment is the
+       first of line 1, which restarts both region counts
+     - ABC PDR
+     - PASS, 7 s
+   * - search ``clean``
+     - The mutant captures with every capture of the design, and never alone
+       while a segment of the design is in the minimum tree
+     - ABC PDR
+     - PASS, 4 s
+   * - search ``tags``
+     - The mutant gives every segment of the design with the same region,
+       region end and first-line tags (taking ``lemma`` and ``clean``)
+     - k-induction, depth 4, Yices
+     - PASS, 4 s
+   * - search ``data``
+     - It gives them with the same minimum and zero-offset sums (taking
+       ``clean``)
+     - k-induction, depth 6, Yices
+     - PASS, 207 s
+   * - search ``events``
+     - The ten event rules of the statistics miter hold for the design's
+       stream and search units
+     - ABC PDR
+     - Undecided at the 30-minute limit. Rules 0, 3, 4, 6 and 9 were proved
+       (comb handoff spacing, the mutant's segments in line 0 and ending
+       before line 1's first results, the idle stream after an abandonment
+       or the last beat, and nothing after an idle cycle). Rules 1, 2, 5, 7
+       and 8 were open
+   * - statistics ``control``
+     - Busy flag while idle, read-out valid flag and index
+     - ABC PDR
+     - Undecided at the 30-minute limit, no output proved
+   * - statistics ``search`` and ``comb``
+     - Read-out data of a tracked word 6 or 7, and of a tracked word 0 to 5
+     - ABC PDR
+     - Undecided, stopped after 13 minutes with no output proved
+
+Earlier forms of the statistics miter, with fewer rules, gave
+counterexamples within a minute. Each was traced and showed an order of
+events that the stream unit does not produce, such as a read-out beside a
+write-back, a beat while the statistics clock was stopped, or a comb count
+left in the pipeline across a field. The rules above were tightened after
+each, and with them the engine found no counterexample within its limit.
+
+The search side is proved: the mutant's search unit gives the statistics
+unit every segment of the design unchanged, and adds only its own line 0
+segments. Whether those extra segments can reach a port rests on the
+statistics side and on five event rules, which are undecided. Mutant 109
+therefore stays a survivor, and that part of the argument above is still
+unchecked.

@@ -4,11 +4,11 @@ set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 out=${1:-${TMPDIR:-/tmp}/galago-formal}
-seconds=${PROVE_SECONDS:-1200}
+seconds=${PROVE_SECONDS:-1800}
+only=${PROVE_TASKS:-}
 mkdir -p "$out"
 ln -sfn "$root/rtl" "$out/rtl"
 ln -sfn "$root/formal" "$out/formal"
-cp "$root/formal/line_zero.sby" "$out/"
 
 # Derive mutant 109 from the frozen RTL
 sed -e 's/^module mcd_search\b/module mcd_search_mutant/' \
@@ -21,24 +21,54 @@ if [ "$changed" -ne 2 ]; then
 fi
 echo "formal: mutant 109 derived into $out/mcd_search_mutant.sv"
 
-# Prove the miter, showing the engine's progress
-echo "formal: line_zero prove with abc pdr, at most $seconds s"
-rm -rf "$out/line_zero"
-(cd "$out" && timeout "$seconds" sby -f line_zero.sby 2>&1) |
-  python3 -u -c '
+# Run one task in its own folder, showing the engine's progress
+prove() {
+  local miter=$1 task=$2 folder="$out/$1_$2"
+  if [ -n "$only" ] && [[ " $only " != *" $2 "* ]]; then
+    return 0
+  fi
+  rm -rf "$folder"
+  mkdir -p "$folder"
+  ln -sfn "$root/rtl" "$folder/rtl"
+  ln -sfn "$root/formal" "$folder/formal"
+  cp "$out/mcd_search_mutant.sv" "$root/formal/$miter.sby" "$folder/"
+  echo "formal: $miter $task, at most $seconds s"
+  local start=$SECONDS
+  (cd "$folder" && timeout "$seconds" sby -f "$miter.sby" "$task" 2>&1) |
+    python3 -u -c '
 import re, sys
 shown = None
 for line in sys.stdin:
     frame = re.search(r"engine_0: (\d+) : ", line)
-    if re.search(r"summary:|DONE|ERROR", line):
+    if re.search(r"summary: (engine|successful|failed)|DONE|ERROR", line):
         print("formal:   " + line.rstrip())
     elif frame and int(frame[1]) % 20 == 0 and frame[1] != shown:
         shown = frame[1]
         print("formal:   pdr frame %s at %s" % (shown, line.split()[1]))
 '
-result=$(head -1 "$out/line_zero/status" 2>/dev/null)
-echo "formal: line_zero: ${result:-UNDECIDED, no result within $seconds s}"
-case "$result" in
-  PASS*) exit 0 ;;
-  *) exit 1 ;;
-esac
+  local result
+  result=$(awk 'NR == 1 { print $1 }' "$folder/${miter}_$task/status" 2>/dev/null)
+  result=${result:-UNDECIDED, no result within $seconds s}
+  echo "formal: $miter $task: $result after $((SECONDS - start)) s"
+  results+=("$miter $task: $result")
+  case "$result" in
+    PASS*) ;;
+    *) failed=1 ;;
+  esac
+}
+
+# Search units first, whose results the statistics miter takes as given
+results=()
+failed=0
+for task in lemma clean tags data; do
+  prove line_zero_search "$task"
+done
+for task in control search comb; do
+  prove line_zero_stats "$task"
+done
+
+echo "formal: summary"
+for line in "${results[@]}"; do
+  echo "formal:   $line"
+done
+exit $failed

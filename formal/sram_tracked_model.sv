@@ -1,4 +1,4 @@
-// Statistics SRAM model for proofs
+// Statistics SRAM model with one tracked word
 
 module sky130_sram_1kbyte_1rw1r_32x256_8 (
   input  logic        clk0,
@@ -14,22 +14,27 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
   output logic [31:0] dout1
 );
 
-  logic [31:0] memory [256];
-
-  // Left undriven on purpose: the proof script turns it into a free value in every step
+  // Left undriven on purpose: the proof script makes both free, and the
+  // miter holds the tracked address constant and equal in both copies
+  logic [7:0]  tracked_address;
   logic [31:0] unknown;
 
-  // Read or write at the edge. The macro's output is unknown after any edge without a
-  // read, so it is given a free value there.
+  logic [31:0] tracked;
+  logic        hit;
+
+  assign hit = !csb0 && addr0 == tracked_address;
+
+  // Keep only the tracked word. A read of any other word, or an edge
+  // without a read, gives a free value.
   always_ff @(posedge clk0) begin
-    if (!csb0 && !web0) begin
+    if (hit && !web0) begin
       for (int lane = 0; lane < 4; lane++) begin
         if (wmask0[lane]) begin
-          memory[addr0][8 * lane +: 8] <= din0[8 * lane +: 8];
+          tracked[8 * lane +: 8] <= din0[8 * lane +: 8];
         end
       end
     end
-    dout0 <= (!csb0 && web0) ? memory[addr0] : unknown;
+    dout0 <= (hit && web0) ? tracked : unknown;
   end
 
   assign dout1 = unknown;

@@ -131,9 +131,12 @@ Open:
   global route split a net on its path (`_63725_`, 0.030 to 0.006 pF) after
   the tree database that the check reads.
 - Mutant 109 (`!line_zero` stuck at 1 in `u_mcd.segment_done`) survives. No
-  port shows it, and a miter proof at the ports of the statistics unit
-  (`make formal`, `formal/run.sh`) was undecided after 20 minutes, so the
-  argument that it is equivalent stays unchecked (`doc/verification.rst`).
+  port shows it. The split proof (`make formal`, `formal/run.sh`) decides the
+  search side: the mutant gives the statistics unit every segment of the
+  design unchanged and adds only its own line 0 segments. The statistics
+  side and five of the ten event rules that it rests on were undecided
+  within 30 minutes each, so that part of the argument stays unchecked
+  (`doc/verification.rst`).
 - The ECO round (`make eco`) was rewritten after trials on the r9 and r12
   databases (every placed cell held until the route, one antenna pass
   without margin, no route when nothing changed, antenna repair after the
@@ -195,7 +198,7 @@ Makefile pins the thread counts of r6 to r12 (`NUM_CORES` 8, `CTS_CORES` 6,
 | `make rc-fit`, `make rc-fit-placement` | Fit the per-layer RC (routed lengths) and the placement estimate's wire RC (Steiner lengths) to the final SPEF; part of the own checks |
 | `make own-checks` | The own checks on the routed, extracted database |
 | `make eco` | ECO round on the routed database with sign-off's extraction (tried on r9, not in the sign-off chain) |
-| `make formal` | Miter proof of mutant 109 at the statistics unit's ports (undecided in 20 minutes; not among the own checks) |
+| `make formal` | Split proof of mutant 109: search side proved, statistics side undecided in 30 minutes per task; not among the own checks |
 | `make signoff` | Everything, then the whole sign-off run and the own checks |
 | `python3 model/gen_cases.py` | Regenerates the bench scenarios from the reference model |
 
