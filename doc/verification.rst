@@ -294,15 +294,19 @@ index, and the read-out data of the tracked word.
        ``clean``)
      - k-induction, depth 6, Yices
      - PASS, 207 s
-   * - search ``events``
-     - The ten event rules of the statistics miter hold for the design's
-       stream and search units
+   * - search ``rule0`` to ``rule9``
+     - Each event rule of the statistics miter holds for the design's stream
+       and search units, one rule for each task (taking ``lemma``, ``clean``
+       and ``tags``)
      - ABC PDR
-     - Undecided at the 30-minute limit. Rules 0, 3, 4, 6 and 9 were proved
-       (comb handoff spacing, the mutant's segments in line 0 and ending
-       before line 1's first results, the idle stream after an abandonment
-       or the last beat, and nothing after an idle cycle). Rules 1, 2, 5, 7
-       and 8 were open
+     - PASS for rules 0 to 4, 6 and 9: the handoff spacing of each stream,
+       the mutant's segments in line 0 and ending at least 9 cycles before
+       line 1's first results, the idle stream after an abandonment or the
+       last beat, and nothing after an idle cycle (3 s to 299 s each). Rules 5 (the
+       mutant's segments end with a region end) and 8 (nothing between the
+       end of a front end and the next start) were undecided at the
+       30-minute limit. Rule 7 (the front end ends after line 0, with the
+       tracked region written afresh) was stopped undecided after 24 minutes
    * - statistics ``control``
      - Busy flag while idle, read-out valid flag and index
      - ABC PDR
@@ -312,16 +316,18 @@ index, and the read-out data of the tracked word.
      - ABC PDR
      - Undecided, stopped after 13 minutes with no output proved
 
-Earlier forms of the statistics miter, with fewer rules, gave
-counterexamples within a minute. Each was traced and showed an order of
-events that the stream unit does not produce, such as a read-out beside a
-write-back, a beat while the statistics clock was stopped, or a comb count
-left in the pipeline across a field. The rules above were tightened after
+All ten rules together in one task reached the 30-minute limit with rules
+0, 3, 4, 6 and 9 proved, so each rule now has its own task. Earlier forms
+of the statistics miter, with fewer rules, gave counterexamples within a
+minute. Each was traced and showed an order of events that the stream unit
+does not produce, such as a read-out beside a write-back, a beat while the
+statistics clock was stopped, or a comb count left in the pipeline across a
+field. The rules above were tightened after
 each, and with them the engine found no counterexample within its limit.
 
 The search side is proved: the mutant's search unit gives the statistics
 unit every segment of the design unchanged, and adds only its own line 0
 segments. Whether those extra segments can reach a port rests on the
-statistics side and on five event rules, which are undecided. Mutant 109
+statistics side and on three event rules, which are undecided. Mutant 109
 therefore stays a survivor, and that part of the argument above is still
 unchecked.

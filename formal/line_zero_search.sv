@@ -143,32 +143,27 @@ module line_zero_search
   );
 
 `ifdef SEARCH_LEMMA
-  // Check that line 1 has not passed its first segment while the counts of
-  // the mutant's line 0 stand
+  // Check the restart of the region counts
   always_comb begin
     assert (zero_segments_done);
   end
 `elsif SEARCH_EVENTS
-  // Check the event rules, with the search results taken as proved
+  // Check one event rule, with the search results taken as proved
   always_comb begin
     assume (!tracked_started || tracked_region == tracked_previous);
     assume (zero_segments_done);
     assume (captures_clean);
     assume (tags_equal);
-    for (int rule = 0; rule < 10; rule++) begin
-      assert (rules[rule]);
-    end
+    assert (rules[`EVENT_RULE]);
   end
 `elsif SEARCH_CLEAN
-  // Check that the mutant captures with the design, and never alone while
-  // a segment of the design is in flight
+  // Check the captures
   always_comb begin
     assert (captures_clean);
   end
 `elsif SEARCH_TAGS
-  // Check that the mutant gives every segment of the design with its tags.
-  // The region counts agree outside the mutant's line 0, and so do the tags
-  // after each capture of the design.
+  // Check the segment tags. The region counts agree outside the mutant's
+  // line 0, and so do the tags after each capture of the design.
   always_comb begin
     assume (zero_segments_done);
     assume (captures_clean);
@@ -186,8 +181,7 @@ module line_zero_search
     assert (tags_equal);
   end
 `else
-  // Check the shared datapath, the captured sums, each tree stage and the
-  // sums that the statistics unit takes
+  // Check the datapath and the sums
   always_comb begin
     assume (captures_clean);
     for (int row = 0; row < SEARCH_ROWS; row++) begin

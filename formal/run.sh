@@ -60,7 +60,7 @@ for line in sys.stdin:
 # Search units first, whose results the statistics miter takes as given
 results=()
 failed=0
-for task in lemma clean tags data; do
+for task in lemma clean tags data rule0 rule1 rule2 rule3 rule4 rule5 rule6 rule7 rule8 rule9; do
   prove line_zero_search "$task"
 done
 for task in control search comb; do

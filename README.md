@@ -134,7 +134,7 @@ Open:
   port shows it. The split proof (`make formal`, `formal/run.sh`) decides the
   search side: the mutant gives the statistics unit every segment of the
   design unchanged and adds only its own line 0 segments. The statistics
-  side and five of the ten event rules that it rests on were undecided
+  side and three of the ten event rules that it rests on were undecided
   within 30 minutes each, so that part of the argument stays unchecked
   (`doc/verification.rst`).
 - The ECO round (`make eco`) was rewritten after trials on the r9 and r12
