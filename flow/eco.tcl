@@ -89,8 +89,24 @@ set eco_slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLE
 set eco_cap_margin [expr {[info exists ::env(ECO_CAP_MARGIN)] ? $::env(ECO_CAP_MARGIN) : 10}]
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
+
+# Free the cells that the repair resized
+# A resized cell keeps the LOCKED status of its old master, and the
+# legalizer would leave it over its neighbours. On r13 the eight cells
+# that the repair sized up moved by at most 2.7 um once freed.
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists placed($name)] && [lindex $placed($name) 0] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+    puts "eco: [$inst getName] resized from [lindex $placed($name) 0] to [[$inst getMaster] getName]"
+  }
+}
+
 # Place only the new and resized cells, beside the locked ones
 detailed_placement
+if {[catch {check_placement -verbose} message]} {
+  eco_fail "placement is not legal after the repair: $message"
+}
 
 # Route again every net whose pins changed
 set changed {}
