@@ -91,7 +91,7 @@ Second review
      - ``dout0`` goes unknown 1 ns after the rising edge that captures it. A capture register clocked 1.3 ns after the macro's ``clk0`` (an extra gate) gains setup, shows ample hold against data launched half a period earlier, and samples invalid data in silicon
      - high
      - Every ``dout0`` capture register sits beside its macro on the macro's own gated clock, with no further gate. On the final layout a timing script checks at every corner that capture clock arrival plus hold time is earlier than ``clk0`` arrival plus the derated 1 ns and the wire delay
-     - The capture-skew script on the routed database (``make sram-capture``), worst margin 0.737 ns on run r12 (0.511 ns on r11, 0.856 ns on r9, 0.848 ns on r7, 0.876 ns on r6, 0.885 ns on r4, 0.778 ns on r3; since r4 a buffer at each ``dout0`` pin adds to the data path's wire term). Since 387d3c8 the statistics capture register loads in every cycle and has no gate of its own
+     - The capture-skew script on the routed database (``make sram-capture``), worst margin 0.787 ns on run r14 (0.737 ns on r12, 0.511 ns on r11, 0.856 ns on r9, 0.848 ns on r7, 0.876 ns on r6, 0.885 ns on r4, 0.778 ns on r3; since r4 a buffer at each ``dout0`` pin adds to the data path's wire term). Since 387d3c8 the statistics capture register loads in every cycle and has no gate of its own
    * - SR-2
      - Two commits in one field: the holding register must stay stable for the first, so the second is either lost for good or mixed into the first
      - medium
@@ -117,3 +117,13 @@ Second review
      - medium
      - A top field's last stream line also scores (F1[y-1], FX[y], F1[y]), and every comb count belongs to the region row of its stream line
      - Every run compares the comb metrics of both parities with the model
+   * - SR-7
+     - Run r13: with the layer C fitted over global-route lengths, the repair at global route no longer flagged a 660 um net from a ``buf_4`` (``net6622``), which the tree database estimated at 0.533 ns, and sign-off's slow corner, with 6% more C than the flow's extraction, read 0.764 ns against the 0.75 ns slew limit. The hold buffers added after the tree's slew repair had also left 12 drivers over the limit on the tree database
+     - high
+     - The tree stage repairs slew at a 35% margin, and again after hold repair (``flow/cts.tcl``, since 517c0da)
+     - Run r14: no slew violation left for the repair at global route, and sign-off's slew items pass at every corner
+   * - SR-8
+     - The hand-off Liberty views carry no derate, because ``write_timing_model`` sets the SDC's derates aside, so an integrator who reads them alone loses the 5% OCV and the SRAMs' 10%
+     - medium
+     - None in the views. *Galago-IVTC integration notes* (Hand-off views) tell the integrator to apply its own derates to the instance
+     - ``make handoff-views`` on r14: views with and without the project's derates came out identical when the check was written
