@@ -126,4 +126,4 @@ Second review
      - The hand-off Liberty views carry no derate, because ``write_timing_model`` sets the SDC's derates aside, so an integrator who reads them alone loses the 5% OCV and the SRAMs' 10%
      - medium
      - None in the views. *Galago-IVTC integration notes* (Hand-off views) tell the integrator to apply its own derates to the instance
-     - ``make handoff-views`` on r14: views with and without the project's derates came out identical when the check was written
+     - On the r12 database a view written with every derate at 1.0 was identical to the one written with the project's derates; not rechecked on r14
