@@ -201,8 +201,9 @@ The test command is `bash .ci/run`. It runs the reference model's
 self-test, `signoff run signoff/galago_ivtc.toml --only
 lock,design,bench,coverage,mutants`, the flow through placement,
 `signoff run --early` on the placed database, and the floorplan and scan check.
-It passed in 22 minutes with `CI_THREADS=8` on a fresh clone of 5a29ca2,
-beside the r14 routing stage, in 19 minutes on 410b4af and in 18 minutes on
+It passed in 20 minutes with `CI_THREADS=8` on a fresh clone of 4a9a606
+(the r14 record; later commits change only documents), in 22 minutes on
+5a29ca2 beside the r14 routing stage, in 19 minutes on 410b4af and in 18 minutes on
 7a67e06 (the r12 record), each with an empty `HOME` and no other
 environment than `PATH`, `PDK_ROOT` and `FLOW_HOME` (`CI_THREADS` sets the
 count, 8 by default). It does not run the clock
