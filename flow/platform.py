@@ -48,20 +48,22 @@ VIA_R = {
 # estimate_parasitics -placement uses from placement to the clock tree.
 # Signal nets: fitted by scripts/rc_fit.py --lengths placement to OpenRCX
 # extraction (the Steiner lengths of the tree database against the final
-# SPEF, signal nets of 20 um or more). C per Steiner um falls with length:
-# 0.181 to 0.183 fF under 200 um and 0.138 to 0.156 over 500 um on runs r9
-# and r11. At the per-net median (0.177, run r9) the worst paths through
-# long buffered wires read too slow after the tree, and at 0.166 (run r11)
-# those through short nets read too fast (slot[0] of the stream input, 0.41
-# to 0.47 ns). C is the total extracted wire C over the total Steiner length
-# (0.172 on r9, 0.173 on r11), since the worst paths mix both kinds. R is
-# the wire's own, from the routed per-layer lengths and the layer table
-# above, since a via sits in series with one pin and adds no delay along the
-# wire: 1.235 ohm per Steiner um at the median, against met2's 1.223.
+# SPEF, signal nets of 20 um or more). C is given apart for horizontal and
+# vertical wire, because the router takes long horizontal runs on met3
+# (0.189 fF per um in the layer table) and vertical ones on met2 and met4
+# (0.120 and 0.131). With one C for both (0.172, the total extracted wire C
+# over the total Steiner length on r9 and r11), run r14's worst post-tree
+# path, whose last 450 um run east to west, read 0.43 ns slower routed.
+# The split is a least-squares fit over both lengths on r14 (12,146 nets,
+# 63% of the length horizontal): 0.189 and 0.130, per-net error at the 90th percentile
+# 25.6% against 28.2% with one value. R is the wire's own, from the routed
+# per-layer lengths and the layer table above, since a via sits in series
+# with one pin and adds no delay along the wire: 1.235 ohm per Steiner um
+# at the median, against met2's 1.223, the same in both directions.
 # Clock nets keep the routed-length values of met3. Their fit gives 0.161 fF
 # per um (16% under these), but the tree step's targets (flow/port_skew.tcl)
 # were set against them, and launch and capture clocks move together.
-SIGNAL_WIRE_RC = (1.235e-03, 1.720e-04)
+SIGNAL_WIRE_RC = (1.235e-03, 1.889e-04, 1.304e-04)
 CLOCK_WIRE_RC = (1.6554e-04, 1.91027e-04)
 
 # Layer limits
@@ -148,8 +150,9 @@ def set_rc():
     for via, resistance in VIA_R.items():
         lines.append(f"set_layer_rc -via {via} -resistance {resistance:.6e}")
     lines.append("")
-    resistance, capacitance = SIGNAL_WIRE_RC
-    lines.append(f"set_wire_rc -signal -resistance {resistance:.6e} -capacitance {capacitance:.6e}")
+    resistance, horizontal, vertical = SIGNAL_WIRE_RC
+    lines.append(f"set_wire_rc -signal -h_resistance {resistance:.6e} -v_resistance {resistance:.6e} "
+                 f"-h_capacitance {horizontal:.6e} -v_capacitance {vertical:.6e}")
     resistance, capacitance = CLOCK_WIRE_RC
     lines.append(f"set_wire_rc -clock -resistance {resistance:.6e} -capacitance {capacitance:.6e}")
     return "\n".join(lines) + "\n"

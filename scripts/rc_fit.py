@@ -28,7 +28,8 @@ MAX_MEDIAN_ERROR = 0.10
 MAX_P90_ERROR = 0.25
 
 # A Steiner length carries each net's own routing detour, which no single
-# value per um removes, so the placement fit has wider bounds on its C error
+# value per um or pair of values removes, so the placement fit has wider
+# bounds on its C error
 PLACEMENT_MAX_MEDIAN_ERROR = 0.15
 PLACEMENT_MAX_P90_ERROR = 0.35
 
@@ -83,7 +84,7 @@ def clock_wire_rc(module):
 
 def current_table(platform):
     module = platform_module(platform)
-    return dict(module.LAYER_RC), dict(module.VIA_R), module.SIGNAL_WIRE_RC, clock_wire_rc(module)
+    return dict(module.LAYER_RC), dict(module.VIA_R), signal_wire_rc(module), clock_wire_rc(module)
 
 
 def wire_table(odb, source, out, stem="wires", liberty=()):
@@ -216,14 +217,21 @@ def summary(values):
     return float(np.median(values)), float(np.percentile(values, 90))
 
 
+def signal_wire_rc(module):
+    # R, horizontal C and vertical C; a set-up from before the split gives one C
+    values = tuple(getattr(module, "SIGNAL_WIRE_RC", None) or dict(module.LAYER_RC)[module.SIGNAL_WIRE_LAYER])
+    return values if len(values) == 3 else (values[0], values[1], values[1])
+
+
 def placement_fit(args, results, out):
     # Wire R and C per um of Steiner length, as estimate_parasitics -placement
-    # uses them, for signal and clock nets apart
+    # uses them: signal C apart for horizontal and vertical wire, since the
+    # router puts long horizontal runs on met3 and vertical ones on met2 and
+    # met4, and clock nets with one C
     module = platform_module(project_path(args.platform))
     layer_rc = dict(module.LAYER_RC)
-    # A set-up from before the signal fit names a layer instead
-    signal_rc = getattr(module, "SIGNAL_WIRE_RC", None) or layer_rc[module.SIGNAL_WIRE_LAYER]
-    present = {"signal": signal_rc, "clock": clock_wire_rc(module)}
+    signal_now = signal_wire_rc(module)
+    clock_now = clock_wire_rc(module)
     steiner_odb = project_path(args.odb) if args.odb else results / "4_cts.odb"
     routed_odb = project_path(args.routed_odb) if args.routed_odb else results / "6_final.odb"
     spef = project_path(args.spef) if args.spef else results / "6_final.spef"
@@ -236,7 +244,7 @@ def placement_fit(args, results, out):
 
     log(f"Steiner lengths from {steiner_odb}")
     columns, steiner = wire_table(steiner_odb, "placement", out, "steiner", liberty)
-    if columns != ["signal", "clock"]:
+    if columns != ["signal_h", "signal_v", "clock_h", "clock_v"]:
         raise FitError(f"Steiner table has columns {' '.join(columns)}")
     log(f"{len(steiner)} nets")
     log(f"routed wires from {routed_odb}")
@@ -254,63 +262,77 @@ def placement_fit(args, results, out):
     problems = []
     fitted = {}
     with open(out / "nets_placement.tsv", "w") as stream:
-        stream.write("net\tkind\tsteiner_um\tc_ff\tc_now_ff\tc_fit_ff\twire_ohm\n")
-        for index, kind in enumerate(columns):
-            names = [name for name, row in steiner.items() if row[index] >= args.min_length
+        stream.write("net\tkind\tsteiner_um\thorizontal_um\tvertical_um\tc_ff\tc_now_ff\tc_fit_ff\twire_ohm\n")
+        for kind, first, now in (("signal", 0, signal_now), ("clock", 2, (clock_now[0], clock_now[1], clock_now[1]))):
+            names = [name for name, row in steiner.items() if row[first] + row[first + 1] >= args.min_length
                      and capacitance.get(name, 0.0) > 0]
             if len(names) < 100:
                 raise FitError(f"only {len(names)} {kind} nets of {args.min_length:g} um or more with extraction")
-            length = np.array([steiner[name][index] for name in names])
+            horizontal = np.array([steiner[name][first] for name in names])
+            vertical = np.array([steiner[name][first + 1] for name in names])
+            length = horizontal + vertical
             observed_c = np.array([capacitance[name] for name in names])
-            c_now = present[kind][1] * 1e3
-            c_fit = float(np.median(observed_c / length))
+
+            # Fit signal C by least squares over both lengths, so that long
+            # nets weigh as much as in a ratio of sums; clock C at the median
+            if kind == "signal":
+                (c_h, c_v), *_ = np.linalg.lstsq(np.vstack([horizontal, vertical]).T, observed_c, rcond=None)
+            else:
+                c_h = c_v = float(np.median(observed_c / length))
+            c_h, c_v = float(c_h), float(c_v)
+            now_c = now[1] * 1e3 * horizontal + now[2] * 1e3 * vertical
+            fit_c = c_h * horizontal + c_v * vertical
             with_r = np.array([wire_ohm.get(name, 0.0) > 0 for name in names])
             observed_r = np.array([wire_ohm.get(name, 0.0) for name in names])[with_r]
-            r_now = present[kind][0] * 1e3
+            r_now = now[0] * 1e3
             r_fit = float(np.median(observed_r / length[with_r])) if with_r.sum() >= 100 else 0.0
-            c_before = summary(np.abs(c_now * length - observed_c) / observed_c)
-            c_after = summary(np.abs(c_fit * length - observed_c) / observed_c)
+            c_before = summary(np.abs(now_c - observed_c) / observed_c)
+            c_after = summary(np.abs(fit_c - observed_c) / observed_c)
             r_before = summary(np.abs(r_now * length[with_r] - observed_r) / observed_r)
             r_after = summary(np.abs(r_fit * length[with_r] - observed_r) / observed_r)
-            log(f"{kind}: {len(names)} nets, C {c_now:.4f} now, {c_fit:.4f} fitted fF per Steiner um "
-                f"(extracted over Steiner length, 10th to 90th percentile "
+            share = horizontal.sum() / length.sum()
+            log(f"{kind}: {len(names)} nets, {share:.0%} of the Steiner length horizontal; C now "
+                f"{now[1] * 1e3:.4f} horizontal, {now[2] * 1e3:.4f} vertical; fitted {c_h:.4f} and {c_v:.4f} "
+                f"fF per Steiner um (extracted over Steiner length, 10th to 90th percentile "
                 f"{np.percentile(observed_c / length, 10):.4f} to {np.percentile(observed_c / length, 90):.4f})")
-            log(f"{kind}: C per-net error, present value: median {c_before[0]:.1%}, 90th percentile {c_before[1]:.1%}")
-            log(f"{kind}: C per-net error, fitted value:  median {c_after[0]:.1%}, 90th percentile {c_after[1]:.1%}")
+            log(f"{kind}: C per-net error, present values: median {c_before[0]:.1%}, 90th percentile {c_before[1]:.1%}")
+            log(f"{kind}: C per-net error, fitted values:  median {c_after[0]:.1%}, 90th percentile {c_after[1]:.1%}")
             log(f"{kind}: R {r_now:.4f} now, {r_fit:.4f} fitted ohm per Steiner um over {int(with_r.sum())} routed nets; "
                 f"wire R per-net error median {r_before[0]:.1%} now, {r_after[0]:.1%} fitted")
             if c_after[0] > PLACEMENT_MAX_MEDIAN_ERROR or c_after[1] > PLACEMENT_MAX_P90_ERROR:
                 problems.append(f"{kind} C fit misses the extraction (median {c_after[0]:.1%}, "
                                 f"90th percentile {c_after[1]:.1%})")
-            if c_fit <= 0 or r_fit <= 0:
-                problems.append(f"{kind} fitted to zero")
-            fitted[kind] = (r_fit * 1e-3, c_fit * 1e-3)
-            rows.append((kind, len(names), present[kind][0], r_fit * 1e-3, present[kind][1], c_fit * 1e-3,
-                         c_before[0], c_after[0], c_after[1]))
+            if min(c_h, c_v) <= 0 or r_fit <= 0:
+                problems.append(f"{kind} fitted to zero or below")
+            fitted[kind] = (r_fit * 1e-3, c_h * 1e-3, c_v * 1e-3)
+            rows.append((kind, len(names), now, fitted[kind], c_before[0], c_after[0], c_after[1]))
             ohms = dict(zip([name for name, keep in zip(names, with_r) if keep], observed_r))
-            for name, value, cap in zip(names, length, observed_c):
-                stream.write(f"{name}\t{kind}\t{value:.3f}\t{cap:.4f}\t{c_now * value:.4f}\t{c_fit * value:.4f}\t"
+            for index, name in enumerate(names):
+                stream.write(f"{name}\t{kind}\t{length[index]:.3f}\t{horizontal[index]:.3f}\t{vertical[index]:.3f}\t"
+                             f"{observed_c[index]:.4f}\t{now_c[index]:.4f}\t{fit_c[index]:.4f}\t"
                              f"{ohms.get(name, 0.0):.3f}\n")
 
-    print(f"{'wire':<7} {'nets':>6} {'R now':>11} {'R fit':>11} {'C now':>11} {'C fit':>11}  kohm/um pF/um")
+    print(f"{'wire':<7} {'nets':>6} {'R now':>11} {'R fit':>11} {'C_h now':>11} {'C_h fit':>11} "
+          f"{'C_v now':>11} {'C_v fit':>11}  kohm/um pF/um")
     with open(out / "placement_rc.tsv", "w") as stream:
-        stream.write("kind\tnets\tr_now\tr_fit\tc_now_pf_um\tc_fit_pf_um\tc_error_median_now\t"
-                     "c_error_median_fit\tc_error_p90_fit\n")
-        for kind, count, r_now, r_fit, c_now, c_fit, before, after, after_p90 in rows:
-            print(f"{kind:<7} {count:6d} {r_now:11.4e} {r_fit:11.4e} {c_now:11.4e} {c_fit:11.4e}")
-            stream.write(f"{kind}\t{count}\t{r_now:.6e}\t{r_fit:.6e}\t{c_now:.6e}\t{c_fit:.6e}\t"
-                         f"{before:.4f}\t{after:.4f}\t{after_p90:.4f}\n")
+        stream.write("kind\tnets\tr_now\tr_fit\tc_h_now_pf_um\tc_h_fit_pf_um\tc_v_now_pf_um\tc_v_fit_pf_um\t"
+                     "c_error_median_now\tc_error_median_fit\tc_error_p90_fit\n")
+        for kind, count, now, fit, before, after, after_p90 in rows:
+            print(f"{kind:<7} {count:6d} {now[0]:11.4e} {fit[0]:11.4e} {now[1]:11.4e} {fit[1]:11.4e} "
+                  f"{now[2]:11.4e} {fit[2]:11.4e}")
+            stream.write(f"{kind}\t{count}\t{now[0]:.6e}\t{fit[0]:.6e}\t{now[1]:.6e}\t{fit[1]:.6e}\t"
+                         f"{now[2]:.6e}\t{fit[2]:.6e}\t{before:.4f}\t{after:.4f}\t{after_p90:.4f}\n")
 
     (out / "wire_rc.py").unlink(missing_ok=True)
     if problems:
         for problem in problems:
             log(problem)
         raise FitError(f"fit rejected, tables in {out}")
-    r_value, c_value = fitted["signal"]
-    r_clock, c_clock = fitted["clock"]
+    r_value, c_h, c_v = fitted["signal"]
+    r_clock, c_clock, _ = fitted["clock"]
     (out / "wire_rc.py").write_text(
         f"# Fitted to OpenRCX on {steiner_odb.name} (Steiner lengths) and {spef.name}\n"
-        f"SIGNAL_WIRE_RC = ({r_value:.3e}, {c_value:.3e})\n"
+        f"SIGNAL_WIRE_RC = ({r_value:.3e}, {c_h:.3e}, {c_v:.3e})\n"
         f"# Clock nets: ({r_clock:.3e}, {c_clock:.3e})\n")
     log(f"tables and proposed values in {out}")
 
@@ -475,7 +497,8 @@ def main():
         commands.append(f"set_layer_rc -layer {name} -resistance {r_value:.6e} -capacitance {c_value:.6e}")
     for name, r_now in via_r.items():
         commands.append(f"set_layer_rc -via {name} -resistance {fitted_vias.get(name, r_now):.6e}")
-    commands += ["", f"set_wire_rc -signal -resistance {signal_rc[0]:.6e} -capacitance {signal_rc[1]:.6e}",
+    commands += ["", f"set_wire_rc -signal -h_resistance {signal_rc[0]:.6e} -v_resistance {signal_rc[0]:.6e} "
+                 f"-h_capacitance {signal_rc[1]:.6e} -v_capacitance {signal_rc[2]:.6e}",
                  f"set_wire_rc -clock -resistance {clock_rc[0]:.6e} -capacitance {clock_rc[1]:.6e}"]
     (out / "setRC.tcl").write_text("\n".join(commands) + "\n")
     log(f"tables and proposed values in {out}")

@@ -37,19 +37,18 @@ if {$source eq "placement"} {
 }
 read_db $env(RC_FIT_ODB)
 
-# Placement: the Steiner length of each net, as estimate_parasitics -placement
-# builds it, read back as wire capacitance at a known 0.1 fF per um on
-# signal and clock nets alike
-if {$source eq "placement"} {
+# Placement: the horizontal and vertical Steiner length of each net, as
+# estimate_parasitics -placement builds it, read back as wire capacitance at
+# a known 0.1 fF per um in one direction and none in the other
+proc steiner_lengths {horizontal vertical} {
   set unit_cap 1.0e-4
-  set_wire_rc -signal -resistance 1.0e-3 -capacitance $unit_cap
-  set_wire_rc -clock -resistance 1.0e-3 -capacitance $unit_cap
+  foreach kind {-signal -clock} {
+    set_wire_rc $kind -h_resistance 1.0e-3 -v_resistance 1.0e-3 \
+      -h_capacitance [expr {$horizontal * $unit_cap}] -v_capacitance [expr {$vertical * $unit_cap}]
+  }
   estimate_parasitics -placement
-  set block [ord::get_db_block]
-  set stream [open $env(RC_FIT_WIRES) w]
-  puts $stream [join {net type signal clock} "\t"]
-  set count 0
-  foreach net [$block getNets] {
+  set lengths {}
+  foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
       continue
     }
@@ -57,12 +56,24 @@ if {$source eq "placement"} {
     if {$timing_net eq "NULL" || $timing_net eq ""} {
       fail "net [$net getName] has no timing net"
     }
-    set length [expr {[$timing_net wire_capacitance [sta::cmd_scene] max] * 1e12 / $unit_cap}]
-    set type [$net getSigType]
+    dict set lengths [$net getName] [expr {[$timing_net wire_capacitance [sta::cmd_scene] max] * 1e12 / $unit_cap}]
+  }
+  return $lengths
+}
+
+if {$source eq "placement"} {
+  set horizontal [steiner_lengths 1 0]
+  set vertical [steiner_lengths 0 1]
+  set stream [open $env(RC_FIT_WIRES) w]
+  puts $stream [join {net type signal_h signal_v clock_h clock_v} "\t"]
+  set count 0
+  dict for {name length} $horizontal {
+    set pair [list [format %.3f $length] [format %.3f [dict get $vertical $name]]]
+    set type [[[ord::get_db_block] findNet $name] getSigType]
     if {$type eq "CLOCK"} {
-      set row [list [$net getName] $type 0.000 [format %.3f $length]]
+      set row [concat [list $name $type 0.000 0.000] $pair]
     } else {
-      set row [list [$net getName] $type [format %.3f $length] 0.000]
+      set row [concat [list $name $type] $pair [list 0.000 0.000]]
     }
     puts $stream [join $row "\t"]
     incr count
