@@ -221,18 +221,28 @@ handoff-views:
 	  HANDOFF_CORNER=fast HANDOFF_RCX_RULES=$(HANDOFF_RCX_FAST) HANDOFF_VIA_LEF=$(HANDOFF_VIA_LEF) \
 	  HANDOFF_SPEF=$(abspath $(HANDOFF)/spef/galago_ivtc_$(HANDOFF_FAST).spef)
 	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff_timing.tcl RUN_LOG_NAME_STEM=timing_slow \
-	  HANDOFF_CORNER=slow HANDOFF_SPEF=$(abspath $(HANDOFF_SPEF_SLOW)) HANDOFF_SDC=$(CURDIR)/constraints/func.sdc \
+	  HANDOFF_MODE=func HANDOFF_CORNER=slow HANDOFF_SPEF=$(abspath $(HANDOFF_SPEF_SLOW)) HANDOFF_SDC=$(CURDIR)/constraints/func.sdc \
 	  HANDOFF_LIBERTY=$(abspath $(HANDOFF)/lib/galago_ivtc_func_$(HANDOFF_SLOW).lib)
 	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff_timing.tcl RUN_LOG_NAME_STEM=timing_fast \
-	  HANDOFF_CORNER=fast HANDOFF_SPEF=$(abspath $(HANDOFF_SPEF_FAST)) HANDOFF_SDC=$(CURDIR)/constraints/func.sdc \
+	  HANDOFF_MODE=func HANDOFF_CORNER=fast HANDOFF_SPEF=$(abspath $(HANDOFF_SPEF_FAST)) HANDOFF_SDC=$(CURDIR)/constraints/func.sdc \
 	  HANDOFF_LIBERTY=$(abspath $(HANDOFF)/lib/galago_ivtc_func_$(HANDOFF_FAST).lib)
+	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff_timing.tcl RUN_LOG_NAME_STEM=timing_shift_slow \
+	  HANDOFF_MODE=shift HANDOFF_CORNER=slow HANDOFF_SPEF=$(abspath $(HANDOFF_SPEF_SLOW)) \
+	  HANDOFF_SDC=$(CURDIR)/constraints/shift.sdc \
+	  HANDOFF_LIBERTY=$(abspath $(HANDOFF)/lib/galago_ivtc_shift_$(HANDOFF_SLOW).lib)
+	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff_timing.tcl RUN_LOG_NAME_STEM=timing_shift_fast \
+	  HANDOFF_MODE=shift HANDOFF_CORNER=fast HANDOFF_SPEF=$(abspath $(HANDOFF_SPEF_FAST)) \
+	  HANDOFF_SDC=$(CURDIR)/constraints/shift.sdc \
+	  HANDOFF_LIBERTY=$(abspath $(HANDOFF)/lib/galago_ivtc_shift_$(HANDOFF_FAST).lib)
 	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff_abstract.tcl RUN_LOG_NAME_STEM=abstract \
 	  HANDOFF_LEF=$(abspath $(HANDOFF)/lef/galago_ivtc.lef) \
 	  HANDOFF_SUPPLY_NETLIST=$(abspath $(HANDOFF)/netlist/galago_ivtc_supply.v)
 	$(PYTHON) scripts/check_handoff.py --odb $(HANDOFF_ODB) --work $(HANDOFF_WORK) \
 	  --netlist $(HANDOFF)/netlist/galago_ivtc.v --supply-netlist $(HANDOFF)/netlist/galago_ivtc_supply.v \
 	  --lef $(HANDOFF)/lef/galago_ivtc.lef --slow $(HANDOFF)/lib/galago_ivtc_func_$(HANDOFF_SLOW).lib \
-	  --fast $(HANDOFF)/lib/galago_ivtc_func_$(HANDOFF_FAST).lib
+	  --fast $(HANDOFF)/lib/galago_ivtc_func_$(HANDOFF_FAST).lib \
+	  --shift-slow $(HANDOFF)/lib/galago_ivtc_shift_$(HANDOFF_SLOW).lib \
+	  --shift-fast $(HANDOFF)/lib/galago_ivtc_shift_$(HANDOFF_FAST).lib
 	$(PYTHON) flow/handoff_manifest.py $(HANDOFF) --source $(HANDOFF_ODB) \
 	  --made-by "gds/galago_ivtc.gds=copy of the flow's 6_final.gds" \
 	  --made-by "netlist/galago_ivtc.v=copy of the flow's 6_final.v" \
@@ -240,8 +250,10 @@ handoff-views:
 	  --made-by "lef/galago_ivtc.lef=write_abstract_lef -bloat_occupied_layers, flow/handoff_abstract.tcl" \
 	  --made-by "spef/*$(HANDOFF_SLOW).spef=OpenRCX with $(notdir $(HANDOFF_RCX_SLOW)), flow/handoff_parasitics.tcl" \
 	  --made-by "spef/*$(HANDOFF_FAST).spef=OpenRCX with $(notdir $(HANDOFF_RCX_FAST)), flow/handoff_parasitics.tcl" \
-	  --made-by "lib/*$(HANDOFF_SLOW).lib=write_timing_model, mode func, $(notdir $(HANDOFF_SPEF_SLOW)), flow/handoff_timing.tcl" \
-	  --made-by "lib/*$(HANDOFF_FAST).lib=write_timing_model, mode func, $(notdir $(HANDOFF_SPEF_FAST)), flow/handoff_timing.tcl" \
+	  --made-by "lib/*func_$(HANDOFF_SLOW).lib=write_timing_model, mode func, $(notdir $(HANDOFF_SPEF_SLOW)), flow/handoff_timing.tcl" \
+	  --made-by "lib/*func_$(HANDOFF_FAST).lib=write_timing_model, mode func, $(notdir $(HANDOFF_SPEF_FAST)), flow/handoff_timing.tcl" \
+	  --made-by "lib/*shift_$(HANDOFF_SLOW).lib=write_timing_model, mode shift, $(notdir $(HANDOFF_SPEF_SLOW)), flow/handoff_timing.tcl" \
+	  --made-by "lib/*shift_$(HANDOFF_FAST).lib=write_timing_model, mode shift, $(notdir $(HANDOFF_SPEF_FAST)), flow/handoff_timing.tcl" \
 	  --made-by "sdc/func.sdc=copy of constraints/func.sdc (mode func)" \
 	  --made-by "sdc/shift.sdc=copy of constraints/shift.sdc (mode shift)" \
 	  --made-by "sdc/galago_ivtc_flow.sdc=copy of the flow's 6_final.sdc (both modes, test inputs free)" \

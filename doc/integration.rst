@@ -91,9 +91,11 @@ Hand-off views
 manifest that gives each file's sha256 and what made it: the final GDS, an
 abstract LEF, the final netlist and one with supply pins, the SDC of both
 modes and the flow's own, and for each corner a SPEF and a Liberty timing
-view of the functional mode. The corners are slow (ss, 1.60 V, 100 C) with
-maximum RC and fast (ff, 1.95 V, -40 C) with minimum RC, extracted as
-sign-off extracts them. The SRAM macros have typical-only models, which
+view of each mode. The corners are slow (ss, 1.60 V, 100 C) with maximum RC
+and fast (ff, 1.95 V, -40 C) with minimum RC, extracted as sign-off
+extracts them. The ``shift`` views are timed at the 40 ns shift period
+with ``scan_en`` and ``scan_mode`` held at 1, so they give the scan ports'
+timing for the encoder's test mode, and the ``func`` views give the rest. The SRAM macros have typical-only models, which
 sign-off derates by 10%, so timing through them is an estimate. The views
 carry no derate, port driver or load, so the encoder applies its own to the
 instance. The abstract obstructs every layer over the block, met5 included,

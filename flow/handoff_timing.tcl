@@ -3,6 +3,10 @@
 source [file join [file dirname [info script]] handoff_common.tcl]
 
 set corner $::env(HANDOFF_CORNER)
+set mode $::env(HANDOFF_MODE)
+if {$mode ni {func shift}} {
+  error "handoff: HANDOFF_MODE must be func or shift, not $mode"
+}
 set libraries [handoff_input [string toupper $corner]_LIB_FILES]
 set odb [handoff_input HANDOFF_ODB]
 set spef [handoff_input HANDOFF_SPEF]
@@ -14,12 +18,12 @@ set view [handoff_output HANDOFF_LIBERTY]
 # clock-to-output of the slow one into every view, and the fast view then
 # hides hold misses at the next level up.
 foreach library $libraries {
-  puts "handoff: $corner: reading $library"
+  puts "handoff: $mode $corner: reading $library"
   read_liberty $library
 }
-puts "handoff: $corner: reading $odb"
+puts "handoff: $mode $corner: reading $odb"
 read_db $odb
-puts "handoff: $corner: reading $spef"
+puts "handoff: $mode $corner: reading $spef"
 read_spef $spef
 
 # Derive the constraints of the view
@@ -41,17 +45,17 @@ foreach line [split $text \n] {
   }
   lappend kept $line
 }
-set views_sdc [file join $::env(HANDOFF_WORK) func_views_$corner.sdc]
+set views_sdc [file join $::env(HANDOFF_WORK) ${mode}_views_$corner.sdc]
 file mkdir [file dirname $views_sdc]
 set stream [open $views_sdc w]
 puts -nonewline $stream [join $kept \n]
 close $stream
-puts "handoff: $corner: $views_sdc, $dropped set_driving_cell lines dropped"
+puts "handoff: $mode $corner: $views_sdc, $dropped set_driving_cell lines dropped"
 
-# Time mode func
+# Time the mode
 # The flow's settings export FLOW_SCAN_FREE, which leaves the test inputs
-# free for repair. Unset it, so that scan_en and scan_mode are held low as
-# sign-off times the mode.
+# free for repair. Unset it, so that scan_en and scan_mode are held by case
+# analysis as sign-off times each mode.
 unset -nocomplain ::env(FLOW_SCAN_FREE)
 set ::clock_tree_built 1
 read_sdc $views_sdc
@@ -63,11 +67,11 @@ set_propagated_clock [all_clocks]
 # read the clock-to-output arcs came out 0.08 ns longer at the slow corner.
 read_spef $spef
 
-puts "handoff: $corner: worst slack of the session"
+puts "handoff: $mode $corner: worst slack of the session"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-puts "handoff: $corner: writing the timing model"
+puts "handoff: $mode $corner: writing the timing model"
 write_timing_model -library_name [file rootname [file tail $view]] -cell_name galago_ivtc $view
 handoff_written $view
 
@@ -77,7 +81,7 @@ set text [read $stream]
 close $stream
 set header [list \
   "/*" \
-  " * galago_ivtc, mode func, corner [file rootname [file tail [lindex $libraries 0]]]" \
+  " * galago_ivtc, mode $mode, corner [file rootname [file tail [lindex $libraries 0]]]" \
   " * Parasitics: [file tail $spef]; constraints: [file tail $sdc] without set_driving_cell" \
   " * SRAM timing is an estimate: the macros have typical-only models, which" \
   " * sign-off derates by 10%." \
@@ -88,4 +92,4 @@ set stream [open $view w]
 puts $stream [join $header \n]
 puts -nonewline $stream $text
 close $stream
-puts "handoff: $corner: view done"
+puts "handoff: $mode $corner: view done"

@@ -138,6 +138,61 @@ def liberty_arcs(path, load):
     return arcs
 
 
+# Arcs shown for each mode
+FUNC_PICKS = [
+    ("s_axis_tvalid", "setup_rising"), ("s_axis_tvalid", "hold_rising"),
+    ("map_ready", "setup_rising"), ("map_valid", "rising_edge"), ("s_axis_tready", "rising_edge"),
+]
+SHIFT_PICKS = [
+    ("scan_in[0]", "setup_rising"), ("scan_in[0]", "hold_rising"), ("scan_in[7]", "setup_rising"),
+    ("scan_out[0]", "rising_edge"), ("scan_out[7]", "rising_edge"),
+]
+
+
+def check_views(mode, slow_path, fast_path, supply_ports, signals, supplies, work, load, picks):
+    # Read each corner's view back
+    for corner, view in (("slow", slow_path), ("fast", fast_path)):
+        text = run_tool(["sta", "-no_init", "-no_splash", "-exit"], work / f"read_{mode}_{corner}.tcl", f"""
+read_liberty {Path(view).resolve()}
+foreach cell [get_lib_cells */*] {{ puts "CELL [get_name $cell]" }}
+foreach pin [get_lib_pins */galago_ivtc/*] {{ puts "PORT [get_name $pin] [get_property $pin direction]" }}
+""")
+        cells = re.findall(r"^CELL (\S+)$", text, re.M)
+        view_ports = dict(re.findall(r"^PORT (\S+) (\S+)$", text, re.M))
+        buses = {name for name in view_ports if any(other.startswith(name + "[") for other in view_ports)}
+        bits = {name: direction for name, direction in view_ports.items() if name not in buses}
+        report(cells == ["galago_ivtc"], f"{mode} {corner} view cell", " ".join(cells) or "none")
+        report(set(bits) == set(supply_ports), f"{mode} {corner} view ports",
+               f"{len(bits)} against {len(supply_ports)} netlist ports, {len(set(bits) ^ set(supply_ports))} differ")
+        wrong = [name for name in signals & set(bits) if bits[name] != supply_ports[name]]
+        report(not wrong, f"{mode} {corner} view directions",
+               f"{len(wrong)} signal ports differ; supply pins as {' '.join(sorted({bits.get(name, '?') for name in supplies}))}")
+
+    # Compare slow against fast
+    slow = liberty_arcs(Path(slow_path), load)
+    fast = liberty_arcs(Path(fast_path), load)
+    report(set(slow) == set(fast), f"{mode} same arcs in both views", f"{len(slow)} slow, {len(fast)} fast")
+    clocked = [key for key in slow if key[2] in ("rising_edge", "falling_edge") and key in fast]
+    longer = [key for key in clocked if fast[key] >= slow[key]]
+    report(clocked and not longer, f"{mode} fast clock-to-output shorter",
+           f"{len(clocked) - len(longer)} of {len(clocked)} tables at {load} pF")
+    checks = [key for key in slow if key[2].startswith(("setup", "hold")) and key in fast]
+    same = [key for key in checks if fast[key] == slow[key]]
+    report(checks and not same, f"{mode} setup and hold differ", f"{len(checks) - len(same)} of {len(checks)} constraints")
+
+    # Show a few arcs
+    say("")
+    say(f"Arcs of mode {mode}, ns (clock-to-output at {load} pF)")
+    say(f"{'pin':<16} {'clock':<10} {'arc':<14} {'table':<16} {'slow':>8} {'fast':>8}")
+    shown = 0
+    for pin, kind in picks:
+        for key in sorted(key for key in slow if key[0] == pin and key[2] == kind):
+            say(f"{key[0]:<16} {key[1]:<10} {key[2]:<14} {key[3]:<16} {slow[key]:>8.3f} {fast.get(key, float('nan')):>8.3f}")
+            shown += 1
+    report(shown > 0, f"{mode} arcs reported", f"{shown} tables")
+    say("")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True)
@@ -146,12 +201,14 @@ def main():
     parser.add_argument("--lef", required=True)
     parser.add_argument("--slow", required=True, help="Liberty view of the slow corner")
     parser.add_argument("--fast", required=True, help="Liberty view of the fast corner")
+    parser.add_argument("--shift-slow", required=True, help="Liberty view of mode shift, slow corner")
+    parser.add_argument("--shift-fast", required=True, help="Liberty view of mode shift, fast corner")
     parser.add_argument("--work", required=True)
     # The board load of the mode's SDC
     parser.add_argument("--load", type=float, default=0.020, help="output load in pF for the arc figures")
     args = parser.parse_args()
 
-    files = [args.odb, args.netlist, args.supply_netlist, args.lef, args.slow, args.fast]
+    files = [args.odb, args.netlist, args.supply_netlist, args.lef, args.slow, args.fast, args.shift_slow, args.shift_fast]
     missing = [name for name in files if not Path(name).is_file() or Path(name).stat().st_size == 0]
     if missing:
         sys.exit(f"check_handoff: missing or empty: {' '.join(missing)}")
@@ -196,49 +253,9 @@ puts "DIE [expr {{[$die xMin] / $unit}}] [expr {{[$die yMin] / $unit}}] [expr {{
     report(abs(size[0] - width) < 0.001 and abs(size[1] - height) < 0.001, "LEF size against the die",
            f"LEF {size[0]} x {size[1]} um, die {width:g} x {height:g} um")
 
-    # Liberty views read back
-    for corner, view in (("slow", args.slow), ("fast", args.fast)):
-        text = run_tool(["sta", "-no_init", "-no_splash", "-exit"], work / f"read_{corner}.tcl", f"""
-read_liberty {Path(view).resolve()}
-foreach cell [get_lib_cells */*] {{ puts "CELL [get_name $cell]" }}
-foreach pin [get_lib_pins */galago_ivtc/*] {{ puts "PORT [get_name $pin] [get_property $pin direction]" }}
-""")
-        cells = re.findall(r"^CELL (\S+)$", text, re.M)
-        view_ports = dict(re.findall(r"^PORT (\S+) (\S+)$", text, re.M))
-        buses = {name for name in view_ports if any(other.startswith(name + "[") for other in view_ports)}
-        bits = {name: direction for name, direction in view_ports.items() if name not in buses}
-        report(cells == ["galago_ivtc"], f"{corner} view cell", " ".join(cells) or "none")
-        report(set(bits) == set(supply_ports), f"{corner} view ports",
-               f"{len(bits)} against {len(supply_ports)} netlist ports, {len(set(bits) ^ set(supply_ports))} differ")
-        wrong = [name for name in signals & set(bits) if bits[name] != supply_ports[name]]
-        report(not wrong, f"{corner} view directions",
-               f"{len(wrong)} signal ports differ; supply pins as {' '.join(sorted({bits.get(name, '?') for name in supplies}))}")
-
-    # Arcs, slow against fast
-    slow = liberty_arcs(Path(args.slow), args.load)
-    fast = liberty_arcs(Path(args.fast), args.load)
-    report(set(slow) == set(fast), "same arcs in both views", f"{len(slow)} slow, {len(fast)} fast")
-    clocked = [key for key in slow if key[2] in ("rising_edge", "falling_edge") and key in fast]
-    longer = [key for key in clocked if fast[key] >= slow[key]]
-    report(clocked and not longer, "fast clock-to-output shorter",
-           f"{len(clocked) - len(longer)} of {len(clocked)} tables at {args.load} pF")
-    checks = [key for key in slow if key[2].startswith(("setup", "hold")) and key in fast]
-    same = [key for key in checks if fast[key] == slow[key]]
-    report(checks and not same, "setup and hold differ", f"{len(checks) - len(same)} of {len(checks)} constraints")
-
-    say("")
-    say(f"Arcs, ns (clock-to-output at {args.load} pF)")
-    say(f"{'pin':<16} {'clock':<10} {'arc':<14} {'table':<16} {'slow':>8} {'fast':>8}")
-    picks = [
-        ("s_axis_tvalid", "setup_rising"), ("s_axis_tvalid", "hold_rising"),
-        ("map_ready", "setup_rising"), ("map_valid", "rising_edge"), ("s_axis_tready", "rising_edge"),
-    ]
-    shown = 0
-    for pin, kind in picks:
-        for key in sorted(key for key in slow if key[0] == pin and key[2] == kind):
-            say(f"{key[0]:<16} {key[1]:<10} {key[2]:<14} {key[3]:<16} {slow[key]:>8.3f} {fast.get(key, float('nan')):>8.3f}")
-            shown += 1
-    report(shown > 0, "arcs reported", f"{shown} tables")
+    check_views("func", args.slow, args.fast, supply_ports, signals, supplies, work, args.load, FUNC_PICKS)
+    check_views("shift", args.shift_slow, args.shift_fast, supply_ports, signals, supplies, work, args.load,
+                SHIFT_PICKS)
 
     say(f"HANDOFF CHECK FAIL: {' '.join(failures)}" if failures else "HANDOFF CHECK PASS")
     (work / "check.txt").write_text("\n".join(lines) + "\n")
