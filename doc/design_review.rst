@@ -126,4 +126,4 @@ Second review
      - The hand-off Liberty views carry no derate, because ``write_timing_model`` sets the SDC's derates aside, so an integrator who reads them alone loses the 5% OCV and the SRAMs' 10%
      - medium
      - None in the views. *Galago-IVTC integration notes* (Hand-off views) tell the integrator to apply its own derates to the instance
-     - On the r12 database a view written with every derate at 1.0 was identical to the one written with the project's derates; not rechecked on r14
+     - On the r12 and r14 databases a view written with every derate at 1.0 was identical to the one written with the project's derates apart from its library name, while the session's worst setup slack moved from 0.790 to 1.518 ns (r14, slow corner)
