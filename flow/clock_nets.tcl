@@ -414,8 +414,28 @@ for {set pass 1} {$pass <= 12} {incr pass} {
     $inst swapMaster $master
     incr clock_net_sized
   }
+  # Give a gate's net at most one new clone a pass, since a clone is fed from
+  # its driver's input. In r15 the subtree of one gate was split 23 times into
+  # the gate's own net, which a gate at its largest size cannot be relieved
+  # of, and it was extracted at 0.93 ns of slew at the slow corner.
+  set gate_fed {}
   foreach item $split_nets {
     lassign $item net slew where
+    set parent ""
+    foreach iterm [[[clock_net_driver $net] getInst] getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { set parent [$iterm getNet] }
+    }
+    if {$parent ne ""} {
+      set parent_driver [clock_net_driver $parent]
+      if {$parent_driver ne "" && ![regexp {__(clkbuf|clkinv|buf|inv)_} [[[$parent_driver getInst] getMaster] getName]]} {
+        if {[$parent getName] in $gate_fed} {
+          puts [format "clock nets: %s %.3f ns, split held for the next pass, gate net %s had a clone this pass" \
+            [$net getName] $slew [$parent getName]]
+          continue
+        }
+        lappend gate_fed [$parent getName]
+      }
+    }
     incr clock_net_index
     if {![clock_net_clone $net $clock_net_index]} {
       clock_net_fail "[$net getName] ([format %.3f $slew] ns) cannot be split"
