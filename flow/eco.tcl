@@ -1,21 +1,5 @@
 # ECO round on the routed database
 
-# Repairs what sign-off still finds on the routed, extracted design: slew and
-# capacitance, hold, and antennas. It reads the routed database with the
-# parasitics that sign-off extracted for each corner, so that repair sees the
-# same numbers, then routes only the nets that changed. The database before the
-# round is kept as 5_route_pre_eco.odb, and 5_route.odb is written in its
-# place, so that the flow's finishing steps make the GDS and final views.
-# Every cell that was placed before the round stays LOCKED until the route is
-# done. Earlier versions unlocked them ahead of detailed_placement and ran
-# repair_antennas with a 30% ratio margin: on the r9 database that inserted
-# 32 diodes, the legalizer moved cells under existing wires, and the first
-# router pass found 1,146 violations (58,714 on r3, which then stopped with
-# DRT-1231). With the cells held and one antenna pass without margin, a round
-# on r9 resized one cell, routed 5 nets again, and the router went from 920
-# violations in its first pass (shapes of untouched nets that it reads back
-# from the database) to 1 after its fourth.
-
 proc eco_fail {message} {
   utl::error FLW 910 "eco: $message"
 }
@@ -40,6 +24,8 @@ foreach library $::env(SLOW_LIB_FILES) { read_liberty -corner slow $library }
 foreach library $::env(FAST_LIB_FILES) { read_liberty -corner fast $library }
 read_db $results/5_route.odb
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+# Keep the database before the round. The round writes 5_route.odb in its
+# place, so that the flow's finishing steps make the GDS and final views.
 file copy -force $results/5_route.odb $results/5_route_pre_eco.odb
 source $platform_dir/setRC.tcl
 set ::clock_tree_built 1
@@ -55,6 +41,9 @@ report_worst_slack -min -digits 3
 report_check_types -max_slew -max_capacitance -violators
 
 # Keep every placed cell in place, so that only new and resized cells move
+# With the cells unlocked and 32 diodes inserted in the r9 database, the
+# legalizer moved cells under existing wires, and the router's first pass
+# found 1,146 violations.
 set block [ord::get_db_block]
 remove_fillers
 set locked {}
@@ -136,8 +125,13 @@ if {![llength $changed] && !$touched} {
   exit 0
 }
 global_route -end_incremental
-# Repair antennas once, without margin, since the routing source is now the detailed route
-repair_antennas -iterations 1
+# Repair antennas only after the detailed route. Here repair_antennas writes
+# the global route of every net without wires into the database as wires,
+# off the grid and over the rails, and the router takes them for routed
+# wires: the 36 nets of the r13 round gave about 3,950 violations that 30
+# passes did not clear.
+
+# Route the touched nets
 # The router can still stop with DRT-1231 at a pin that no edit touched (on
 # r3: clkbuf_1_0__f__35024_/X). The sky130hd closing notes met the same: the
 # wires of those nets are destroyed as well and the route is run again. The
