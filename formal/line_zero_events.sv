@@ -129,6 +129,8 @@ module line_zero_events (
   //           counts written afresh and no stale result
   //   8, 9    no beat or segment follows that until the next start, and
   //           nothing follows a cycle in which the stream unit was to stay idle
+  // The first beat of a field comes with its start, while field_done still
+  // holds, so rule 8 lets a beat through in that cycle.
   assign rules[0] = !comb_event || comb_recent == 4'd0;
   assign rules[1] = !design_handoff || design_recent == 4'd0;
   assign rules[2] = !mutant_handoff || mutant_recent == 4'd0;
@@ -138,7 +140,7 @@ module line_zero_events (
   assign rules[6] = !stream_idle || (abort_recent == 4'd0 && activity_recent == 4'd0);
   assign rules[7] = !front_done || (!line_zero_part && extra_recent == 4'd0 && activity_recent == 4'd0 &&
                                     tracked_counted && !tracked_stale);
-  assign rules[8] = !field_done || !(beat_valid || design_segment || mutant_segment);
+  assign rules[8] = !field_done || !((beat_valid && !field_start) || design_segment || mutant_segment);
   assign rules[9] = !idle_before || !(beat_valid || design_segment || mutant_segment || field_start || field_abort);
 
 endmodule

@@ -142,6 +142,58 @@ module line_zero_search
     .rules          (rules)
   );
 
+  // Bounds on the stream and search states, proved with the rules
+  logic [31:0] bounds;
+
+  line_zero_bounds u_bounds (
+    .core_clk       (core_clk),
+    .rst_n          (rst_n),
+    .cfg            (cfg),
+    .state          (u_front.u_stream_in.state),
+    .phase          (u_front.u_stream_in.phase),
+    .between_fields (u_front.between_fields),
+    .front_done     (front_done),
+    .field_start    (field_start),
+    .beat_valid     (beat_valid),
+    .step_valid     (step_valid),
+    .field_done     (u_events.field_done),
+    .capture        ({u_pair.u_mcd_mutant.capture, u_pair.u_mcd_real.capture}),
+    .capture_valid  ({u_pair.u_mcd_mutant.capture_valid, u_pair.u_mcd_real.capture_valid}),
+    .stage_valid    ({u_pair.u_mcd_mutant.u_min_tree.stage_valid, u_pair.u_mcd_real.u_min_tree.stage_valid}),
+    .line_fresh     (u_front.u_stream_in.line_fresh),
+    .line_next      (u_front.u_stream_in.line_next),
+    .line_zero      (line_zero),
+    .line_one       (line_one),
+    .pixel_x        (pixel_x),
+    .mutant_segment (u_pair.u_mcd_mutant.region_segment),
+    .mutant_col     (u_pair.u_mcd_mutant.region_col),
+    .mutant_wrap    (u_pair.u_mcd_mutant.region_wrap),
+    .mutant_end     (u_pair.u_mcd_mutant.segment_region_end),
+    .extra_open       (u_events.extra_open),
+    .line_y           (u_front.u_stream_in.line_y),
+    .line_last        (u_front.u_stream_in.line_last),
+    .row_count        (u_front.u_stream_in.row_count),
+    .region_row       (region_row),
+    .row_first        (row_first),
+    .region_count     (u_front.u_stream_in.region_count),
+    .region_col       (region_col),
+    .region_end       (region_end),
+    .search_row       (search_row),
+    .search_row_first (search_row_first),
+    .tracked_region   (tracked_region),
+    .tracked_counted  (u_events.tracked_counted),
+    .tracked_stale    (u_events.tracked_stale),
+    .line_zero_part   (u_events.line_zero_part),
+    .extra_recent     (u_events.extra_recent),
+    .activity_recent  (u_events.activity_recent),
+    .design_segment   (segment_valid[0]),
+    .design_end       (segment_region_end[0]),
+    .design_first     (segment_row_first[0]),
+    .design_region    (segment_region[0]),
+    .extra_rule       (rules[3]),
+    .bounds           (bounds)
+  );
+
 `ifdef SEARCH_LEMMA
   // Check the restart of the region counts
   always_comb begin
@@ -156,6 +208,20 @@ module line_zero_search
     assume (tags_equal);
     assert (rules[`EVENT_RULE]);
   end
+
+`ifdef SEARCH_BOUNDS
+  // Start from the core reset, as the interface requires at power-up. The
+  // zero state of the proof has an illegal configuration, W = 0 and H = 0.
+  always_comb begin
+    assume (tracked_started || !rst_n);
+  end
+
+  for (genvar bound = 0; bound < 32; bound++) begin : g_bound_check
+    always_comb begin
+      assert (bounds[bound]);
+    end
+  end
+`endif
 `elsif SEARCH_CLEAN
   // Check the captures
   always_comb begin
