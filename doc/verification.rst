@@ -246,17 +246,39 @@ ABC's PDR engine reached frame 108 in 20 minutes with no result. That miter
 was replaced by the split below.
 
 ``formal/run.sh`` derives mutant 109 from the RTL and runs the proof in two
-miters through SymbiYosys. Each task runs in its own folder with a limit of
-30 minutes, and a task that ends without PASS leaves the proof undecided.
-Every register starts from zero, the clock gates are modelled, and the core
-clock changes at every solver step.
+miters through SymbiYosys. Run it with ``make formal``, or run chosen tasks
+with ``PROVE_TASKS="rule7 units" PROVE_SECONDS=1800 bash formal/run.sh
+FOLDER``. Each task runs in its own folder with a limit of ``PROVE_SECONDS``,
+30 minutes unless you set it, and a task that ends without PASS leaves the
+proof undecided. Every register starts from zero, the clock gates are
+modelled, and the core clock changes at every solver step.
 
 The search miter feeds one stream unit to two copies of the search unit, one
 with the mutant. The busy flag, the line store outputs and ``map_done`` are
 free inputs, and the applied configuration can load any geometry that the
 register file holds, only between fields and while the crossing holds the
-stream off. Its event rules bound the stream and segment signals that the
-statistics miter takes as given, for one tracked region held constant.
+stream off. Its twelve event rules bound the stream and segment signals that
+the statistics miter takes as given, for one tracked region held constant.
+
+Rules 5, 7, 8, 10 and 11 are proved by k-induction over 20 solver steps
+together with the bounds in ``formal/line_zero_bounds.sv``. The bounds tie
+the pixel position to the stream state and phase, the line, row and region
+counters to the geometry, and the mutant's region counters to the pixel
+position. They also give the spacing of segments in the minimum tree, the
+empty pipelines between fields, and how far the field has passed the tracked
+region's first line. Each task asserts every bound beside its rule, so the
+induction proves the bounds and assumes none of them. These tasks start from
+a core reset, because the zero state of the proof holds the illegal geometry
+W = 0 and H = 0. Registers come up in no defined state, so you must reset the
+core before you use it, and the proof takes that as given. The tasks also
+take the search results ``lemma``, ``clean`` and ``tags`` as proved.
+
+Rule 8 as first written did not hold. A field that follows a complete field
+takes its first beat in the cycle of its start, while the front end of the
+field before still counts as done, so the rule failed at the first beat of
+every such field. PDR could not reach that counterexample, which lies one
+whole field deep, and a simulation of the search miter shows it at the first
+beat of the second field. Rule 8 now lets the start beat through.
 
 The statistics miter drives two copies of the statistics unit from free
 stream and segment signals, registered on ``core_clk`` as in the design and
@@ -265,7 +287,25 @@ design with its tags and sums, and segments of its own with free values.
 The memory model keeps one word at a free constant address, the same in
 both copies, and gives free data for every other read. The checks are the
 busy flag while the stream unit is to stay idle, the read-out valid flag and
-index, and the read-out data of the tracked word.
+index, and the read-out data of the tracked word. The ``units`` task proves
+by k-induction that each copy keeps its job counters in range, and the other
+statistics tasks take that as given.
+
+Earlier forms of the statistics miter, with fewer rules, gave
+counterexamples that were traced to orders of events that the stream unit
+does not produce, and the rules were tightened after each. With the ten
+rules, bounded model checking of the miter gave four more within 37 cycles.
+In each, a 12-cycle comb job of a later line ran during line 0 beside a
+search job of the mutant, so the mutant's copy finished its jobs later and
+started its read-out later. The comb job came from a comb count in the cycle
+of a field's start, from a beat before the first start, from a start in the
+same cycle as an abandonment, or from a comb count of line 1 in the cycle of
+the mutant's last segment. Rule 10, rule 11 and the stronger rule 4 exclude
+these orders of events, and each is proved for the design's stream and
+search units. With them, bounded model checking found no counterexample
+within 49 cycles, where it was stopped at its 40-minute limit. To repeat it,
+run ``sby -f line_zero_stats.sby bounded`` in a task folder that
+``formal/run.sh`` has made, such as the one of ``units``.
 
 .. list-table::
    :header-rows: 1
@@ -278,56 +318,68 @@ index, and the read-out data of the tracked word.
      - After the mutant's line 0 segments, the design's next segment is the
        first of line 1, which restarts both region counts
      - ABC PDR
-     - PASS, 7 s
+     - PASS, 4 s
    * - search ``clean``
      - The mutant captures with every capture of the design, and never alone
        while a segment of the design is in the minimum tree
      - ABC PDR
-     - PASS, 4 s
+     - PASS, 3 s
    * - search ``tags``
      - The mutant gives every segment of the design with the same region,
        region end and first-line tags (taking ``lemma`` and ``clean``)
      - k-induction, depth 4, Yices
-     - PASS, 4 s
+     - PASS, 3 s
    * - search ``data``
      - It gives them with the same minimum and zero-offset sums (taking
        ``clean``)
      - k-induction, depth 6, Yices
-     - PASS, 207 s
-   * - search ``rule0`` to ``rule9``
-     - Each event rule of the statistics miter holds for the design's stream
-       and search units, one rule for each task (taking ``lemma``, ``clean``
-       and ``tags``)
+     - PASS, 194 s
+   * - search ``rule0`` to ``rule4``, ``rule6`` and ``rule9``
+     - The handoff spacing of each stream, the mutant's segments in line 0
+       and ending at least 9 cycles before line 1's first results and never
+       with them, the idle stream after an abandonment or the last beat, and
+       nothing after an idle cycle (taking ``lemma``, ``clean`` and ``tags``)
      - ABC PDR
-     - PASS for rules 0 to 4, 6 and 9: the handoff spacing of each stream,
-       the mutant's segments in line 0 and ending at least 9 cycles before
-       line 1's first results, the idle stream after an abandonment or the
-       last beat, and nothing after an idle cycle (3 s to 299 s each). Rules 5 (the
-       mutant's segments end with a region end) and 8 (nothing between the
-       end of a front end and the next start) were undecided at the
-       30-minute limit. Rule 7 (the front end ends after line 0, with the
-       tracked region written afresh) was stopped undecided after 24 minutes
+     - PASS, 4 s to 245 s each
+   * - search ``rule5``
+     - The mutant's segments of line 0 end with a region end
+     - k-induction, depth 20, Yices, with the bounds
+     - PASS, 31 s
+   * - search ``rule7``
+     - The front end ends after line 0, at least 5 cycles after its last beat
+       or segment, with the tracked region written afresh
+     - k-induction, depth 20, Yices, with the bounds
+     - PASS, 48 s
+   * - search ``rule8``
+     - Nothing but the start beat comes between the end of a front end and
+       the next start
+     - k-induction, depth 20, Yices, with the bounds
+     - PASS, 37 s
+   * - search ``rule10`` and ``rule11``
+     - A start comes with its first beat alone, on a first line and at no region
+       end. Beats come only in an open field, and a start only once
+       the field before is closed, two cycles after the last beat and 10
+       cycles after an abandonment
+     - k-induction, depth 20, Yices, with the bounds
+     - PASS, 68 s and 41 s
+   * - statistics ``units``
+     - Each copy keeps its pair and step counters in range, and reads out
+       only in a field that is still active
+     - k-induction, depth 24, Yices
+     - PASS, 2 s
    * - statistics ``control``
      - Busy flag while idle, read-out valid flag and index
      - ABC PDR
-     - Undecided at the 30-minute limit, no output proved
+     - Undecided, stopped after 60 minutes with no output proved
    * - statistics ``search`` and ``comb``
      - Read-out data of a tracked word 6 or 7, and of a tracked word 0 to 5
      - ABC PDR
-     - Undecided, stopped after 13 minutes with no output proved
-
-All ten rules together in one task reached the 30-minute limit with rules
-0, 3, 4, 6 and 9 proved, so each rule now has its own task. Earlier forms
-of the statistics miter, with fewer rules, gave counterexamples within a
-minute. Each was traced and showed an order of events that the stream unit
-does not produce, such as a read-out beside a write-back, a beat while the
-statistics clock was stopped, or a comb count left in the pipeline across a
-field. The rules above were tightened after
-each, and with them the engine found no counterexample within its limit.
+     - Undecided, stopped after 50 and 40 minutes with no output proved
 
 The search side is proved: the mutant's search unit gives the statistics
-unit every segment of the design unchanged, and adds only its own line 0
-segments. Whether those extra segments can reach a port rests on the
-statistics side and on three event rules, which are undecided. Mutant 109
-therefore stays a survivor, and that part of the argument above is still
-unchecked.
+unit every segment of the design unchanged, adds only its own line 0
+segments, and the design's stream and search units keep all twelve rules.
+Whether those extra segments can reach a port rests on the statistics tasks,
+which are undecided. The bounded run above shows only that there is no
+counterexample within 49 cycles. Mutant 109 therefore stays a survivor, and the
+statistics part of the argument above is still unchecked.

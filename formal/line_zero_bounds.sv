@@ -48,7 +48,10 @@ module line_zero_bounds
   input  logic                design_first,
   input  logic [4:0]          design_region,
   input  logic                extra_rule,
-  output logic [31:0]         bounds
+  input  logic                field_abort,
+  input  logic                field_open,
+  input  logic [3:0]          abort_recent,
+  output logic [33:0]         bounds
 );
 
   localparam logic [2:0] IDLE = 3'd0;
@@ -111,9 +114,9 @@ module line_zero_bounds
   logic       mutant_busy;
   logic       mutant_spacing;
 
-  assign mutant_count = 8'(mutant_col) * 8'(width) + 8'(mutant_segment);
   logic [5:0] mutant_stages;
 
+  assign mutant_count = 8'(mutant_col) * 8'(width) + 8'(mutant_segment);
   assign mutant_stages = {capture[1], capture_valid[1], stage_valid[1]};
   assign mutant_busy = capture_valid[1] || stage_valid[1] != 4'd0;
   assign mutant_spacing = (!capture[1] || distance <= 12'd1) && (!capture_valid[1] || distance <= 12'd2) &&
@@ -242,6 +245,10 @@ module line_zero_bounds
   assign bounds[28] = extra_rule;
   assign bounds[29] = state != DRAIN || phase < 5'd7 || 5'(activity_recent) + phase <= 5'd11;
   assign bounds[30] = !front_done || activity_recent == 4'd0;
-  assign bounds[31] = 1'b1;
+  assign bounds[31] = (!(in_field && !field_start) || field_open) &&
+                      (!((state == IDLE || state == START) && !front_done) || !field_open) &&
+                      (!(state == ABORT && !field_abort) || !field_open);
+  assign bounds[32] = state == ABORT ? (phase == 5'd0 || 5'(abort_recent) + phase <= 5'd11) : abort_recent == 4'd0;
+  assign bounds[33] = !field_abort || (state == ABORT && phase == 5'd0);
 
 endmodule

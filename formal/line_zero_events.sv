@@ -19,7 +19,7 @@ module line_zero_events (
   input  logic       mutant_end,
   input  logic [4:0] mutant_region,
   input  logic [4:0] tracked_region,
-  output logic [9:0] rules
+  output logic [11:0] rules
 );
 
   // Name the events
@@ -72,7 +72,10 @@ module line_zero_events (
   //   field_done       the front end of a field is done, until the next start
   //   tracked_counted  a first-line comb count of the tracked region in the field
   //   idle_before      the stream unit was to stay idle in the cycle before
+  //   field_open       a field has started and neither ended nor been abandoned
   logic line_zero_part;
+  logic field_open;
+  logic [1:0] beats_before;
   logic extra_open;
   logic tracked_stale;
   logic field_done;
@@ -87,8 +90,16 @@ module line_zero_events (
       field_done <= 1'b0;
       tracked_counted <= 1'b0;
       idle_before <= 1'b0;
+      field_open <= 1'b0;
+      beats_before <= 2'b00;
     end else begin
       idle_before <= stream_idle;
+      beats_before <= {beats_before[0], beat_valid};
+      if (field_start) begin
+        field_open <= 1'b1;
+      end else if (field_abort || front_done) begin
+        field_open <= 1'b0;
+      end
       if (field_start) begin
         tracked_counted <= 1'b0;
       end else if (comb_event && row_first && comb_region == tracked_region) begin
@@ -121,7 +132,7 @@ module line_zero_events (
   //   0 to 2  handoffs of each stream come at least 16 cycles apart
   //   3 to 5  the mutant's own segments fall in line 0, end with a region end,
   //           and stop at least 9 cycles before the first later comb count or
-  //           design segment
+  //           design segment, and never come with one
   //   6       the stream unit turns idle no sooner than 11 cycles after an
   //           abandoned field and 5 cycles after the last beat or segment
   //   7       a field's front end is done after line 0, at least 5 cycles
@@ -129,18 +140,26 @@ module line_zero_events (
   //           counts written afresh and no stale result
   //   8, 9    no beat or segment follows that until the next start, and
   //           nothing follows a cycle in which the stream unit was to stay idle
+  //   10      the start of a field comes with its first beat alone, which
+  //           starts a first line and ends no region
+  //   11      beats come only in an open field, and a start only once the
+  //           field before is closed, with no beat in the two cycles before
+  //           it and no abandoned field in the 10 cycles before it
   // The first beat of a field comes with its start, while field_done still
   // holds, so rule 8 lets a beat through in that cycle.
   assign rules[0] = !comb_event || comb_recent == 4'd0;
   assign rules[1] = !design_handoff || design_recent == 4'd0;
   assign rules[2] = !mutant_handoff || mutant_recent == 4'd0;
   assign rules[3] = !extra || line_zero_part;
-  assign rules[4] = !(late_comb || design_segment) || extra_recent <= 4'd4;
+  assign rules[4] = !(late_comb || design_segment) || (extra_recent <= 4'd4 && !extra);
   assign rules[5] = !design_segment || !extra_open;
   assign rules[6] = !stream_idle || (abort_recent == 4'd0 && activity_recent == 4'd0);
   assign rules[7] = !front_done || (!line_zero_part && extra_recent == 4'd0 && activity_recent == 4'd0 &&
                                     tracked_counted && !tracked_stale);
   assign rules[8] = !field_done || !((beat_valid && !field_start) || design_segment || mutant_segment);
   assign rules[9] = !idle_before || !(beat_valid || design_segment || mutant_segment || field_start || field_abort);
+  assign rules[10] = !field_start || (row_first && !region_end && !design_segment && !mutant_segment);
+  assign rules[11] = (!beat_valid || field_open || field_start) &&
+                     (!field_start || (!field_open && !field_abort && beats_before == 2'b00 && abort_recent == 4'd0));
 
 endmodule

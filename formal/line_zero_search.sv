@@ -113,7 +113,7 @@ module line_zero_search
   // region held constant
   logic [4:0] tracked_previous;
   logic       tracked_started;
-  logic [9:0] rules;
+  logic [11:0] rules;
 
   always_ff @(posedge core_clk) begin
     tracked_previous <= tracked_region;
@@ -143,7 +143,7 @@ module line_zero_search
   );
 
   // Bounds on the stream and search states, proved with the rules
-  logic [31:0] bounds;
+  logic [33:0] bounds;
 
   line_zero_bounds u_bounds (
     .core_clk       (core_clk),
@@ -191,6 +191,9 @@ module line_zero_search
     .design_first     (segment_row_first[0]),
     .design_region    (segment_region[0]),
     .extra_rule       (rules[3]),
+    .field_abort      (field_abort),
+    .field_open       (u_events.field_open),
+    .abort_recent     (u_events.abort_recent),
     .bounds           (bounds)
   );
 
@@ -216,7 +219,7 @@ module line_zero_search
     assume (tracked_started || !rst_n);
   end
 
-  for (genvar bound = 0; bound < 32; bound++) begin : g_bound_check
+  for (genvar bound = 0; bound < 34; bound++) begin : g_bound_check
     always_comb begin
       assert (bounds[bound]);
     end

@@ -192,7 +192,7 @@ module line_zero_stats
   end
 
   // Take the event rules as proved
-  logic [9:0] rules;
+  logic [11:0] rules;
 
   line_zero_events u_events (
     .core_clk       (core_clk),
@@ -220,6 +220,40 @@ module line_zero_stats
     assume (&rules);
   end
 
+  // Bounds on each statistics unit alone, proved in their own task
+  logic [3:0] stats_bounds;
+
+  for (genvar side = 0; side < 2; side++) begin : g_unit
+    logic serving;
+    logic serve_search;
+    logic [1:0] pair;
+    logic [1:0] unit_step;
+    logic active;
+    logic reading;
+    logic readout_request;
+
+    assign serving = g_side[side].u_region_stats.serving;
+    assign serve_search = g_side[side].u_region_stats.serve_search;
+    assign pair = g_side[side].u_region_stats.pair;
+    assign unit_step = g_side[side].u_region_stats.unit_step;
+    assign active = g_side[side].u_region_stats.active;
+    assign reading = g_side[side].u_region_stats.reading;
+    assign readout_request = g_side[side].u_region_stats.readout_request;
+    assign stats_bounds[side] = serving ? (serve_search ? pair == 2'd0 : pair <= 2'd2) : pair == 2'd0 && unit_step == 2'd0;
+    assign stats_bounds[side + 2] = (!reading || (active && !readout_request)) && (!readout_request || active);
+  end
+
+`ifdef STATS_BOUNDS
+  for (genvar bound = 0; bound < 4; bound++) begin : g_bound_check
+    always_comb begin
+      assert (stats_bounds[bound]);
+    end
+  end
+`else
+  always_comb begin
+    assume (&stats_bounds);
+  end
+
 `ifdef STATS_DATA
   always_comb begin
 `ifdef TRACK_SEARCH
@@ -240,6 +274,8 @@ module line_zero_stats
     assert (stats_valid[0] == stats_valid[1]);
     assert (!stats_valid[0] || stats_index[0] == stats_index[1]);
   end
+`endif
+
 `endif
 
 endmodule

@@ -60,10 +60,10 @@ for line in sys.stdin:
 # Search units first, whose results the statistics miter takes as given
 results=()
 failed=0
-for task in lemma clean tags data rule0 rule1 rule2 rule3 rule4 rule5 rule6 rule7 rule8 rule9; do
+for task in lemma clean tags data rule0 rule1 rule2 rule3 rule4 rule5 rule6 rule7 rule8 rule9 rule10 rule11; do
   prove line_zero_search "$task"
 done
-for task in control search comb; do
+for task in units control search comb; do
   prove line_zero_stats "$task"
 done
 
