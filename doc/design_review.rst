@@ -127,3 +127,13 @@ Second review
      - medium
      - None in the views. *Galago-IVTC integration notes* (Hand-off views) tell the integrator to apply its own derates to the instance
      - On the r12 and r14 databases a view written with every derate at 1.0 was identical to the one written with the project's derates apart from its library name, while the session's worst setup slack moved from 0.790 to 1.518 ns (r14, slow corner)
+   * - SR-9
+     - Run r15: the clock-net step split the subtree below the clock gate ``_71458_`` 23 times with clones fed from the gate's own net (``_35044_``), which a gate at its largest size cannot shed, and sign-off read 0.934 ns of slew on its 24 loads against the 0.75 ns limit. The step's guard against splitting below a slow net reads only pins that Liberty marks as clock pins, which no buffer input is
+     - high
+     - A clock gate's net takes at most one new clone a pass, so that its load is judged again before the next (``flow/clock_nets.tcl``, since 4821480). A trial that also held every buffer fed by a slow gate moved the load one level down (``clknet_0__35044_`` at 0.313 ns, 80 nets left over the step's limit) and was not adopted
+     - Run r16: the step left ``_35044_`` at 0.448 ns by its own estimate, and sign-off's slew items pass at every corner
+   * - SR-10
+     - The ECO round repaired antennas between the incremental global route and the detailed route, where ``repair_antennas`` writes the global route of every net without wires into the database as wires, off the grid and over the rails, so the router held at about 3,950 violations on the r13 round
+     - high
+     - Antennas are repaired only after the detailed route (``flow/eco.tcl``, since f754ba4)
+     - The round on the r13 database: 8 cells resized, 36 nets routed again, no router violation after five passes, and the whole sign-off run on its GDS passed

@@ -245,7 +245,9 @@ design still meets the period.
        +1.120 ns) with 0.404 ns. Runs r11 and r12, with lower signal C and
        the tree builder moving clock gates away from their enables, lost
        1.11 ns (+1.44 to +0.330 ns) and 1.02 ns (+1.64 to +0.617 ns), so
-       the margin is set at 1.1 ns.
+       the margin is set at 1.1 ns. With horizontal and vertical wire C
+       apart (r15, r16) placement reads +1.45 ns and routing +0.558 and
+       +0.596 ns, a loss of 0.85 to 0.89 ns.
    * - Clock tree, after the SDC is read again
      - 0.1 ns (``SETUP_SLACK_MARGIN``)
      - 0.15 ns (``HOLD_SLACK_MARGIN``)
