@@ -91,7 +91,7 @@ Second review
      - ``dout0`` goes unknown 1 ns after the rising edge that captures it. A capture register clocked 1.3 ns after the macro's ``clk0`` (an extra gate) gains setup, shows ample hold against data launched half a period earlier, and samples invalid data in silicon
      - high
      - Every ``dout0`` capture register sits beside its macro on the macro's own gated clock, with no further gate. On the final layout a timing script checks at every corner that capture clock arrival plus hold time is earlier than ``clk0`` arrival plus the derated 1 ns and the wire delay
-     - The capture-skew script on the routed database (``make sram-capture``), worst margin 0.787 ns on run r14 (0.737 ns on r12, 0.511 ns on r11, 0.856 ns on r9, 0.848 ns on r7, 0.876 ns on r6, 0.885 ns on r4, 0.778 ns on r3; since r4 a buffer at each ``dout0`` pin adds to the data path's wire term). Since 387d3c8 the statistics capture register loads in every cycle and has no gate of its own
+     - The capture-skew script on the routed database (``make sram-capture``), worst margin 0.839 ns on run r16 (0.787 ns on r14, 0.737 ns on r12, 0.511 ns on r11, 0.856 ns on r9, 0.848 ns on r7, 0.876 ns on r6, 0.885 ns on r4, 0.778 ns on r3; since r4 a buffer at each ``dout0`` pin adds to the data path's wire term). Since 387d3c8 the statistics capture register loads in every cycle and has no gate of its own
    * - SR-2
      - Two commits in one field: the holding register must stay stable for the first, so the second is either lost for good or mixed into the first
      - medium
