@@ -10,8 +10,9 @@ flat block with seven SRAM macros.
 
 ![Routed layout, run r16 (cells only, fill in green)](runs/img/r16_routed.png)
 
-The whole `signoff run` on run r16 ends in **SIGNOFF PASS**: all 28 groups
-that apply pass at the specification's limits, with DRC, LVS, clocks, slack
+The whole `signoff run` on run r16 ends in **SIGNOFF PASS**: 28 groups
+pass at the specification's limits (the figure record was written by that
+run with `--record`, so it was not compared), with DRC, LVS, clocks, slack
 in both modes at every corner, slew, load and fanout, IR drop, power,
 equivalence, the bench, coverage and mutants among them (runs r6, r7, r9,
 r11, r12 and r14 before it passed too, and the ECO round on r13). One of
