@@ -10,9 +10,9 @@ flat block with seven SRAM macros.
 
 ![Routed layout, run r16 (cells only, fill in green)](runs/img/r16_routed.png)
 
-The whole `signoff run` on run r16 ends in **SIGNOFF PASS**: 28 groups
-pass at the specification's limits (the figure record was written by that
-run with `--record`, so it was not compared), with DRC, LVS, clocks, slack
+The whole `signoff run` on run r16 ends in **SIGNOFF PASS**: all 29 groups
+pass at the specification's limits (the first run wrote the figure record
+with `--record`, and a second whole run passed it too), with DRC, LVS, clocks, slack
 in both modes at every corner, slew, load and fanout, IR drop, power,
 equivalence, the bench, coverage and mutants among them (runs r6, r7, r9,
 r11, r12 and r14 before it passed too, and the ECO round on r13). One of
@@ -104,7 +104,8 @@ Closed:
   diode-laden nets sized up, fill and GDS (run r16).
 - The whole sign-off run of r16: `SIGNOFF PASS`, 28 groups passed, none
   pending, the figures recorded in `runs/signoff.csv` by `--record`
-  (`runs/r16/signoff_whole.txt`); runs r6, r7, r9, r11, r12 and r14 passed
+  (`runs/r16/signoff_whole.txt`), and a second whole run that compared the
+  record passed all 29 (`runs/r16/signoff_recheck.txt`); runs r6, r7, r9, r11, r12 and r14 passed
   the same way. Run r15 failed slew on one clock-gate net and the figure
   record (r12's figures), which led to r16.
 - Own checks on r16: four-state simulation, scan shift through all eight
@@ -208,9 +209,11 @@ The test command is `bash .ci/run`. It runs the reference model's
 self-test, `signoff run signoff/galago_ivtc.toml --only
 lock,design,bench,coverage,mutants`, the flow through placement,
 `signoff run --early` on the placed database, and the floorplan and scan check.
-It passed in 25 minutes with `CI_THREADS=4` on a fresh clone of 5cdb943
-(the r15 and r16 flow inputs up to placement), run beside r16's detailed
-routing, in 20 minutes with `CI_THREADS=8` on 4a9a606 (the r14 record), and
+It passed in 25 minutes with `CI_THREADS=8` on a fresh clone of 4347f46
+(the r16 record; later commits change only documents and run records),
+beside a whole sign-off run on 7 jobs, in 25 minutes with `CI_THREADS=4` on
+5cdb943 beside r16's detailed routing, in 20 minutes with `CI_THREADS=8`
+on 4a9a606 (the r14 record), and
 in 18 minutes on 7a67e06 (the r12 record), each with an empty `HOME` and no
 other environment than `PATH`, `PDK_ROOT` and `FLOW_HOME` (`CI_THREADS`
 sets the count, 8 by default). It does not run the clock tree, routing or
