@@ -273,10 +273,12 @@ rc-fit:
 rc-fit-global:
 	$(PYTHON) scripts/rc_fit.py --lengths global --out $(CHECKS_WORK)/rc_fit_global
 
-# The best that any layer estimate could give on the correlation's nets, from the tables above
+# The best that a layer estimate could give on the correlation's nets, from the tables above, also
+# with each layer's route count per gcell from the global route's guides
 cap-ceiling:
 	$(PYTHON) scripts/cap_ceiling.py --compare $(CHECKS_WORK)/cap_correlation/compare.tsv \
-	  --routed $(CHECKS_WORK)/rc_fit/wires.tsv --global-wires $(CHECKS_WORK)/rc_fit_global/wires.tsv
+	  --routed $(CHECKS_WORK)/rc_fit/wires.tsv --global-wires $(CHECKS_WORK)/rc_fit_global/wires.tsv \
+	  --guide $(RESULTS)/route.guide
 
 # Signal and clock wire RC per Steiner um, the placement estimate's, against extraction
 rc-fit-placement:

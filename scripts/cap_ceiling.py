@@ -2,7 +2,9 @@
 # Best layer estimate of net capacitance
 
 import argparse
+import collections
 import csv
+import math
 import sys
 from pathlib import Path
 
@@ -34,6 +36,59 @@ def columns(table, names, columns_wanted):
         raise SystemExit(f"cap_ceiling: cannot read {error} from a wire table")
 
 
+def read_guides(path):
+    # {net: {layer: gcells}}
+    if not path.is_file():
+        raise SystemExit(f"cap_ceiling: missing file {path}")
+    boxes = collections.defaultdict(list)
+    sides = collections.Counter()
+    name = None
+    with open(path) as stream:
+        for line in stream:
+            fields = line.split()
+            if len(fields) == 1 and fields[0] not in "()":
+                name = fields[0].replace("\\", "")
+            elif len(fields) == 5 and fields[4].startswith(("li", "met")):
+                if fields[4] in LAYERS:
+                    x1, y1, x2, y2 = (int(value) for value in fields[:4])
+                    boxes[name].append((fields[4], x1, y1, x2, y2))
+                    sides[min(x2 - x1, y2 - y1)] += 1
+            elif fields and fields[0] not in "()":
+                raise SystemExit(f"cap_ceiling: guide line not understood in {path}: {line.strip()}")
+    if not boxes:
+        raise SystemExit(f"cap_ceiling: no guides on {' '.join(LAYERS)} in {path}")
+
+    # Take the gcell as the commonest short side, since the grid's last row and column are wider
+    size = sides.most_common(1)[0][0]
+    if size <= 0:
+        raise SystemExit(f"cap_ceiling: guides in {path} give a gcell of {size}")
+    guides = {}
+    for net, net_boxes in boxes.items():
+        cells = {layer: set() for layer in LAYERS}
+        for layer, x1, y1, x2, y2 in net_boxes:
+            cells[layer].update((x, y) for x in range(x1 // size, (x2 - 1) // size + 1)
+                                for y in range(y1 // size, (y2 - 1) // size + 1))
+        guides[net] = cells
+    return guides, size
+
+
+def usage_columns(lengths, guides, names):
+    # Each layer's length times the mean route count of its gcells, on that layer and on the layers beside it
+    count = {layer: collections.Counter() for layer in LAYERS}
+    for cells in guides.values():
+        for layer in LAYERS:
+            count[layer].update(cells[layer])
+    columns_out = []
+    for index, layer in enumerate(LAYERS):
+        for other in LAYERS[max(index - 1, 0):index + 2]:
+            means = []
+            for name in names:
+                cells = guides[name][layer]
+                means.append(sum(count[other][cell] for cell in cells) / len(cells) if cells else 0.0)
+            columns_out.append(lengths[:, index] * np.array(means))
+    return np.column_stack(columns_out)
+
+
 def best_fit(quantities, observed, tolerance):
     # Least squares on relative error, free signs, so no model of these columns does better at the median
     weights = 1.0 / observed
@@ -47,6 +102,7 @@ def main():
     parser.add_argument("--compare", default="build/checks/cap_correlation/compare.tsv")
     parser.add_argument("--routed", default="build/checks/rc_fit/wires.tsv")
     parser.add_argument("--global-wires", default="build/checks/rc_fit_global/wires.tsv")
+    parser.add_argument("--guide", default="build/flow/results/sky130hd/galago_ivtc/base/route.guide")
     parser.add_argument("--tolerance", type=float, default=0.10)
     args = parser.parse_args()
 
@@ -57,21 +113,34 @@ def main():
     names = [name for name in compare if name in routed and name in global_wires]
     if len(names) < 0.99 * len(compare):
         raise SystemExit(f"cap_ceiling: only {len(names)} of {len(compare)} nets in both wire tables")
+    guides, gcell = read_guides(Path(args.guide))
+    missing = [name for name in names if name not in guides]
+    if len(missing) > 0.01 * len(names):
+        raise SystemExit(f"cap_ceiling: {len(missing)} of {len(names)} nets have no guide in {args.guide}")
+    names = [name for name in names if name in guides]
+    log(f"{len(guides)} nets with guides in {args.guide}, gcell {gcell} database units")
     observed = np.array([float(compare[name]["extracted_ff"]) for name in names])
     log(f"{len(names)} nets of the correlation, extracted C from {args.compare}")
 
     # Fit each model to the extraction itself
+    global_lengths = columns(global_wires, names, LAYERS)
+    routed_lengths = columns(routed, names, LAYERS)
     models = [
-        ("global route, layers", columns(global_wires, names, LAYERS)),
+        ("global route, layers", global_lengths),
         ("global route, layers and cuts", columns(global_wires, names, LAYERS + CUTS)),
-        ("routed wire, layers", columns(routed, names, LAYERS)),
+        ("global route, with gcell usage", np.column_stack([
+            columns(global_wires, names, LAYERS + CUTS), usage_columns(global_lengths, guides, names)])),
+        ("routed wire, layers", routed_lengths),
         ("routed wire, layers and cuts", columns(routed, names, LAYERS + CUTS)),
+        ("routed wire, with gcell usage", np.column_stack([
+            columns(routed, names, LAYERS + CUTS), usage_columns(routed_lengths, guides, names)])),
     ]
     print(f"{'model':<32} {'within':>8} {'median':>8}")
     for label, quantities in models:
         within, median = best_fit(quantities, observed, args.tolerance)
         print(f"{label:<32} {within:8.1%} {median:8.1%}")
     print(f"within {args.tolerance:.0%} of extraction, each model fitted to these nets")
+    print("gcell usage: each layer's length also times the mean count of global routes in its gcells on that layer and the layers beside it")
 
 
 if __name__ == "__main__":

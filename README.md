@@ -60,7 +60,7 @@ and r14's placements were equal from equal inputs.
 | Idle standard-cell power | at most 15% of full load | 5.87% (1.970 mW idle, 33.530 mW load), final netlist with SPEF, `scripts/idle_power.py` | r16, 4821480 |
 | SRAM capture margin (SR-1) | >= 0 | 0.839 ns worst (slow, `u_line_store.u_old_b`) | r16, 4821480 |
 | Clock skew, own clock report at ss | project bars: 0.5 ns over the registers, 0.3 ns port-register spread | 0.411 ns on `core_clk`; port spread 0.249 ns on `core_clk`, 0.118 on `ring_clk` (r15: 0.380, a miss) | r16, 4821480 |
-| Net capacitance, global route against extracted | within 10% for 90% of nets over 100 um | 43.7% (miss; best 46.4% in r13); the best fit of any layer model to these nets gives 47.8% on global routes and 57.5% on the routed wire (`make cap-ceiling`) | r16, 4821480 |
+| Net capacitance, global route against extracted | within 10% for 90% of nets over 100 um | 43.7% (miss; best 46.4% in r13); the best fit of any layer model to these nets gives 47.8% on global routes and 57.5% on the routed wire, and 63.7% and 75.4% with each gcell's route count added (`make cap-ceiling`) | r16, 4821480 |
 | Post-CTS slack of the 100 worst endpoints against routed | within 0.4 ns | all 100 within, worst 0.273 ns, mean +0.020 ns (r15: all within; r14: 1 beyond at 0.431) | r16, 4821480 |
 | Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20, one survivor listed in `doc/verification.rst` | r16 sign-off run, 4821480 |
 | Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | r16 sign-off run, 4821480 |
@@ -152,7 +152,14 @@ Open:
   cap-ceiling`, which fits each layer model to the correlation's own nets:
   47.8% with global-route lengths and cuts, and 57.5% even with the routed
   wire's own lengths and cuts (r16), since each net's coupling to its
-  neighbours differs. No layer RC estimate can reach the bar.
+  neighbours differs. No layer RC estimate can reach the bar. An estimate
+  that also weights each layer's length by the count of global routes in
+  its gcells, on that layer and the layers beside it, is the best that
+  global routing can describe of a net's neighbours; fitted to the same
+  nets, it gives 63.7% with global-route lengths and 75.4% with the routed
+  wire's (`make cap-ceiling` on r16's tables,
+  `runs/r16/cap_ceiling_usage.txt`). The flow's estimate stays the
+  layer one, since OpenROAD estimates parasitics only by layer.
 - Mutant 109 (`!line_zero` stuck at 1 in `u_mcd.segment_done`) survives. No
   port shows it. The split proof (`make formal`, `formal/run.sh`) decides the
   search side and all twelve event rules that the statistics side rests on
@@ -235,7 +242,7 @@ minutes). The Makefile pins the thread counts of r6 to r16 (`NUM_CORES` 8,
 | `make cts route finish` | Clock tree, routing, fill and GDS |
 | `make handoff` | Hand-off views in `build/handoff` from the final database: GDS, abstract LEF, netlists, SDC, and per corner a SPEF and a Liberty view of each mode, checked and listed in a manifest (`make handoff-views` only reads the final files) |
 | `make rc-fit`, `make rc-fit-global`, `make rc-fit-placement` | Fit the per-layer RC over routed lengths, the layer C over global-route lengths (nets over 100 um, which the table's C follows) and the placement estimate's wire RC over Steiner lengths to the final SPEF; part of the own checks |
-| `make cap-ceiling` | The best fit of each layer model to the capacitance correlation's nets, from the tables of the checks above; part of the own checks |
+| `make cap-ceiling` | The best fit of each layer model to the capacitance correlation's nets, from the tables of the checks above, also with each gcell's count of global routes from the route guide; part of the own checks |
 | `make own-checks` | The own checks on the routed, extracted database |
 | `make eco` | ECO round on the routed database with sign-off's extraction (on r13 it routed clean and signed off; not in the sign-off chain) |
 | `make formal` | Split proof of mutant 109: search side and event rules proved, statistics side undecided; not among the own checks |
