@@ -70,13 +70,153 @@ foreach inst [$block getInsts] {
   set placed([$inst getName]) "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
 }
 
+# Nets over the slew or load limit, by the report's pin names
+proc eco_limit_nets {} {
+  with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+  set nets {}
+  foreach line [split $text \n] {
+    if {![regexp {^\s*(\S+)\s.*\(VIOLATED\)\s*$} $line -> name]} continue
+    set pin [sta::find_pin $name]
+    if {$pin ne "NULL" && $pin ne ""} {
+      set net [$pin net]
+    } else {
+      set net [get_nets -quiet -of_objects [get_ports -quiet [string map {[ \\[ ] \\]} $name]]]
+    }
+    if {$net eq "NULL" || $net eq ""} {
+      eco_fail "the limit report names $name, which has no net"
+    }
+    dict set nets [[sta::sta_to_db_net $net] getName] 1
+  }
+  return [dict keys $nets]
+}
+
+proc eco_point {iterm} {
+  lassign [$iterm getAvgXY] ok x y
+  if {!$ok} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+# Size up the driver of a slow clock net, or split the net with a clone of it
+proc eco_clock_net {net index} {
+  set block [ord::get_db_block]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver $iterm }
+  }
+  if {$driver eq ""} { return "" }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*__(sdlclkp|clkbuf|clkinv)_)(\d+)$} $master -> family kind size]} { return "" }
+
+  # Size up, when the family has a larger cell that the flow may use
+  foreach larger {1 2 4 8 16} {
+    if {$larger <= $size} continue
+    set candidate [[ord::get_db] findMaster $family$larger]
+    if {$candidate eq "NULL"} continue
+    set barred 0
+    foreach pattern $::env(DONT_USE_CELLS) {
+      if {[string match $pattern $family$larger]} { set barred 1 }
+    }
+    if {$barred} continue
+    $inst swapMaster $candidate
+    return "[$inst getName] sized up from $master to $family$larger"
+  }
+
+  # Split the loads in two along the longer side of their spread
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads [list $iterm {*}[eco_point $iterm]] }
+  }
+  if {[llength $loads] < 2} {
+    eco_fail "[$net getName] is over its limit with one load, which a clone cannot split"
+  }
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lappend xs [lindex $load 1]
+    lappend ys [lindex $load 2]
+  }
+  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $loads]
+  set half [expr {[llength $sorted] / 2}]
+  lassign [eco_point $driver] dx dy
+  set groups [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+  set centres {}
+  set distances {}
+  foreach group $groups {
+    set sx 0
+    set sy 0
+    foreach load $group {
+      incr sx [lindex $load 1]
+      incr sy [lindex $load 2]
+    }
+    set cx [expr {$sx / [llength $group]}]
+    set cy [expr {$sy / [llength $group]}]
+    lappend centres [list $cx $cy]
+    lappend distances [expr {abs($cx - $dx) + abs($cy - $dy)}]
+  }
+  set far [expr {[lindex $distances 1] > [lindex $distances 0] ? 1 : 0}]
+  lassign [lindex $centres $far] cx cy
+
+  # Clone the driver half way to the farther half, fed as the driver is
+  set clone [odb::dbInst_create $block [$inst getMaster] "eco_clock_clone_$index"]
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    [$clone findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+  }
+  set out [odb::dbNet_create $block "eco_clock_net_$index"]
+  $out setSigType CLOCK
+  foreach load [lindex $groups $far] {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $out
+  }
+  [$clone findITerm [[$driver getMTerm] getName]] connect $out
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin] + 2000, min([$core xMax] - 20000, ($dx + $cx) / 2))}]
+  set y [expr {max([$core yMin] + 2000, min([$core yMax] - 4000, ($dy + $cy) / 2))}]
+  $clone setLocation $x $y
+  $clone setPlacementStatus PLACED
+  return "[$net getName] split: [llength [lindex $groups $far]] of [llength $loads] loads moved to [$clone getName] ($master)"
+}
+
 # Repair slew and load, then hold
 global_route -start_incremental
 # Small margins: the parasitics are sign-off's own. The back end's 50% slew
 # margin here resized 9,089 cells of the r3 database in one round.
 set eco_slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 10}]
 set eco_cap_margin [expr {[info exists ::env(ECO_CAP_MARGIN)] ? $::env(ECO_CAP_MARGIN) : 10}]
+set over_limit [eco_limit_nets]
+puts "eco: [llength $over_limit] nets over the slew or load limit"
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+
+# Repair the clock nets that are still over
+# repair_design leaves clock nets alone. On the r15 database the round
+# passed a clock gate's net at 0.93 ns against the 0.75 ns limit, and ended
+# with nothing to repair.
+set clock_index 0
+if {![info exists ::env(ECO_CLOCK_NETS)] || $::env(ECO_CLOCK_NETS)} {
+  foreach name $over_limit {
+    set net [$block findNet $name]
+    if {$before($name) ne [net_signature $net]} continue
+    set done [eco_clock_net $net [incr clock_index]]
+    if {$done ne ""} { puts "eco: $done" }
+  }
+}
+
+# Stop on a net over the limit that no repair touched
+set untouched {}
+foreach name $over_limit {
+  if {$before($name) eq [net_signature [$block findNet $name]]} { lappend untouched $name }
+}
+if {[llength $untouched]} {
+  eco_fail "[llength $untouched] nets over the slew or load limit were not repaired: [lrange $untouched 0 9]"
+}
+
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
 
 # Free the cells that the repair resized
