@@ -40,6 +40,7 @@ module line_zero_bounds
   input  logic [4:0]          tracked_region,
   input  logic                tracked_counted,
   input  logic                tracked_stale,
+  input  logic                tracked_written,
   input  logic                line_zero_part,
   input  logic [3:0]          extra_recent,
   input  logic [3:0]          activity_recent,
@@ -169,24 +170,13 @@ module line_zero_bounds
                         (line_fresh ? line_next :
                          (region_col > tracked_col || (region_col == tracked_col && region_end && !beat_valid))));
 
-  // Record the design's first-line handoff of the tracked region in the
-  // field, and mark when it must have gone by. The design scores line y
-  // while line y + 1 streams in.
-  logic       tracked_written;
+  // Mark when the design's first-line handoff of the tracked region in the
+  // field must have gone by. The design scores line y while line y + 1
+  // streams in.
   logic [9:0] score_line;
   logic [7:0] segments_needed;
   logic [7:0] line_segments;
   logic       written_now;
-
-  always_ff @(posedge core_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      tracked_written <= 1'b0;
-    end else if (field_start) begin
-      tracked_written <= 1'b0;
-    end else if (design_segment && design_end && design_first && design_region == tracked_region) begin
-      tracked_written <= 1'b1;
-    end
-  end
 
   assign score_line = 10'(tracked_row) * 10'(height) + 10'd1;
   assign segments_needed = (8'(tracked_col) + 8'd1) * 8'(width);

@@ -19,7 +19,7 @@ module line_zero_events (
   input  logic       mutant_end,
   input  logic [4:0] mutant_region,
   input  logic [4:0] tracked_region,
-  output logic [11:0] rules
+  output logic [13:0] rules
 );
 
   // Name the events
@@ -71,6 +71,8 @@ module line_zero_events (
   //                    first-line result of the design has yet replaced
   //   field_done       the front end of a field is done, until the next start
   //   tracked_counted  a first-line comb count of the tracked region in the field
+  //   tracked_searched a first-line design handoff of the tracked region in
+  //                    the field
   //   idle_before      the stream unit was to stay idle in the cycle before
   //   field_open       a field has started and neither ended nor been abandoned
   logic line_zero_part;
@@ -81,6 +83,7 @@ module line_zero_events (
   logic field_done;
   logic tracked_counted;
   logic idle_before;
+  logic tracked_searched;
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -89,6 +92,7 @@ module line_zero_events (
       tracked_stale <= 1'b0;
       field_done <= 1'b0;
       tracked_counted <= 1'b0;
+      tracked_searched <= 1'b0;
       idle_before <= 1'b0;
       field_open <= 1'b0;
       beats_before <= 2'b00;
@@ -104,6 +108,11 @@ module line_zero_events (
         tracked_counted <= 1'b0;
       end else if (comb_event && row_first && comb_region == tracked_region) begin
         tracked_counted <= 1'b1;
+      end
+      if (field_start) begin
+        tracked_searched <= 1'b0;
+      end else if (design_handoff && design_first && design_region == tracked_region) begin
+        tracked_searched <= 1'b1;
       end
       if (field_start) begin
         field_done <= 1'b0;
@@ -145,6 +154,9 @@ module line_zero_events (
   //   11      beats come only in an open field, and a start only once the
   //           field before is closed, with no beat in the two cycles before
   //           it and no abandoned field in the 10 cycles before it
+  //   12      nothing comes in a cycle in which the stream unit is to stay idle
+  //   13      a field's front end is done with no beat or segment in its
+  //           cycle, after a first-line design handoff of the tracked region
   // The first beat of a field comes with its start, while field_done still
   // holds, so rule 8 lets a beat through in that cycle.
   assign rules[0] = !comb_event || comb_recent == 4'd0;
@@ -161,5 +173,7 @@ module line_zero_events (
   assign rules[10] = !field_start || (row_first && !region_end && !design_segment && !mutant_segment);
   assign rules[11] = (!beat_valid || field_open || field_start) &&
                      (!field_start || (!field_open && !field_abort && beats_before == 2'b00 && abort_recent == 4'd0));
+  assign rules[12] = !stream_idle || !(beat_valid || design_segment || mutant_segment || field_start);
+  assign rules[13] = !front_done || (tracked_searched && !(beat_valid || design_segment || mutant_segment));
 
 endmodule

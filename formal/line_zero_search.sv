@@ -113,7 +113,7 @@ module line_zero_search
   // region held constant
   logic [4:0] tracked_previous;
   logic       tracked_started;
-  logic [11:0] rules;
+  logic [13:0] rules;
 
   always_ff @(posedge core_clk) begin
     tracked_previous <= tracked_region;
@@ -183,6 +183,7 @@ module line_zero_search
     .tracked_region   (tracked_region),
     .tracked_counted  (u_events.tracked_counted),
     .tracked_stale    (u_events.tracked_stale),
+    .tracked_written  (u_events.tracked_searched),
     .line_zero_part   (u_events.line_zero_part),
     .extra_recent     (u_events.extra_recent),
     .activity_recent  (u_events.activity_recent),

@@ -60,7 +60,7 @@ for line in sys.stdin:
 # Search units first, whose results the statistics miter takes as given
 results=()
 failed=0
-for task in lemma clean tags data rule0 rule1 rule2 rule3 rule4 rule5 rule6 rule7 rule8 rule9 rule10 rule11; do
+for task in lemma clean tags data rule0 rule1 rule2 rule3 rule4 rule5 rule6 rule7 rule8 rule9 rule10 rule11 rule12 rule13; do
   prove line_zero_search "$task"
 done
 for task in units control search comb; do
