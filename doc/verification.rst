@@ -257,10 +257,10 @@ The search miter feeds one stream unit to two copies of the search unit, one
 with the mutant. The busy flag, the line store outputs and ``map_done`` are
 free inputs, and the applied configuration can load any geometry that the
 register file holds, only between fields and while the crossing holds the
-stream off. Its twelve event rules bound the stream and segment signals that
+stream off. Its fourteen event rules bound the stream and segment signals that
 the statistics miter takes as given, for one tracked region held constant.
 
-Rules 5, 7, 8, 10 and 11 are proved by k-induction over 20 solver steps
+Rules 5, 7, 8, 10, 11 and 13 are proved by k-induction over 20 solver steps
 together with the bounds in ``formal/line_zero_bounds.sv``. The bounds tie
 the pixel position to the stream state and phase, the line, row and region
 counters to the geometry, and the mutant's region counters to the pixel
@@ -303,9 +303,46 @@ same cycle as an abandonment, or from a comb count of line 1 in the cycle of
 the mutant's last segment. Rule 10, rule 11 and the stronger rule 4 exclude
 these orders of events, and each is proved for the design's stream and
 search units. With them, bounded model checking found no counterexample
-within 49 cycles, where it was stopped at its 40-minute limit. To repeat it,
-run ``sby -f line_zero_stats.sby bounded`` in a task folder that
-``formal/run.sh`` has made, such as the one of ``units``.
+within 49 cycles before its 40-minute limit, and ABC's PDR ran 40 to 60
+minutes on each of the three statistics checks without proving one.
+
+The statistics checks are now proved by k-induction over 40 solver steps.
+Each task asserts a relation between the two copies beside its check, so
+the induction proves the relation and assumes none of it. The relation rests
+on a window of 12 cycles after each handoff of the mutant's own segments.
+Outside it, both copies hold the same jobs. The read-out state, the comb
+pipeline and the comb hold's region always agree, and the comb pipeline
+follows the stream's beats of the last two cycles. The design's copy starts
+each comb job at most 4 cycles and each search job at most 11 cycles after
+its handoff. In line 0 it serves only first-line comb jobs, each in the
+cycle after its handoff. There the mutant's copy finishes each of its own
+search jobs within 10 cycles of the handoff and runs each comb job at most
+4 cycles late. A read-out starts only after a front end that left no work.
+
+The data tasks add the sums, the holds and the tracked word. Each copy
+records its first write of the tracked word in the field that comes from a
+result of the design, and the mutant's own results do not count. Before the
+read-out, each copy has made that write or still has the job for it. Once
+both copies have made it, the tracked words agree unless a job of the
+tracked region is still due, and while the copies run in step the reads of
+the tracked word agree as well.
+
+The induction needed two facts that the rules did not give, and rules 12 and
+13 state them. Rule 12 keeps beats, segments and starts out of every cycle
+in which the stream unit is to stay idle. Without it, a comb count could
+wait in the statistics unit's pipeline while its clock was off. Rule 13 asks
+that a front end ends with no beat or segment in its cycle, and only after
+the design has handed off the tracked region's first-line search result in
+the field. Without it, a search word that an abandoned field left different
+in the two copies could reach the read-out of a later field. The search
+miter proves rule 12 by PDR and rule 13 by k-induction with the bounds,
+which now take their record of that handoff from the rules. Whether the
+weaker rules allowed a counterexample of the statistics miter was not
+checked.
+
+The table gives the times of one run of ``formal/run.sh`` with all 22
+tasks, which ran one after another in 23 minutes on a machine shared with
+other jobs.
 
 .. list-table::
    :header-rows: 1
@@ -333,53 +370,61 @@ run ``sby -f line_zero_stats.sby bounded`` in a task folder that
      - It gives them with the same minimum and zero-offset sums (taking
        ``clean``)
      - k-induction, depth 6, Yices
-     - PASS, 194 s
-   * - search ``rule0`` to ``rule4``, ``rule6`` and ``rule9``
+     - PASS, 243 s
+   * - search ``rule0`` to ``rule4``, ``rule6``, ``rule9`` and ``rule12``
      - The handoff spacing of each stream, the mutant's segments in line 0
        and ending at least 9 cycles before line 1's first results and never
        with them, the idle stream after an abandonment or the last beat, and
-       nothing after an idle cycle (taking ``lemma``, ``clean`` and ``tags``)
+       nothing after an idle cycle or in it (taking ``lemma``, ``clean`` and
+       ``tags``)
      - ABC PDR
-     - PASS, 4 s to 245 s each
+     - PASS, 3 s to 118 s each
    * - search ``rule5``
      - The mutant's segments of line 0 end with a region end
      - k-induction, depth 20, Yices, with the bounds
-     - PASS, 31 s
+     - PASS, 47 s
    * - search ``rule7``
      - The front end ends after line 0, at least 5 cycles after its last beat
        or segment, with the tracked region written afresh
      - k-induction, depth 20, Yices, with the bounds
-     - PASS, 48 s
+     - PASS, 57 s
    * - search ``rule8``
      - Nothing but the start beat comes between the end of a front end and
        the next start
      - k-induction, depth 20, Yices, with the bounds
-     - PASS, 37 s
+     - PASS, 61 s
    * - search ``rule10`` and ``rule11``
      - A start comes with its first beat alone, on a first line and at no region
        end. Beats come only in an open field, and a start only once
        the field before is closed, two cycles after the last beat and 10
        cycles after an abandonment
      - k-induction, depth 20, Yices, with the bounds
-     - PASS, 68 s and 41 s
+     - PASS, 36 s and 41 s
+   * - search ``rule13``
+     - The front end ends in a cycle with no beat or segment, after the
+       tracked region's first-line search result of the field
+     - k-induction, depth 20, Yices, with the bounds
+     - PASS, 34 s
    * - statistics ``units``
      - Each copy keeps its pair and step counters in range, and reads out
        only in a field that is still active
      - k-induction, depth 24, Yices
      - PASS, 2 s
    * - statistics ``control``
-     - Busy flag while idle, read-out valid flag and index
-     - ABC PDR
-     - Undecided, stopped after 60 minutes with no output proved
+     - Busy flag while idle, read-out valid flag and index, with the
+       relation of the two copies
+     - k-induction, depth 40, Yices
+     - PASS, 17 s
    * - statistics ``search`` and ``comb``
-     - Read-out data of a tracked word 6 or 7, and of a tracked word 0 to 5
-     - ABC PDR
-     - Undecided, stopped after 50 and 40 minutes with no output proved
+     - Read-out data of a tracked word 6 or 7, and of a tracked word 0 to 5,
+       with the relation and the tracked word's records
+     - k-induction, depth 40, Yices
+     - PASS, 251 s and 317 s
 
-The search side is proved: the mutant's search unit gives the statistics
-unit every segment of the design unchanged, adds only its own line 0
-segments, and the design's stream and search units keep all twelve rules.
-Whether those extra segments can reach a port rests on the statistics tasks,
-which are undecided. The bounded run above shows only that there is no
-counterexample within 49 cycles. Mutant 109 therefore stays a survivor, and the
-statistics part of the argument above is still unchecked.
+Both sides are proved. The mutant's search unit gives the statistics unit
+every segment of the design unchanged and adds only its own line 0
+segments, the design's stream and search units keep all fourteen rules, and
+under those rules the statistics unit fed by the mutant gives the same busy
+flag while the stream unit is idle and the same read-out as the design's.
+Mutant 109 therefore reaches no port, given the core reset that the proof
+takes as given, and no test can catch it.
