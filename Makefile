@@ -296,7 +296,7 @@ sram-capture:
 idle-power:
 	$(PYTHON) scripts/idle_power.py $(RESULTS)/6_final.v --spef $(RESULTS)/6_final.spef --build $(CHECKS_WORK)/idle_power
 
-# Port equivalence of mutant 109 by a split proof (statistics side undecided, so not among the own checks)
+# Port equivalence of mutant 109 by a split proof; a proof of one survivor, so not among the own checks
 .PHONY: formal
 formal:
 	bash formal/run.sh $(CHECKS_WORK)/formal

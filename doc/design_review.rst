@@ -137,3 +137,8 @@ Second review
      - high
      - Antennas are repaired only after the detailed route (``flow/eco.tcl``, since f754ba4)
      - The round on the r13 database: 8 cells resized, 36 nets routed again, no router violation after five passes, and the whole sign-off run on its GDS passed
+   * - SR-11
+     - The ECO round on the r15 database, through ``make eco``, reported the clock gate net ``_35044_`` at 0.93 ns against the 0.75 ns slew limit and ended with nothing to repair and exit status 0, because ``repair_design`` leaves clock nets alone and the round did not check what stayed over the limit
+     - high
+     - The round lists the nets over the slew or load limit before the repair, sizes up the driver of each clock net among them or splits the net with a clone of its driver, and stops on any listed net that no repair changed (``flow/eco.tcl``, since c748172)
+     - The round on r15 with the clock-net step off stopped on ``_35044_``. With it on, the net was split, the route and two antenna rounds ended clean, and the whole sign-off run on the result passed every group but the figure record, which holds r16's figures

@@ -209,8 +209,8 @@ must not reach inside the design, so they are not checked.
        such a write-back starts its read leaves the statistics unit busy one
        cycle longer. Neither reaches a port (see below)
      - None
-     - Survives. The sign-off run passed all ten runs on it. The split proof
-       below decides the search side, and the statistics side is undecided
+     - Survives, and is proved to reach no port. The sign-off run passed all
+       ten runs on it, and the split proof below proves both sides
 
 Mutant 109 at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~
