@@ -147,8 +147,8 @@ Closed:
   rules that the statistics side rests on, and the statistics side by
   k-induction over 40 steps with a relation between the two statistics
   copies. All 22 tasks passed by `make formal` in a clean clone of 6f9bc1e
-  in 20 minutes (`runs/formal/make_formal_6f9bc1e.txt`; *Galago-IVTC
-  verification*, Proof of mutant 109).
+  in 20 minutes (`runs/formal/make_formal_6f9bc1e.txt`; *Verification*,
+  Proof of mutant 109).
 - Mutants: the bench times `s_axis_tready` from every core reset release
   against the latency that *Galago-IVTC interface* (Resets) states, and
   catches mutants 17 and 91, which had survived (30 of 30 and 19 of 20 in
