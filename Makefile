@@ -296,6 +296,11 @@ sram-capture:
 idle-power:
 	$(PYTHON) scripts/idle_power.py $(RESULTS)/6_final.v --spef $(RESULTS)/6_final.spef --build $(CHECKS_WORK)/idle_power
 
+# Global placement with the search array's registers in a region, on the database after pin placement
+.PHONY: region-trial
+region-trial:
+	openroad -exit -no_init scripts/region_guide_trial.tcl
+
 # Port equivalence of mutant 109 by a split proof; a proof of one survivor, so not among the own checks
 .PHONY: formal
 formal:

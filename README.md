@@ -223,9 +223,12 @@ Open:
   equals the derated one), and the abstract LEF obstructs met5 over the
   whole block; both are stated in *Galago-IVTC integration notes*
   (Hand-off views).
-- The soft region guide for the search array is not applied: global placement
-  diverges (GPL-0304, GPL-0305, GPL-0307) with every region type that this
-  OpenROAD offers.
+- The soft region guide for the search array is not applied. With the
+  search array's registers in a region of any type, this OpenROAD's global
+  placement counts 2,065,368 um2 of fixed cells against the 1,380,368 um2
+  region, which holds 22,976 um2 of taps, sets the region's density to
+  -0.1 and diverges (GPL-0302, GPL-0307; `make region-trial`, run on the
+  r18 database, `runs/region/region_trial.txt`).
 
 ## Using the repository
 
