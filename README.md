@@ -152,7 +152,7 @@ Closed:
 - Mutants: the bench times `s_axis_tready` from every core reset release
   against the latency that *Galago-IVTC interface* (Resets) states, and
   catches mutants 17 and 91, which had survived (30 of 30 and 19 of 20 in
-  the r11 to r16 sign-off runs).
+  the r11 to r16 and r18 sign-off runs).
 - Rebuilds from a clean clone: the databases of r12, r14 and r15 were
   built by `make finish` in clean clones of their commits, from the
   technology set-up (83, 75 and 79 minutes), r11 in a clone of 7535e92
@@ -272,6 +272,7 @@ minutes). The Makefile pins the thread counts of r6 to r16 (`NUM_CORES` 8,
 | `make cap-ceiling` | The best fit of each layer model to the capacitance correlation's nets, from the tables of the checks above, also with each gcell's count of global routes from the route guide; part of the own checks |
 | `make own-checks` | The own checks on the routed, extracted database |
 | `make eco` | ECO round on the routed database with sign-off's extraction (on r13 it routed clean and signed off; not in the sign-off chain) |
+| `make region-trial` | Global placement of the database after pin placement with the search array's registers in a region (`REGION_TYPE`), a trial that fails in this OpenROAD; not among the own checks |
 | `make formal` | Split proof of mutant 109 (search side, event rules and statistics side), about 25 minutes; not among the own checks |
 | `make signoff` | Everything, then the whole sign-off run and the own checks |
 | `python3 model/gen_cases.py` | Regenerates the bench scenarios from the reference model |
