@@ -210,7 +210,11 @@ module line_zero_search
     assume (zero_segments_done);
     assume (captures_clean);
     assume (tags_equal);
+`ifdef EVENT_RULE
     assert (rules[`EVENT_RULE]);
+`else
+    assert (&rules);
+`endif
   end
 
 `ifdef SEARCH_BOUNDS
@@ -224,6 +228,26 @@ module line_zero_search
     always_comb begin
       assert (bounds[bound]);
     end
+  end
+`endif
+
+`ifdef SEARCH_COVER
+  // Record a handoff of the mutant's own line 0 segments in the field
+  logic extra_handed;
+
+  always_ff @(posedge core_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      extra_handed <= 1'b0;
+    end else if (field_start) begin
+      extra_handed <= 1'b0;
+    end else if (u_events.extra && segment_region_end[1]) begin
+      extra_handed <= 1'b1;
+    end
+  end
+
+  // Reach the end of that field's front end
+  always_comb begin
+    cover (extra_handed && front_done && u_events.tracked_searched);
   end
 `endif
 `elsif SEARCH_CLEAN

@@ -504,6 +504,27 @@ module line_zero_stats
     // Check the read-out of the tracked word
     assert (!stats_valid[0] || stats_index[0] != tracked_address || stats_data[0] == stats_data[1]);
   end
+
+`ifdef STATS_COVER
+  // Record a segment of the mutant's own that its copy takes in the field
+  logic extra_taken;
+
+  always_ff @(posedge stats_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      extra_taken <= 1'b0;
+    end else if (field_start) begin
+      extra_taken <= 1'b0;
+    end else if (`MUTANT.active && extra && !design_segment) begin
+      extra_taken <= 1'b1;
+    end
+  end
+
+  // Reach a read-out of the tracked word in both copies after both wrote it
+  always_comb begin
+    cover (extra_taken && written == 2'b11 && stats_valid[0] && stats_valid[1] &&
+           stats_index[0] == tracked_address);
+  end
+`endif
 `endif
 
 `undef DESIGN

@@ -40,8 +40,11 @@ import re, sys
 shown = None
 for line in sys.stdin:
     frame = re.search(r"engine_0: (\d+) : ", line)
-    if re.search(r"summary: (engine|successful|failed)|DONE|ERROR", line):
+    step = re.search(r"(Skipping|Checking cover reachability in) step (\d+)", line)
+    if re.search(r"summary: (engine|successful|failed|  failed|  reached|  unreached)|DONE|ERROR", line):
         print("formal:   " + line.rstrip())
+    elif step and int(step[2]) % 200 == 0:
+        print("formal:   solver step %s at %s" % (step[2], line.split()[1]))
     elif frame and int(frame[1]) % 20 == 0 and frame[1] != shown:
         shown = frame[1]
         print("formal:   pdr frame %s at %s" % (shown, line.split()[1]))
@@ -60,10 +63,10 @@ for line in sys.stdin:
 # Search units first, whose results the statistics miter takes as given
 results=()
 failed=0
-for task in lemma clean tags data rule0 rule1 rule2 rule3 rule4 rule5 rule6 rule7 rule8 rule9 rule10 rule11 rule12 rule13; do
+for task in lemma clean tags data rule0 rule1 rule2 rule3 rule4 rule5 rule6 rule7 rule8 rule9 rule10 rule11 rule12 rule13 cover; do
   prove line_zero_search "$task"
 done
-for task in units control search comb; do
+for task in units control search comb cover_search cover_comb; do
   prove line_zero_stats "$task"
 done
 
