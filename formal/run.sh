@@ -10,16 +10,39 @@ mkdir -p "$out"
 ln -sfn "$root/rtl" "$out/rtl"
 ln -sfn "$root/formal" "$out/formal"
 
-# Derive mutant 109 from the frozen RTL
-sed -e 's/^module mcd_search\b/module mcd_search_mutant/' \
-    -e 's/step_valid \&\& in_line \&\& !line_zero \&\& /step_valid \&\& in_line \&\& /' \
+# Choose the mutant. Mutant 109 must reach no port, so every task must
+# pass. The observable mutant drops the segments of line 1 instead of line 0,
+# so the search words of the first region row are never written afresh and
+# their read-out no longer follows line 1. Its tasks must fail with a
+# counterexample.
+mutant=${PROVE_MUTANT:-109}
+case "$mutant" in
+  109)
+    edit='s/step_valid \&\& in_line \&\& !line_zero \&\& /step_valid \&\& in_line \&\& /'
+    expect=PASS
+    label="mutant 109"
+    ;;
+  observable)
+    edit='s/step_valid \&\& in_line \&\& !line_zero \&\& /step_valid \&\& in_line \&\& !line_one \&\& /'
+    expect=FAIL
+    label="observable mutant"
+    only=${PROVE_TASKS:-clean}
+    ;;
+  *)
+    echo "formal: PROVE_MUTANT must be 109 or observable, not $mutant"
+    exit 1
+    ;;
+esac
+
+# Derive the mutant from the frozen RTL
+sed -e 's/^module mcd_search\b/module mcd_search_mutant/' -e "$edit" \
     "$root/rtl/mcd_search.sv" > "$out/mcd_search_mutant.sv"
 changed=$(diff "$root/rtl/mcd_search.sv" "$out/mcd_search_mutant.sv" | grep -c '^>')
 if [ "$changed" -ne 2 ]; then
-  echo "formal: mutant 109 not derived, $changed lines changed instead of 2"
+  echo "formal: $label not derived, $changed lines changed instead of 2"
   exit 1
 fi
-echo "formal: mutant 109 derived into $out/mcd_search_mutant.sv"
+echo "formal: $label derived into $out/mcd_search_mutant.sv, every task must end in $expect"
 
 # Run one task in its own folder, showing the engine's progress
 prove() {
@@ -52,12 +75,18 @@ for line in sys.stdin:
   local result
   result=$(awk 'NR == 1 { print $1 }' "$folder/${miter}_$task/status" 2>/dev/null)
   result=${result:-UNDECIDED, no result within $seconds s}
+
+  # Accept a failure only with its counterexample
+  if [ "$result" = FAIL ] && ! ls "$folder/${miter}_$task"/engine_*/trace*.vcd > /dev/null 2>&1; then
+    result="FAIL without a counterexample"
+  fi
   echo "formal: $miter $task: $result after $((SECONDS - start)) s"
-  results+=("$miter $task: $result")
-  case "$result" in
-    PASS*) ;;
-    *) failed=1 ;;
-  esac
+  if [ "$result" = "$expect" ]; then
+    results+=("$miter $task: $result, as expected")
+  else
+    results+=("$miter $task: $result, $expect expected")
+    failed=1
+  fi
 }
 
 # Search units first, whose results the statistics miter takes as given
@@ -70,8 +99,12 @@ for task in units control search comb cover_search cover_comb; do
   prove line_zero_stats "$task"
 done
 
-echo "formal: summary"
+echo "formal: summary for the $label"
 for line in "${results[@]}"; do
   echo "formal:   $line"
 done
+if [ "${#results[@]}" -eq 0 ]; then
+  echo "formal: no task matched $only"
+  exit 1
+fi
 exit $failed
