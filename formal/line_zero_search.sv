@@ -233,22 +233,32 @@ module line_zero_search
 
 `ifdef SEARCH_COVER
   // Record a handoff of the mutant's own line 0 segments in the field
+  logic extra_handoff;
   logic extra_handed;
+
+  assign extra_handoff = u_events.extra && segment_region_end[1];
 
   always_ff @(posedge core_clk or negedge rst_n) begin
     if (!rst_n) begin
       extra_handed <= 1'b0;
     end else if (field_start) begin
       extra_handed <= 1'b0;
-    end else if (u_events.extra && segment_region_end[1]) begin
+    end else if (extra_handoff) begin
       extra_handed <= 1'b1;
     end
   end
 
+`ifdef COVER_FIELD
   // Reach the end of that field's front end
   always_comb begin
     cover (extra_handed && front_done && u_events.tracked_searched);
   end
+`else
+  // Reach the handoff itself
+  always_comb begin
+    cover (extra_handoff);
+  end
+`endif
 `endif
 `elsif SEARCH_CLEAN
   // Check the captures

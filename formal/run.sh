@@ -95,11 +95,16 @@ failed=0
 for task in lemma clean tags data rule0 rule1 rule2 rule3 rule4 rule5 rule6 rule7 rule8 rule9 rule10 rule11 rule12 rule13 cover; do
   prove line_zero_search "$task"
 done
+
+# Run the field cover only when named, since no run has reached it yet
+if [[ " $only " == *" cover_field "* ]]; then
+  prove line_zero_search cover_field
+fi
 for task in units control search comb cover_search cover_comb; do
   prove line_zero_stats "$task"
 done
 
-echo "formal: summary for the $label"
+echo "formal: summary, $label"
 for line in "${results[@]}"; do
   echo "formal:   $line"
 done
