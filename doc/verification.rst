@@ -246,12 +246,16 @@ ABC's PDR engine reached frame 108 in 20 minutes with no result. That miter
 was replaced by the split below.
 
 ``formal/run.sh`` derives mutant 109 from the RTL and runs the proof in two
-miters through SymbiYosys. Run it with ``make formal``, or run chosen tasks
-with ``PROVE_TASKS="rule7 units" PROVE_SECONDS=1800 bash formal/run.sh
-FOLDER``. Each task runs in its own folder with a limit of ``PROVE_SECONDS``,
-30 minutes unless you set it, and a task that ends without PASS leaves the
-proof undecided. Every register starts from zero, the clock gates are
-modelled, and the core clock changes at every solver step.
+miters through SymbiYosys, followed in each miter by the cover tasks that
+show its assumptions to leave the mutant's effect reachable. Run it with
+``make formal``, or run chosen tasks with ``PROVE_TASKS="rule7 units"
+PROVE_SECONDS=1800 bash formal/run.sh FOLDER``. Each task runs in its own
+folder with a limit of ``PROVE_SECONDS``, 30 minutes unless you set it. A
+task that ends without PASS fails the run, whether it found a
+counterexample, left its proof undecided or did not reach its cover. Every
+register starts
+from zero, the clock gates are modelled, and the core clock changes at every
+solver step.
 
 The search miter feeds one stream unit to two copies of the search unit, one
 with the mutant. The busy flag, the line store outputs and ``map_done`` are
@@ -340,9 +344,56 @@ which now take their record of that handoff from the rules. Whether the
 weaker rules allowed a counterexample of the statistics miter was not
 checked.
 
-The table gives the times of one run of ``formal/run.sh`` with all 22
-tasks, which ran one after another in 23 minutes on a machine shared with
-other jobs.
+The assumptions could be strong enough to leave nothing of interest, and
+then every check would pass. The cover tasks show that they leave the
+mutant's effect reachable. The script runs three of them after the proofs,
+and a cover that is not reached fails the run. Each reads the same files
+with the same defines as a proof task and adds only a cover statement, so it
+runs under that task's assumptions. The solver also
+checks that task's assertions along the cover trace, and a trace that breaks
+one fails the task.
+
+* The search miter's ``cover`` task takes the defines of the rule tasks
+  that start from the core reset, without the choice of one rule, so it
+  asserts all fourteen rules and the bounds along its trace. It covers a
+  handoff of one of the mutant's own line 0 segments, and reached one at
+  step 76.
+* The search miter's ``cover_field`` task, with the same defines, covers the
+  end of a field's front end after such a handoff and after the design's
+  first-line handoff of the tracked region. It has not been reached, and the
+  script runs it only if you name it in ``PROVE_TASKS``. The shortest field
+  has 8 lines of 128 pixels, and its front end takes at least 1133 cycles
+  from the first beat, more than 2266 solver steps. The task therefore checks
+  the cover only in steps 2320 to 2339. Building the solver's problem up to
+  step 2320 took 13 minutes, and the check of that step had no result after
+  17 minutes more. The later events of a field are so shown reachable only
+  in the statistics miter, under the rules that stand in for the search
+  miter there.
+* The statistics miter's ``cover_search`` and ``cover_comb`` tasks take the
+  defines of ``search`` and ``comb``. Each reaches a read-out of the tracked
+  word in both copies, in a field in which the mutant's copy has taken a
+  segment of its own and both copies have since written the tracked word
+  from a result of the design. A first run with a depth of 100 steps
+  reached them at steps 66 and 54, so the depths are now 67 and 55.
+
+You can check that the proof sees a mutant that does reach a port. With
+``PROVE_MUTANT=observable``, ``formal/run.sh`` derives a mutant that drops
+the segments of line 1 where mutant 109 adds those of line 0. Line 1 gives
+the first-line search results of the first region row, so the mutant's
+statistics unit never writes those search words afresh. They keep the sums
+of the field before, with those of line 0 and the later lines added, and
+their read-out no longer follows line 1. In this mode the script runs the
+``clean`` task unless you name others, and it passes only if each task ends
+in FAIL with a counterexample.
+
+``PROVE_MUTANT=observable PROVE_SECONDS=600 bash formal/run.sh FOLDER``
+gave that result. In 26 seconds ABC's PDR found in ``clean`` a
+counterexample of 346 steps, in which the design captures the first segment
+of line 1 and the mutant does not.
+
+The table gives the times of one run of ``formal/run.sh`` with the 25
+tasks that it runs unless you name others. They ran one after another in
+28 minutes on a machine shared with other jobs.
 
 .. list-table::
    :header-rows: 1
@@ -355,22 +406,22 @@ other jobs.
      - After the mutant's line 0 segments, the design's next segment is the
        first of line 1, which restarts both region counts
      - ABC PDR
-     - PASS, 4 s
+     - PASS, 7 s
    * - search ``clean``
      - The mutant captures with every capture of the design, and never alone
        while a segment of the design is in the minimum tree
      - ABC PDR
-     - PASS, 3 s
+     - PASS, 4 s
    * - search ``tags``
      - The mutant gives every segment of the design with the same region,
        region end and first-line tags (taking ``lemma`` and ``clean``)
      - k-induction, depth 4, Yices
-     - PASS, 3 s
+     - PASS, 4 s
    * - search ``data``
      - It gives them with the same minimum and zero-offset sums (taking
        ``clean``)
      - k-induction, depth 6, Yices
-     - PASS, 243 s
+     - PASS, 274 s
    * - search ``rule0`` to ``rule4``, ``rule6``, ``rule9`` and ``rule12``
      - The handoff spacing of each stream, the mutant's segments in line 0
        and ending at least 9 cycles before line 1's first results and never
@@ -378,11 +429,11 @@ other jobs.
        nothing after an idle cycle or in it (taking ``lemma``, ``clean`` and
        ``tags``)
      - ABC PDR
-     - PASS, 3 s to 118 s each
+     - PASS, 4 s to 199 s each
    * - search ``rule5``
      - The mutant's segments of line 0 end with a region end
      - k-induction, depth 20, Yices, with the bounds
-     - PASS, 47 s
+     - PASS, 56 s
    * - search ``rule7``
      - The front end ends after line 0, at least 5 cycles after its last beat
        or segment, with the tracked region written afresh
@@ -392,39 +443,53 @@ other jobs.
      - Nothing but the start beat comes between the end of a front end and
        the next start
      - k-induction, depth 20, Yices, with the bounds
-     - PASS, 61 s
+     - PASS, 66 s
    * - search ``rule10`` and ``rule11``
      - A start comes with its first beat alone, on a first line and at no region
        end. Beats come only in an open field, and a start only once
        the field before is closed, two cycles after the last beat and 10
        cycles after an abandonment
      - k-induction, depth 20, Yices, with the bounds
-     - PASS, 36 s and 41 s
+     - PASS, 38 s and 69 s
    * - search ``rule13``
      - The front end ends in a cycle with no beat or segment, after the
        tracked region's first-line search result of the field
      - k-induction, depth 20, Yices, with the bounds
-     - PASS, 34 s
+     - PASS, 58 s
    * - statistics ``units``
      - Each copy keeps its pair and step counters in range, and reads out
        only in a field that is still active
      - k-induction, depth 24, Yices
-     - PASS, 2 s
+     - PASS, 3 s
    * - statistics ``control``
      - Busy flag while idle, read-out valid flag and index, with the
        relation of the two copies
      - k-induction, depth 40, Yices
-     - PASS, 17 s
+     - PASS, 18 s
    * - statistics ``search`` and ``comb``
      - Read-out data of a tracked word 6 or 7, and of a tracked word 0 to 5,
        with the relation and the tracked word's records
      - k-induction, depth 40, Yices
-     - PASS, 251 s and 317 s
+     - PASS, 257 s and 293 s
+   * - search ``cover``
+     - A handoff of one of the mutant's own line 0 segments, with the rules
+       and the bounds asserted
+     - cover, depth 120, Yices
+     - PASS, reached at step 76, 73 s
+   * - statistics ``cover_search`` and ``cover_comb``
+     - Both copies read out a tracked word 6 or 7, and a tracked word 0 to 5,
+       after both wrote it afresh, in a field in which the mutant's copy took
+       a segment of its own
+     - cover, depth 67 and 55, Yices
+     - PASS, reached at steps 66 and 54, 36 s and 39 s
 
 Both sides are proved. The mutant's search unit gives the statistics unit
 every segment of the design unchanged and adds only its own line 0
 segments, the design's stream and search units keep all fourteen rules, and
 under those rules the statistics unit fed by the mutant gives the same busy
 flag while the stream unit is idle and the same read-out as the design's.
-Mutant 109 therefore reaches no port, given the core reset that the proof
+The covers show that those assumptions still allow the mutant's own
+segments and, in the statistics miter, read-outs that follow them, and the
+observable mutant shows that the checks fail where a mutant reaches the
+read-out. Mutant 109 therefore reaches no port, given the core reset that the proof
 takes as given, and no test can catch it.
