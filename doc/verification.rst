@@ -490,6 +490,6 @@ under those rules the statistics unit fed by the mutant gives the same busy
 flag while the stream unit is idle and the same read-out as the design's.
 The covers show that those assumptions still allow the mutant's own
 segments and, in the statistics miter, read-outs that follow them, and the
-observable mutant shows that the checks fail where a mutant reaches the
-read-out. Mutant 109 therefore reaches no port, given the core reset that the proof
+observable mutant shows that the search miter's checks fail on a mutant
+that changes the segments that the statistics unit receives. Mutant 109 therefore reaches no port, given the core reset that the proof
 takes as given, and no test can catch it.
