@@ -391,9 +391,11 @@ gave that result. In 26 seconds ABC's PDR found in ``clean`` a
 counterexample of 346 steps, in which the design captures the first segment
 of line 1 and the mutant does not.
 
-The table gives the times of one run of ``formal/run.sh`` with the 25
-tasks that it runs unless you name others. They ran one after another in
-28 minutes on a machine shared with other jobs.
+The table gives the times of one run of ``make formal`` with the 25 tasks
+that ``formal/run.sh`` runs unless you name others, in a clean clone of the
+repository. They ran one after another in 27 minutes on a machine shared
+with other jobs, and the observable mutant's ``clean`` task then failed as
+expected after 28 seconds.
 
 .. list-table::
    :header-rows: 1
@@ -406,22 +408,22 @@ tasks that it runs unless you name others. They ran one after another in
      - After the mutant's line 0 segments, the design's next segment is the
        first of line 1, which restarts both region counts
      - ABC PDR
-     - PASS, 7 s
+     - PASS, 5 s
    * - search ``clean``
      - The mutant captures with every capture of the design, and never alone
        while a segment of the design is in the minimum tree
      - ABC PDR
-     - PASS, 4 s
+     - PASS, 5 s
    * - search ``tags``
      - The mutant gives every segment of the design with the same region,
        region end and first-line tags (taking ``lemma`` and ``clean``)
      - k-induction, depth 4, Yices
-     - PASS, 4 s
+     - PASS, 5 s
    * - search ``data``
      - It gives them with the same minimum and zero-offset sums (taking
        ``clean``)
      - k-induction, depth 6, Yices
-     - PASS, 274 s
+     - PASS, 259 s
    * - search ``rule0`` to ``rule4``, ``rule6``, ``rule9`` and ``rule12``
      - The handoff spacing of each stream, the mutant's segments in line 0
        and ending at least 9 cycles before line 1's first results and never
@@ -429,59 +431,59 @@ tasks that it runs unless you name others. They ran one after another in
        nothing after an idle cycle or in it (taking ``lemma``, ``clean`` and
        ``tags``)
      - ABC PDR
-     - PASS, 4 s to 199 s each
+     - PASS, 4 s to 58 s each
    * - search ``rule5``
      - The mutant's segments of line 0 end with a region end
      - k-induction, depth 20, Yices, with the bounds
-     - PASS, 56 s
+     - PASS, 55 s
    * - search ``rule7``
      - The front end ends after line 0, at least 5 cycles after its last beat
        or segment, with the tracked region written afresh
      - k-induction, depth 20, Yices, with the bounds
-     - PASS, 57 s
+     - PASS, 59 s
    * - search ``rule8``
      - Nothing but the start beat comes between the end of a front end and
        the next start
      - k-induction, depth 20, Yices, with the bounds
-     - PASS, 66 s
+     - PASS, 86 s
    * - search ``rule10`` and ``rule11``
      - A start comes with its first beat alone, on a first line and at no region
        end. Beats come only in an open field, and a start only once
        the field before is closed, two cycles after the last beat and 10
        cycles after an abandonment
      - k-induction, depth 20, Yices, with the bounds
-     - PASS, 38 s and 69 s
+     - PASS, 50 s and 56 s
    * - search ``rule13``
      - The front end ends in a cycle with no beat or segment, after the
        tracked region's first-line search result of the field
      - k-induction, depth 20, Yices, with the bounds
-     - PASS, 58 s
+     - PASS, 63 s
    * - statistics ``units``
      - Each copy keeps its pair and step counters in range, and reads out
        only in a field that is still active
      - k-induction, depth 24, Yices
-     - PASS, 3 s
+     - PASS, 2 s
    * - statistics ``control``
      - Busy flag while idle, read-out valid flag and index, with the
        relation of the two copies
      - k-induction, depth 40, Yices
-     - PASS, 18 s
+     - PASS, 35 s
    * - statistics ``search`` and ``comb``
      - Read-out data of a tracked word 6 or 7, and of a tracked word 0 to 5,
        with the relation and the tracked word's records
      - k-induction, depth 40, Yices
-     - PASS, 257 s and 293 s
+     - PASS, 316 s and 300 s
    * - search ``cover``
      - A handoff of one of the mutant's own line 0 segments, with the rules
        and the bounds asserted
      - cover, depth 120, Yices
-     - PASS, reached at step 76, 73 s
+     - PASS, reached at step 76, 103 s
    * - statistics ``cover_search`` and ``cover_comb``
      - Both copies read out a tracked word 6 or 7, and a tracked word 0 to 5,
        after both wrote it afresh, in a field in which the mutant's copy took
        a segment of its own
      - cover, depth 67 and 55, Yices
-     - PASS, reached at steps 66 and 54, 36 s and 39 s
+     - PASS, reached at steps 66 and 54, 39 s and 29 s
 
 Both sides are proved. The mutant's search unit gives the statistics unit
 every segment of the design unchanged and adds only its own line 0
