@@ -142,3 +142,8 @@ Second review
      - high
      - The round lists the nets over the slew or load limit before the repair, sizes up the driver of each clock net among them or splits the net with a clone of its driver, and stops on any listed net that no repair changed (``flow/eco.tcl``, since c748172)
      - The round on r15 with the clock-net step off stopped on ``_35044_``. With it on, the net was split, the route and two antenna rounds ended clean, and the whole sign-off run on the result passed every group but the figure record, which holds r16's figures
+   * - SR-12
+     - The plan lays the search array out under a soft region guide, but with the search array's registers in a region of any type this OpenROAD's global placement counts 2,065,368 um2 of fixed cells against the 1,380,368 um2 region, which holds 22,976 um2 of taps, sets the region's density to -0.1 and diverges (GPL-0302, GPL-0307)
+     - low
+     - None in the flow. The search array is placed without a region, and the placer gathers it in the band between ``u_cur``, ``u_old_a`` and ``u_old_b``. Listed as open
+     - ``make region-trial`` on the r18 database, with each region type
