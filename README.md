@@ -47,7 +47,7 @@ the sign-off chain either.
 | Hold | >= 0 | +0.119 ns routed and extracted (fast corner, `u_mcd.g_row[2].g_tap[1].u_accumulator.running_sum[7]` into `u_comb_prev.step_below[0][21]`), `signoff` slack | r18, ac6eab1 (r16, 4821480) |
 | Line throughput (`bench_line_cycles`) | at most 1,920 cycles | 1,920 | r18 sign-off run, ac6eab1 (r16, 4821480) |
 | Map latency (`bench_map_latency_cycles`) | at most 4,000 cycles | 387 | r18 sign-off run, ac6eab1 (r16, 4821480) |
-| Starting utilization (cells, taps, macros) | 46% | 46.4% (43,961 cells, 38,201 taps, 7 macros) | floorplan and scan check of the CI run on 5cdb943, whose placement inputs are r15's and r16's |
+| Starting utilization (cells, taps, macros) | 46% | 46.4% (43,961 cells, 38,201 taps, 7 macros) | floorplan and scan check of the CI run on 26e4691, whose placement inputs are r16's and r18's (5cdb943: the same) |
 | Placed cells | about 36,000 planned | 43,390 at `SEARCH_WIDTH` 25 (41,387 synthesized); 54,122 at 33. Since r3: 41,156 synthesized (sign-off's count); 40,392 at sign-off in r16 without buffers and ties | p2, 23d5d48; p1, 74a6227; r16 sign-off run |
 | Scan chains | 7 on `core_clk` within 10%, 1 on `ring_clk` | 636 to 637 flops, ring chain 276, shift simulation of the final netlist passes | r18, ac6eab1 (r16, 4821480) |
 | Global route overflow, met1 to met4 | 0 | 0 (2,112,083 um) | r18, ac6eab1 (r16, 4821480) |
