@@ -254,9 +254,9 @@ The test command is `bash .ci/run`. It runs the reference model's
 self-test, `signoff run signoff/galago_ivtc.toml --only
 lock,design,bench,coverage,mutants`, the flow through placement,
 `signoff run --early` on the placed database, and the floorplan and scan check.
-It passed in 28 minutes with `CI_THREADS=8` on a fresh clone of 26e4691
-beside a run of `make formal` (later commits change only documents and run
-records), in 23 minutes on 6f9bc1e, in 25 minutes on 4347f46 (the r16
+It passed in 25 minutes with `CI_THREADS=8` on a fresh clone of e64cc18
+(later commits change only this README), in 28 minutes on 26e4691 beside a
+run of `make formal`, in 23 minutes on 6f9bc1e, in 25 minutes on 4347f46 (the r16
 record) beside a whole sign-off run on 7 jobs, in 25 minutes with
 `CI_THREADS=4` on 5cdb943 beside r16's detailed routing, in 20 minutes on
 4a9a606 (the r14 record) and in 18 minutes on 7a67e06 (the r12 record),
