@@ -147,3 +147,8 @@ Second review
      - low
      - None in the flow. The search array is placed without a region, and the placer gathers it in the band between ``u_cur``, ``u_old_a`` and ``u_old_b``. Listed as open
      - ``make region-trial`` on the r18 database, with each region type
+   * - SR-13
+     - The proof of mutant 109 stated that each cover task checks its proof task's assertions along the cover trace, but SBY removes assertions from a cover task unless ``cover_assert`` is set, and it was not, so the three covers had been reached with the fourteen rules, the bounds and the statistics relation unchecked
+     - medium
+     - Every cover task sets ``cover_assert on`` (``formal/line_zero_search.sby``, ``formal/line_zero_stats.sby``), and the search miter's field cover, which the solver does not reach, is shown by a simulated field replayed on its model with its assumptions and assertions checked at every step (``formal/field_witness.py``)
+     - ``cover``, ``cover_search`` and ``cover_comb`` reached again at steps 76, 66 and 54 with their assertions in the model. The ``witness`` step reached the field cover at step 2300 of 2501, and failed on a witness without the core reset and on one cut at 2000 steps

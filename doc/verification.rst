@@ -349,9 +349,10 @@ then every check would pass. The cover tasks show that they leave the
 mutant's effect reachable. The script runs three of them after the proofs,
 and a cover that is not reached fails the run. Each reads the same files
 with the same defines as a proof task and adds only a cover statement, so it
-runs under that task's assumptions. The solver also
-checks that task's assertions along the cover trace, and a trace that breaks
-one fails the task.
+runs under that task's assumptions. Each also sets ``cover_assert on``, so
+the solver checks that task's assertions along the cover trace, and a trace
+that breaks one fails the task. SBY removes the assertions from a cover task
+without that option, and the first runs of the covers lacked it (SR-13).
 
 * The search miter's ``cover`` task takes the defines of the rule tasks
   that start from the core reset, without the choice of one rule, so it
@@ -366,9 +367,23 @@ one fails the task.
   from the first beat, more than 2266 solver steps. The task therefore checks
   the cover only in steps 2320 to 2339. Building the solver's problem up to
   step 2320 took 13 minutes, and the check of that step had no result after
-  17 minutes more. The later events of a field are so shown reachable only
-  in the statistics miter, under the rules that stand in for the search
-  miter there.
+  17 minutes more.
+* The ``witness`` step shows the same cover reachable by simulation. The
+  stimulus module (``formal/line_zero_field_drive.sv``) holds the core reset
+  for four cycles, loads the smallest geometry (W = 1, H = 2) while the
+  stream unit is between fields, and sends one field of scrambled beats,
+  each held until the stream unit takes it, with scrambled line store
+  outputs. ``formal/field_witness.py`` has SBY prepare the ``cover_field``
+  model, simulates the stimulus around the miter in Yosys, writes the
+  miter's inputs at every solver step as a witness trace, and replays the
+  trace with Yosys ``sim`` on that model. The step passes only if the cover
+  is reached and every assumption and assertion of the task holds at each
+  step. It reached the cover at step 2300 of 2501. With
+  ``FIELD_WITNESS_FAULT=noreset`` the witness leaves out the core reset and
+  breaks an assumption at step 1, and with ``FIELD_WITNESS_FAULT=short`` it
+  ends at step 2000 before the cover, and both fail. The witness is one
+  field of one geometry, so it shows the assumptions consistent with a
+  complete field, not every field.
 * The statistics miter's ``cover_search`` and ``cover_comb`` tasks take the
   defines of ``search`` and ``comb``. Each reaches a read-out of the tracked
   word in both copies, in a field in which the mutant's copy has taken a
@@ -484,6 +499,12 @@ expected after 28 seconds.
        a segment of its own
      - cover, depth 67 and 55, Yices
      - PASS, reached at steps 66 and 54, 39 s and 29 s
+   * - search ``witness``
+     - The end of a field's front end after a handoff of the mutant's own
+       line 0 segments and the design's first-line handoff of the tracked
+       region, with the rules and the bounds asserted
+     - Yosys ``sim`` replay of a simulated field on the ``cover_field`` model
+     - PASS, reached at step 2300, 33 s
 
 Both sides are proved. The mutant's search unit gives the statistics unit
 every segment of the design unchanged and adds only its own line 0
@@ -491,7 +512,8 @@ segments, the design's stream and search units keep all fourteen rules, and
 under those rules the statistics unit fed by the mutant gives the same busy
 flag while the stream unit is idle and the same read-out as the design's.
 The covers show that those assumptions still allow the mutant's own
-segments and, in the statistics miter, read-outs that follow them, and the
+segments, a complete field after them in the search miter (by the witness)
+and, in the statistics miter, read-outs that follow them, and the
 observable mutant shows that the search miter's checks fail on a mutant
 that changes the segments that the statistics unit receives. Mutant 109 therefore reaches no port, given the core reset that the proof
 takes as given, and no test can catch it.

@@ -100,6 +100,25 @@ done
 if [[ " $only " == *" cover_field "* ]]; then
   prove line_zero_search cover_field
 fi
+
+# Replay a simulated field on the field cover's model instead
+if [ -z "$only" ] || [[ " $only " == *" witness "* ]]; then
+  echo "formal: line_zero_search witness"
+  start=$SECONDS
+  if python3 -u "$root/formal/field_witness.py" "$root" "$out/mcd_search_mutant.sv" "$out/line_zero_search_witness" |
+      sed 's/^/formal:   /'; then
+    result=PASS
+  else
+    result=FAIL
+  fi
+  echo "formal: line_zero_search witness: $result after $((SECONDS - start)) s"
+  if [ "$result" = "$expect" ]; then
+    results+=("line_zero_search witness: $result, as expected")
+  else
+    results+=("line_zero_search witness: $result, $expect expected")
+    failed=1
+  fi
+fi
 for task in units control search comb cover_search cover_comb; do
   prove line_zero_stats "$task"
 done
