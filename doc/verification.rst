@@ -407,10 +407,11 @@ counterexample of 346 steps, in which the design captures the first segment
 of line 1 and the mutant does not.
 
 The table gives the times of one run of ``make formal`` with the 25 tasks
-that ``formal/run.sh`` runs unless you name others, in a clean clone of the
-repository. They ran one after another in 27 minutes on a machine shared
-with other jobs, and the observable mutant's ``clean`` task then failed as
-expected after 28 seconds.
+and the witness that ``formal/run.sh`` runs unless you name others, in a
+clean clone of the repository. They ran one after another in 29 minutes on a
+machine shared with other jobs, and the observable mutant's ``clean`` task
+then failed as expected after 36 seconds, with a counterexample of 354
+steps.
 
 .. list-table::
    :header-rows: 1
@@ -423,7 +424,7 @@ expected after 28 seconds.
      - After the mutant's line 0 segments, the design's next segment is the
        first of line 1, which restarts both region counts
      - ABC PDR
-     - PASS, 5 s
+     - PASS, 6 s
    * - search ``clean``
      - The mutant captures with every capture of the design, and never alone
        while a segment of the design is in the minimum tree
@@ -433,12 +434,12 @@ expected after 28 seconds.
      - The mutant gives every segment of the design with the same region,
        region end and first-line tags (taking ``lemma`` and ``clean``)
      - k-induction, depth 4, Yices
-     - PASS, 5 s
+     - PASS, 4 s
    * - search ``data``
      - It gives them with the same minimum and zero-offset sums (taking
        ``clean``)
      - k-induction, depth 6, Yices
-     - PASS, 259 s
+     - PASS, 307 s
    * - search ``rule0`` to ``rule4``, ``rule6``, ``rule9`` and ``rule12``
      - The handoff spacing of each stream, the mutant's segments in line 0
        and ending at least 9 cycles before line 1's first results and never
@@ -446,65 +447,65 @@ expected after 28 seconds.
        nothing after an idle cycle or in it (taking ``lemma``, ``clean`` and
        ``tags``)
      - ABC PDR
-     - PASS, 4 s to 58 s each
+     - PASS, 4 s to 130 s each
    * - search ``rule5``
      - The mutant's segments of line 0 end with a region end
      - k-induction, depth 20, Yices, with the bounds
-     - PASS, 55 s
+     - PASS, 86 s
    * - search ``rule7``
      - The front end ends after line 0, at least 5 cycles after its last beat
        or segment, with the tracked region written afresh
      - k-induction, depth 20, Yices, with the bounds
-     - PASS, 59 s
+     - PASS, 54 s
    * - search ``rule8``
      - Nothing but the start beat comes between the end of a front end and
        the next start
      - k-induction, depth 20, Yices, with the bounds
-     - PASS, 86 s
+     - PASS, 65 s
    * - search ``rule10`` and ``rule11``
      - A start comes with its first beat alone, on a first line and at no region
        end. Beats come only in an open field, and a start only once
        the field before is closed, two cycles after the last beat and 10
        cycles after an abandonment
      - k-induction, depth 20, Yices, with the bounds
-     - PASS, 50 s and 56 s
+     - PASS, 47 s and 48 s
    * - search ``rule13``
      - The front end ends in a cycle with no beat or segment, after the
        tracked region's first-line search result of the field
      - k-induction, depth 20, Yices, with the bounds
-     - PASS, 63 s
+     - PASS, 52 s
    * - statistics ``units``
      - Each copy keeps its pair and step counters in range, and reads out
        only in a field that is still active
      - k-induction, depth 24, Yices
-     - PASS, 2 s
+     - PASS, 3 s
    * - statistics ``control``
      - Busy flag while idle, read-out valid flag and index, with the
        relation of the two copies
      - k-induction, depth 40, Yices
-     - PASS, 35 s
+     - PASS, 24 s
    * - statistics ``search`` and ``comb``
      - Read-out data of a tracked word 6 or 7, and of a tracked word 0 to 5,
        with the relation and the tracked word's records
      - k-induction, depth 40, Yices
-     - PASS, 316 s and 300 s
+     - PASS, 267 s and 281 s
    * - search ``cover``
      - A handoff of one of the mutant's own line 0 segments, with the rules
        and the bounds asserted
      - cover, depth 120, Yices
-     - PASS, reached at step 76, 103 s
+     - PASS, reached at step 76, 83 s
    * - statistics ``cover_search`` and ``cover_comb``
      - Both copies read out a tracked word 6 or 7, and a tracked word 0 to 5,
        after both wrote it afresh, in a field in which the mutant's copy took
        a segment of its own
      - cover, depth 67 and 55, Yices
-     - PASS, reached at steps 66 and 54, 39 s and 29 s
+     - PASS, reached at steps 66 and 54, 49 s and 40 s
    * - search ``witness``
      - The end of a field's front end after a handoff of the mutant's own
        line 0 segments and the design's first-line handoff of the tracked
        region, with the rules and the bounds asserted
      - Yosys ``sim`` replay of a simulated field on the ``cover_field`` model
-     - PASS, reached at step 2300, 33 s
+     - PASS, reached at step 2300, 32 s
 
 Both sides are proved. The mutant's search unit gives the statistics unit
 every segment of the design unchanged and adds only its own line 0

@@ -63,7 +63,7 @@ the sign-off chain either.
 | Clock skew, own clock report at ss | project bars: 0.5 ns over the registers, 0.3 ns port-register spread | 0.411 ns on `core_clk`; port spread 0.249 ns on `core_clk`, 0.118 on `ring_clk` (r15: 0.380, a miss) | r18, ac6eab1 (r16, 4821480) |
 | Net capacitance, global route against extracted | within 10% for 90% of nets over 100 um | 43.7% (miss; best 46.4% in r13); the best fit of any layer model to these nets gives 47.8% on global routes and 57.5% on the routed wire, and 63.7% and 75.4% with each gcell's route count added (`make cap-ceiling`) | r18, ac6eab1 (r16, 4821480) |
 | Post-CTS slack of the 100 worst endpoints against routed | within 0.4 ns | all 100 within, worst 0.273 ns, mean +0.020 ns (r15: all within; r14: 1 beyond at 0.431) | r18, ac6eab1 (r16, 4821480) |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20; the survivor, mutant 109, is proved to reach no port (`make formal`, run at 44fb1c8) | r18 sign-off run, ac6eab1 (r16, 4821480) |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20; the survivor, mutant 109, is proved to reach no port (`make formal`, run at 910018c) | r18 sign-off run, ac6eab1 (r16, 4821480) |
 | Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | r18 sign-off run, ac6eab1 (r16, 4821480) |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written and checked by `make handoff-views`, with Liberty views of both modes (`runs/r18/handoff_manifest.txt`, the r18 database at c748172) | r18, ac6eab1 (r16, 4821480) |
 
@@ -146,14 +146,19 @@ Closed:
   formal`, `formal/run.sh`) proves the search side and the fourteen event
   rules that the statistics side rests on, and the statistics side by
   k-induction over 40 steps with a relation between the two statistics
-  copies. Cover tasks under the same assumptions reach the mutant's own
+  copies. Cover tasks under the same assumptions, with their assertions
+  checked along the trace since 910018c (SR-13: SBY had left them out), reach the mutant's own
   line 0 handoff in the search miter and, in the statistics miter, read-outs
-  of the tracked word after the mutant's own segments, and with
+  of the tracked word after the mutant's own segments. A simulated field,
+  replayed on the search miter's field cover model with every assumption
+  and assertion checked at each step, reaches the end of the field's front
+  end after that handoff (`formal/field_witness.py`, step 2300 of 2501; it
+  fails on a witness without the reset and on a cut one). With
   `PROVE_MUTANT=observable` the proof fails on a mutant that drops line 1's
-  segments, as it should. `make formal` passed all 25 tasks in a clean
-  clone of 44fb1c8 in 27 minutes, and the observable mutant failed in 28 s
-  (`runs/formal/make_formal_44fb1c8.txt`; *Verification*, Proof of mutant
-  109).
+  segments, as it should. `make formal` passed all 25 tasks and the witness
+  in a clean clone of 910018c in 29 minutes, and the observable mutant
+  failed in 36 s (`runs/formal/make_formal_910018c.txt`; *Verification*,
+  Proof of mutant 109).
 - Mutants: the bench times `s_axis_tready` from every core reset release
   against the latency that *Galago-IVTC interface* (Resets) states, and
   catches mutants 17 and 91, which had survived (30 of 30 and 19 of 20 in
@@ -192,14 +197,14 @@ Open:
   wire's (`make cap-ceiling` on r16's tables,
   `runs/r16/cap_ceiling_usage.txt`). The flow's estimate stays the
   layer one, since OpenROAD estimates parasitics only by layer.
-- The search miter's cover of a complete field after the mutant's own
-  handoff (`cover_field`) has not been reached: the shortest field's front
-  end lasts over 2,266 solver steps, and the solver had no result for the
-  first step checked after 30 minutes. That the design completes a field
-  under the proof's assumptions is shown only in the statistics miter,
-  under the rules that stand in for the search unit there. The observable
-  mutant is argued, not proved, to reach the read-out; its failure is in
-  the search miter's `clean` task.
+- The solver has not reached the search miter's cover of a complete field
+  after the mutant's own handoff (`cover_field`): the shortest field's
+  front end lasts over 2,266 solver steps, and it had no result for the
+  first step checked after 30 minutes. The cover is shown reachable by one
+  simulated field of one geometry, replayed on the task's model, which
+  shows the assumptions consistent with a complete field, not every field.
+  The observable mutant is argued, not proved, to reach the read-out; its
+  failure is in the search miter's `clean` task.
 - The clock-net step's guard against splitting below a slow net reads only
   pins that Liberty marks as clock pins, which no buffer input is, so it
   holds no buffer back. Since r16 a clock gate's net takes one clone a
@@ -254,8 +259,9 @@ The test command is `bash .ci/run`. It runs the reference model's
 self-test, `signoff run signoff/galago_ivtc.toml --only
 lock,design,bench,coverage,mutants`, the flow through placement,
 `signoff run --early` on the placed database, and the floorplan and scan check.
-It passed in 25 minutes with `CI_THREADS=8` on a fresh clone of e64cc18
-(later commits change only this README), in 28 minutes on 26e4691 beside a
+It passed in 25 minutes with `CI_THREADS=8` on a fresh clone of 910018c
+(later commits change only documents and run records) beside a run of
+`make formal`, in 25 minutes on e64cc18, in 28 minutes on 26e4691 beside a
 run of `make formal`, in 23 minutes on 6f9bc1e, in 25 minutes on 4347f46 (the r16
 record) beside a whole sign-off run on 7 jobs, in 25 minutes with
 `CI_THREADS=4` on 5cdb943 beside r16's detailed routing, in 20 minutes on
@@ -285,7 +291,7 @@ minutes). The Makefile pins the thread counts of r6 to r16 (`NUM_CORES` 8,
 | `make own-checks` | The own checks on the routed, extracted database |
 | `make eco` | ECO round on the routed database with sign-off's extraction (on r13 it routed clean and signed off; not in the sign-off chain) |
 | `make region-trial` | Global placement of the database after pin placement with the search array's registers in a region (`REGION_TYPE`), a trial that fails in this OpenROAD; not among the own checks |
-| `make formal` | Split proof of mutant 109 (search side, event rules, statistics side and covers), about 27 minutes; `PROVE_MUTANT=observable` runs it on a mutant that must fail; not among the own checks |
+| `make formal` | Split proof of mutant 109 (search side, event rules, statistics side, covers and the field witness), about 29 minutes; `PROVE_MUTANT=observable` runs it on a mutant that must fail; not among the own checks |
 | `make signoff` | Everything, then the whole sign-off run and the own checks |
 | `python3 model/gen_cases.py` | Regenerates the bench scenarios from the reference model |
 
