@@ -10,18 +10,19 @@ flat block with seven SRAM macros.
 
 ![Routed layout, run r16 (cells only, fill in green)](runs/img/r16_routed.png)
 
-The whole `signoff run` ends in **SIGNOFF PASS** on run r18, which is `make
-signoff` from a clean clone of ac6eab1: all 29 groups pass at the
+The whole `signoff run` ends in **SIGNOFF PASS** on run r19, which is `make
+signoff` from a clean clone of 6fd5d9b: all 29 groups pass at the
 specification's limits, with DRC, LVS, clocks, slack in both modes at every
 corner, slew, load and fanout, IR drop, power, equivalence, the bench,
-coverage, mutants and the figure record of r16 among them. r18 rebuilt r16
-byte for byte up to the routed database (runs r6, r7, r9, r11, r12, r14 and
-r16 passed before it, and the ECO round on r13). One of
+coverage, mutants and the figure record of r16 among them. r19 and r18 (the
+same at ac6eab1) rebuilt r16 byte for byte up to the routed database and
+final netlist (runs r6, r7, r9, r11, r12, r14 and r16 passed before them,
+and the ECO round on r13). One of
 the project's own checks still misses its bar, so **the design is not
 signed off**: net capacitance from global routing against extraction
 (43.7% of nets within 10%, against 90%), which no estimate by layer can
 reach. It stands in `signoff/pending` as the project's own row, with its
-cause under Open. Every other own check passes on r16 and r18, the post-CTS slack
+cause under Open. Every other own check passes on r16, r18 and r19, the post-CTS slack
 correlation among them, which missed by one endpoint in r14 and passes
 since the placement estimate gives horizontal and vertical wire their own
 capacitance (first in r15).
@@ -31,41 +32,40 @@ capacitance (first in r15).
 Figures come from the runs named, on the files of the commit named (runs are
 recorded in `runs/runs.rst`). Run r16 took r15's placement from the tree to
 the GDS at 4821480, and its whole sign-off run, own checks and hand-off views
-ran on that database. Run r18 is `make signoff` in a clean clone of ac6eab1,
-from the technology set-up to the whole sign-off run and the own checks, in
-110 minutes. Its placed, tree and routed databases and its final netlist are
-equal to r16's byte for byte, its GDS and SPEF differ only in their dates,
-and every figure in the table came out the same in both runs. The flow files
-of ac6eab1 differ from 4821480 only in `flow/eco.tcl`, which is not in the
-sign-off chain. Commits after ac6eab1 change the ECO round, the capacitance
-ceiling analysis, the mutant 109 proof and documents, none of which is in
-the sign-off chain either.
+ran on that database. Runs r18 and r19 are `make signoff` in clean clones of
+ac6eab1 and 6fd5d9b, from the technology set-up to the whole sign-off run
+and the own checks, in 110 and 123 minutes. Their placed, tree and routed
+databases and their final netlists are equal to r16's byte for byte, their
+GDS differs from r16's only in its date records, and every figure in the
+table came out the same in all three runs. The flow files of 6fd5d9b differ
+from 4821480 only in `flow/eco.tcl`, which is not in the sign-off chain.
+Commits after 6fd5d9b change only documents and run records.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at ss 1.60 V 100 C, 5% OCV, 0.37 ns uncertainty | WNS >= 0 at 12.35 ns | +0.596 ns routed and extracted, both modes, `signoff` slack 45 of 45 items (worst `s_axis_tuser[0]` into `u_stream_in.s_axis_tready`; r14 +0.676, r15 +0.558) | r18, ac6eab1 (r16, 4821480) |
-| Hold | >= 0 | +0.119 ns routed and extracted (fast corner, `u_mcd.g_row[2].g_tap[1].u_accumulator.running_sum[7]` into `u_comb_prev.step_below[0][21]`), `signoff` slack | r18, ac6eab1 (r16, 4821480) |
-| Line throughput (`bench_line_cycles`) | at most 1,920 cycles | 1,920 | r18 sign-off run, ac6eab1 (r16, 4821480) |
-| Map latency (`bench_map_latency_cycles`) | at most 4,000 cycles | 387 | r18 sign-off run, ac6eab1 (r16, 4821480) |
-| Starting utilization (cells, taps, macros) | 46% | 46.4% (43,961 cells, 38,201 taps, 7 macros) | floorplan and scan check of the CI run on 26e4691, whose placement inputs are r16's and r18's (5cdb943: the same) |
+| Core clock, setup at ss 1.60 V 100 C, 5% OCV, 0.37 ns uncertainty | WNS >= 0 at 12.35 ns | +0.596 ns routed and extracted, both modes, `signoff` slack 45 of 45 items (worst `s_axis_tuser[0]` into `u_stream_in.s_axis_tready`; r14 +0.676, r15 +0.558) | r19, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
+| Hold | >= 0 | +0.119 ns routed and extracted (fast corner, `u_mcd.g_row[2].g_tap[1].u_accumulator.running_sum[7]` into `u_comb_prev.step_below[0][21]`), `signoff` slack | r19, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
+| Line throughput (`bench_line_cycles`) | at most 1,920 cycles | 1,920 | r19 sign-off run, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
+| Map latency (`bench_map_latency_cycles`) | at most 4,000 cycles | 387 | r19 sign-off run, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
+| Starting utilization (cells, taps, macros) | 46% | 46.4% (43,961 cells, 38,201 taps, 7 macros) | floorplan and scan check of the CI run on 910018c, whose placement inputs are those of r16, r18 and r19 (26e4691 and 5cdb943: the same) |
 | Placed cells | about 36,000 planned | 43,390 at `SEARCH_WIDTH` 25 (41,387 synthesized); 54,122 at 33. Since r3: 41,156 synthesized (sign-off's count); 40,392 at sign-off in r16 without buffers and ties | p2, 23d5d48; p1, 74a6227; r16 sign-off run |
-| Scan chains | 7 on `core_clk` within 10%, 1 on `ring_clk` | 636 to 637 flops, ring chain 276, shift simulation of the final netlist passes | r18, ac6eab1 (r16, 4821480) |
-| Global route overflow, met1 to met4 | 0 | 0 (2,112,083 um) | r18, ac6eab1 (r16, 4821480) |
-| Detailed route | no violation | 0 violations, 0 antenna nets | r18, ac6eab1 (r16, 4821480) |
-| Slew, load, fanout (`signoff` electrical) | Liberty and SDC limits | every item passes (r15: 24 pins of one clock-gate net at 0.934 ns against 0.75, a miss) | r18 sign-off run, ac6eab1 (r16, 4821480) |
-| Port-register clock arrival | within 0.5 ns of the mean at every corner | 0.172 ns at ss, none of 117 over | r18 sign-off run, ac6eab1 (r16, 4821480) |
-| Clock-pin slew at tt | at most 150 ps | 113 ps, no pin over | r18 sign-off run, ac6eab1 (r16, 4821480) |
-| Static IR drop | 3% per rail | 0.227% (4.08 mV), fed at the met5 strap ends | r18 sign-off run, ac6eab1 (r16, 4821480) |
-| DRC, LVS | clean | DRC 0 violations, LVS clean | r18 sign-off run, ac6eab1 (r16, 4821480) |
-| Power, workload at tt | reported | 81.5 mW | r18 sign-off run, ac6eab1 (r16, 4821480) |
-| Idle standard-cell power | at most 15% of full load | 5.87% (1.970 mW idle, 33.530 mW load), final netlist with SPEF, `scripts/idle_power.py` | r18, ac6eab1 (r16, 4821480) |
-| SRAM capture margin (SR-1) | >= 0 | 0.839 ns worst (slow, `u_line_store.u_old_b`) | r18, ac6eab1 (r16, 4821480) |
-| Clock skew, own clock report at ss | project bars: 0.5 ns over the registers, 0.3 ns port-register spread | 0.411 ns on `core_clk`; port spread 0.249 ns on `core_clk`, 0.118 on `ring_clk` (r15: 0.380, a miss) | r18, ac6eab1 (r16, 4821480) |
-| Net capacitance, global route against extracted | within 10% for 90% of nets over 100 um | 43.7% (miss; best 46.4% in r13); the best fit of any layer model to these nets gives 47.8% on global routes and 57.5% on the routed wire, and 63.7% and 75.4% with each gcell's route count added (`make cap-ceiling`) | r18, ac6eab1 (r16, 4821480) |
-| Post-CTS slack of the 100 worst endpoints against routed | within 0.4 ns | all 100 within, worst 0.273 ns, mean +0.020 ns (r15: all within; r14: 1 beyond at 0.431) | r18, ac6eab1 (r16, 4821480) |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20; the survivor, mutant 109, is proved to reach no port (`make formal`, run at 910018c) | r18 sign-off run, ac6eab1 (r16, 4821480) |
-| Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | r18 sign-off run, ac6eab1 (r16, 4821480) |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written and checked by `make handoff-views`, with Liberty views of both modes (`runs/r18/handoff_manifest.txt`, the r18 database at c748172) | r18, ac6eab1 (r16, 4821480) |
+| Scan chains | 7 on `core_clk` within 10%, 1 on `ring_clk` | 636 to 637 flops, ring chain 276, shift simulation of the final netlist passes | r19, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
+| Global route overflow, met1 to met4 | 0 | 0 (2,112,083 um) | r19, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
+| Detailed route | no violation | 0 violations, 0 antenna nets | r19, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
+| Slew, load, fanout (`signoff` electrical) | Liberty and SDC limits | every item passes (r15: 24 pins of one clock-gate net at 0.934 ns against 0.75, a miss) | r19 sign-off run, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
+| Port-register clock arrival | within 0.5 ns of the mean at every corner | 0.172 ns at ss, none of 117 over | r19 sign-off run, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
+| Clock-pin slew at tt | at most 150 ps | 113 ps, no pin over | r19 sign-off run, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
+| Static IR drop | 3% per rail | 0.227% (4.08 mV), fed at the met5 strap ends | r19 sign-off run, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
+| DRC, LVS | clean | DRC 0 violations, LVS clean | r19 sign-off run, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
+| Power, workload at tt | reported | 81.5 mW | r19 sign-off run, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
+| Idle standard-cell power | at most 15% of full load | 5.87% (1.970 mW idle, 33.530 mW load), final netlist with SPEF, `scripts/idle_power.py` | r19, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
+| SRAM capture margin (SR-1) | >= 0 | 0.839 ns worst (slow, `u_line_store.u_old_b`) | r19, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
+| Clock skew, own clock report at ss | project bars: 0.5 ns over the registers, 0.3 ns port-register spread | 0.411 ns on `core_clk`; port spread 0.249 ns on `core_clk`, 0.118 on `ring_clk` (r15: 0.380, a miss) | r19, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
+| Net capacitance, global route against extracted | within 10% for 90% of nets over 100 um | 43.7% (miss; best 46.4% in r13); the best fit of any layer model to these nets gives 47.8% on global routes and 57.5% on the routed wire, and 63.7% and 75.4% with each gcell's route count added (`make cap-ceiling`) | r19, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
+| Post-CTS slack of the 100 worst endpoints against routed | within 0.4 ns | all 100 within, worst 0.273 ns, mean +0.020 ns (r15: all within; r14: 1 beyond at 0.431) | r19, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20; the survivor, mutant 109, is proved to reach no port (`make formal`, run at 910018c) | r19 sign-off run, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
+| Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | r19 sign-off run, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written and checked by `make handoff-views`, with Liberty views of both modes; Liberty, LEF and netlists with r16's hashes (`runs/r19/handoff_manifest.txt`) | r19, 6fd5d9b (r18 at c748172; r16, 4821480) |
 
 ## Closed and open
 
@@ -74,7 +74,7 @@ for a finding: the statistics capture register loads in every cycle, so that
 synthesis gives it no clock gate (SR-1), and the root gates' enable registers
 are kept apart, since synthesis had merged the field and search enables into
 one flop (DR-2). Later RTL changes need a reason from a report, a review or a
-failing test. Runs r4 to r18 changed no RTL.
+failing test. Runs r4 to r19 changed no RTL.
 
 Closed:
 
@@ -103,16 +103,16 @@ Closed:
   hold repair, SRAM input and output buffers, port buffers beside their
   ports, global and detailed routing, antenna repair with the drivers of
   diode-laden nets sized up, fill and GDS (run r16).
-- The whole sign-off run of r18, `make signoff` in a clean clone of
-  ac6eab1: `SIGNOFF PASS`, all 29 groups, with r16's figure record
-  (`runs/r18/signoff_whole.txt`).
+- The whole sign-off runs of r19 and r18, `make signoff` in clean clones of
+  6fd5d9b and ac6eab1: `SIGNOFF PASS`, all 29 groups, with r16's figure
+  record (`runs/r19/signoff_whole.txt`, `runs/r18/signoff_whole.txt`).
 - The whole sign-off run of r16: `SIGNOFF PASS`, 28 groups passed, none
   pending, the figures recorded in `runs/signoff.csv` by `--record`
   (`runs/r16/signoff_whole.txt`), and a second whole run that compared the
   record passed all 29 (`runs/r16/signoff_recheck.txt`); runs r6, r7, r9, r11, r12 and r14 passed
   the same way. Run r15 failed slew on one clock-gate net and the figure
   record (r12's figures), which led to r16.
-- Own checks on r16 and again on r18, with the same figures: four-state simulation, scan shift through all eight
+- Own checks on r16 and again on r18 and r19, with the same figures: four-state simulation, scan shift through all eight
   chains, SRAM capture skew (SR-1), idle power, the three RC fits, the
   clock report (register skew and port spreads at both corners) and the
   post-CTS slack correlation pass.
@@ -121,8 +121,9 @@ Closed:
   view of each mode (`func` and `shift`), each Liberty view written in an
   OpenROAD session with only its own corner loaded, checked and listed with
   their hashes in a manifest (`runs/r16/handoff_manifest.txt`,
-  `runs/r16/handoff_check.txt`). On the r18 database the Liberty views,
-  LEF and netlists came out with r16's hashes (`runs/r18/`).
+  `runs/r16/handoff_check.txt`). On the r18 and r19 databases the Liberty
+  views, LEF and netlists came out with r16's hashes, and r19's SPEF files
+  differ from r16's only in their date lines (`runs/r18/`, `runs/r19/`).
 - The ECO round (`make eco`) on the r13 database, whose one slew miss it
   found with sign-off's extraction: eight cells resized, 36 nets routed
   again with no router violation after five passes, GDS made, and the
@@ -168,8 +169,9 @@ Closed:
   technology set-up (83, 75 and 79 minutes), r11 in a clone of 7535e92
   that moved to 802f0d2 before its tree stage (88 minutes), and r16 from
   r15's placement in the same clone at 4821480 (52 minutes from the tree).
-  `make signoff` from a clean clone of ac6eab1 rebuilt r16 as run r18 in
-  110 minutes, equal byte for byte up to the routed database, and from a
+  `make signoff` from clean clones of 6fd5d9b and ac6eab1 rebuilt r16 as
+  runs r19 and r18 in 123 and 110 minutes, equal byte for byte up to the
+  routed database and the final netlist, and from a
   clean clone of 4f998a2 rebuilt run r6 in 136 minutes, to the same
   figures.
 
