@@ -45,7 +45,10 @@ def fail(message):
 def run(command, folder, log):
     start = time.time()
     with open(log, "w") as stream:
-        result = subprocess.run(command, cwd=folder, stdout=stream, stderr=subprocess.STDOUT)
+        try:
+            result = subprocess.run(command, cwd=folder, stdout=stream, stderr=subprocess.STDOUT)
+        except OSError as error:
+            fail("cannot run %s: %s" % (command[0], error))
     say("%s took %.0f s, log %s" % (command[0], time.time() - start, log))
     return result.returncode
 
@@ -261,7 +264,10 @@ def main():
         fail("replay failed, see replay.log")
     with open(os.path.join(folder, "replay.log")) as stream:
         warnings = [line.strip() for line in stream if "Warning" in line or "ERROR" in line]
-    with open(os.path.join(folder, "replay.json")) as stream:
+    summary_path = os.path.join(folder, "replay.json")
+    if not os.path.isfile(summary_path):
+        fail("replay wrote no summary, see replay.log")
+    with open(summary_path) as stream:
         summary = json.load(stream)
 
     # Judge the replay
@@ -277,7 +283,9 @@ def main():
     for entry in broken[:10]:
         say("%s at %s broken at step %d" % (entry["type"][1:], entry["src"], entry["step"]))
     if broken:
-        say("%d assumptions or assertions broken along the witness" % len(broken))
+        assumptions = sum(entry["type"] == "$assume" for entry in broken)
+        say("%d assumption and %d assertion failures along the witness" %
+            (assumptions, len(broken) - assumptions))
         ok = False
     if reached:
         say("cover %s reached at step %d" % (reached[0]["src"], reached[0]["step"]))
