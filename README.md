@@ -39,7 +39,9 @@ databases and their final netlists are equal to r16's byte for byte, their
 GDS differs from r16's only in its date records, and every figure in the
 table came out the same in all three runs. The flow files of 6fd5d9b differ
 from 4821480 only in `flow/eco.tcl`, which is not in the sign-off chain.
-Commits after 6fd5d9b change only documents and run records.
+Commits after 6fd5d9b change documents, run records and the messages of
+the field witness script (`formal/field_witness.py`), none of which is in
+the sign-off chain.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
