@@ -380,8 +380,9 @@ without that option, and the first runs of the covers lacked it (SR-13).
   is reached and every assumption and assertion of the task holds at each
   step. It reached the cover at step 2300 of 2501. With
   ``FIELD_WITNESS_FAULT=noreset`` the witness leaves out the core reset and
-  breaks the reset assumption and one of the bounds from step 0, and with ``FIELD_WITNESS_FAULT=short`` it
-  ends at step 2000 before the cover, and both fail. The witness is one
+  breaks the reset assumption and one of the bounds from step 0, and with
+  ``FIELD_WITNESS_FAULT=short`` it ends at step 2000 before the cover, and
+  both fail. The witness is one
   field of one geometry, so it shows the assumptions consistent with a
   complete field, not every field.
 * The statistics miter's ``cover_search`` and ``cover_comb`` tasks take the
