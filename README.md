@@ -65,7 +65,7 @@ the sign-off chain.
 | Clock skew, own clock report at ss | project bars: 0.5 ns over the registers, 0.3 ns port-register spread | 0.411 ns on `core_clk`; port spread 0.249 ns on `core_clk`, 0.118 on `ring_clk` (r15: 0.380, a miss) | r19, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
 | Net capacitance, global route against extracted | within 10% for 90% of nets over 100 um | 43.7% (miss; best 46.4% in r13); the best fit of any layer model to these nets gives 47.8% on global routes and 57.5% on the routed wire, and 63.7% and 75.4% with each gcell's route count added (`make cap-ceiling`) | r19, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
 | Post-CTS slack of the 100 worst endpoints against routed | within 0.4 ns | all 100 within, worst 0.273 ns, mean +0.020 ns (r15: all within; r14: 1 beyond at 0.431) | r19, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20; the survivor, mutant 109, is proved to reach no port (`make formal`, run at 910018c) | r19 sign-off run, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20; the survivor, mutant 109, is proved to reach no port (`make formal`, run at 910018c and add9c91) | r19 sign-off run, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
 | Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | r19 sign-off run, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written and checked by `make handoff-views`, with Liberty views of both modes; Liberty, LEF and netlists with r16's hashes (`runs/r19/handoff_manifest.txt`) | r19, 6fd5d9b (r18 at c748172; r16, 4821480) |
 
@@ -159,9 +159,11 @@ Closed:
   fails on a witness without the reset and on a cut one). With
   `PROVE_MUTANT=observable` the proof fails on a mutant that drops line 1's
   segments, as it should. `make formal` passed all 25 tasks and the witness
-  in a clean clone of 910018c in 29 minutes, and the observable mutant
-  failed in 36 s (`runs/formal/make_formal_910018c.txt`; *Verification*,
-  Proof of mutant 109).
+  in clean clones of 910018c and add9c91 in 29 and 24 minutes, and the
+  observable mutant failed in 36 s and 26 s
+  (`runs/formal/make_formal_910018c.txt`,
+  `runs/formal/make_formal_add9c91.txt`; *Verification*, Proof of mutant
+  109).
 - Mutants: the bench times `s_axis_tready` from every core reset release
   against the latency that *Galago-IVTC interface* (Resets) states, and
   catches mutants 17 and 91, which had survived (30 of 30 and 19 of 20 in
@@ -263,9 +265,9 @@ The test command is `bash .ci/run`. It runs the reference model's
 self-test, `signoff run signoff/galago_ivtc.toml --only
 lock,design,bench,coverage,mutants`, the flow through placement,
 `signoff run --early` on the placed database, and the floorplan and scan check.
-It passed in 25 minutes with `CI_THREADS=8` on a fresh clone of 910018c
+It passed in 23 minutes with `CI_THREADS=8` on a fresh clone of add9c91
 (later commits change only documents and run records) beside a run of
-`make formal`, in 25 minutes on e64cc18, in 28 minutes on 26e4691 beside a
+`make formal`, in 25 minutes on 910018c and on e64cc18, in 28 minutes on 26e4691 beside a
 run of `make formal`, in 23 minutes on 6f9bc1e, in 25 minutes on 4347f46 (the r16
 record) beside a whole sign-off run on 7 jobs, in 25 minutes with
 `CI_THREADS=4` on 5cdb943 beside r16's detailed routing, in 20 minutes on
