@@ -150,8 +150,9 @@ Closed:
   rules that the statistics side rests on, and the statistics side by
   k-induction over 40 steps with a relation between the two statistics
   copies. Cover tasks under the same assumptions, with their assertions
-  checked along the trace since 910018c (SR-13: SBY had left them out), reach the mutant's own
-  line 0 handoff in the search miter and, in the statistics miter, read-outs
+  checked along the trace since 910018c (SR-13, since SBY had left them
+  out), reach the mutant's own line 0 handoff in the search miter and, in
+  the statistics miter, read-outs
   of the tracked word after the mutant's own segments. A simulated field,
   replayed on the search miter's field cover model with every assumption
   and assertion checked at each step, reaches the end of the field's front
@@ -167,7 +168,7 @@ Closed:
 - Mutants: the bench times `s_axis_tready` from every core reset release
   against the latency that *Galago-IVTC interface* (Resets) states, and
   catches mutants 17 and 91, which had survived (30 of 30 and 19 of 20 in
-  the r11 to r16 and r18 sign-off runs).
+  the r11 to r16, r18 and r19 sign-off runs).
 - Rebuilds from a clean clone: the databases of r12, r14 and r15 were
   built by `make finish` in clean clones of their commits, from the
   technology set-up (83, 75 and 79 minutes), r11 in a clone of 7535e92
@@ -201,7 +202,8 @@ Open:
   global routing can describe of a net's neighbours; fitted to the same
   nets, it gives 63.7% with global-route lengths and 75.4% with the routed
   wire's (`make cap-ceiling` on r16's tables,
-  `runs/r16/cap_ceiling_usage.txt`). The flow's estimate stays the
+  `runs/r16/cap_ceiling_usage.txt`, and among r19's own checks,
+  `runs/r19/cap_ceiling.txt`). The flow's estimate stays the
   layer one, since OpenROAD estimates parasitics only by layer.
 - The solver has not reached the search miter's cover of a complete field
   after the mutant's own handoff (`cover_field`): the shortest field's
