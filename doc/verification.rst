@@ -399,8 +399,19 @@ the first-line search results of the first region row, so the mutant's
 statistics unit never writes those search words afresh. They keep the sums
 of the field before, with those of line 0 and the later lines added, and
 their read-out no longer follows line 1. In this mode the script runs the
-``clean`` task unless you name others, and it passes only if each task ends
-in FAIL with a counterexample.
+``clean`` task and the ``bench`` step unless you name others. It passes
+only if each proof task ends in FAIL with a counterexample and the ``bench``
+step passes.
+
+The ``bench`` step (``formal/observable_bench.py``) shows that the mutant
+reaches a port of the block. It builds the top-level bench with Verilator
+twice, on the RTL as it stands and with the search unit replaced by the
+derived mutant, with the kit's SRAM models and a two-state model of the
+clock gate written from the typical Liberty as the idle power check writes
+them, and runs every bench run of ``design.json`` on both. It passes when
+every run passes on the RTL and at least one fails on the mutant. Given the
+search unit of the RTL itself as the mutant, no run fails and the step
+fails, as it did when run so.
 
 ``PROVE_MUTANT=observable PROVE_SECONDS=600 bash formal/run.sh FOLDER``
 gave that result. In 26 seconds ABC's PDR found in ``clean`` a

@@ -14,19 +14,22 @@ ln -sfn "$root/formal" "$out/formal"
 # pass. The observable mutant drops the segments of line 1 instead of line 0,
 # so the search words of the first region row are never written afresh and
 # their read-out no longer follows line 1. Its tasks must fail with a
-# counterexample.
+# counterexample, and the top-level bench must see it at the block's ports
+# (task bench, formal/observable_bench.py).
 mutant=${PROVE_MUTANT:-109}
 case "$mutant" in
   109)
     edit='s/step_valid \&\& in_line \&\& !line_zero \&\& /step_valid \&\& in_line \&\& /'
     expect=PASS
+    bench_expect=FAIL
     label="mutant 109"
     ;;
   observable)
     edit='s/step_valid \&\& in_line \&\& !line_zero \&\& /step_valid \&\& in_line \&\& !line_one \&\& /'
     expect=FAIL
+    bench_expect=PASS
     label="observable mutant"
-    only=${PROVE_TASKS:-clean}
+    only=${PROVE_TASKS:-clean bench}
     ;;
   *)
     echo "formal: PROVE_MUTANT must be 109 or observable, not $mutant"
@@ -116,6 +119,26 @@ if [ -z "$only" ] || [[ " $only " == *" witness "* ]]; then
     results+=("line_zero_search witness: $result, as expected")
   else
     results+=("line_zero_search witness: $result, $expect expected")
+    failed=1
+  fi
+fi
+# Run the top-level bench on the mutant only when named: it passes when a
+# bench run fails on the mutant, which is expected of the observable mutant
+# alone
+if [[ " $only " == *" bench "* ]]; then
+  echo "formal: observable bench"
+  start=$SECONDS
+  if python3 -u "$root/formal/observable_bench.py" "$root" "$out/mcd_search_mutant.sv" "$out/observable_bench" |
+      sed 's/^/formal:   /'; then
+    result=PASS
+  else
+    result=FAIL
+  fi
+  echo "formal: observable bench: $result after $((SECONDS - start)) s"
+  if [ "$result" = "$bench_expect" ]; then
+    results+=("observable bench: $result, as expected")
+  else
+    results+=("observable bench: $result, $bench_expect expected")
     failed=1
   fi
 fi
