@@ -45,7 +45,7 @@ if [ "$changed" -ne 2 ]; then
   echo "formal: $label not derived, $changed lines changed instead of 2"
   exit 1
 fi
-echo "formal: $label derived into $out/mcd_search_mutant.sv, every task must end in $expect"
+echo "formal: $label derived into $out/mcd_search_mutant.sv, every proof task must end in $expect, the bench step in $bench_expect"
 
 # Run one task in its own folder, showing the engine's progress
 prove() {
