@@ -152,3 +152,8 @@ Second review
      - medium
      - Every cover task sets ``cover_assert on`` (``formal/line_zero_search.sby``, ``formal/line_zero_stats.sby``), and the search miter's field cover, which the solver does not reach, is shown by a simulated field replayed on its model with its assumptions and assertions checked at every step (``formal/field_witness.py``)
      - ``cover``, ``cover_search`` and ``cover_comb`` reached again at steps 76, 66 and 54 with their assertions in the model. The ``witness`` step reached the field cover at step 2300 of 2501, and failed on a witness without the core reset and on one cut at 2000 steps
+   * - SR-14
+     - The observable mutant, which stands for a mutant that the proof of mutant 109 must see, was shown to fail the search miter's ``clean`` task, but only argued to change what the block gives at its ports, so a proof that failed on it could still have been failing on a change that no port shows
+     - low
+     - ``PROVE_MUTANT=observable`` runs a ``bench`` step (``formal/observable_bench.py``) that builds the top-level bench on the RTL and on the derived mutant and passes only when every run passes on the RTL and at least one fails on the mutant
+     - The step at b536db0: all ten runs passed on the RTL and all ten failed on the mutant, each first at beat 0 (region 0, in the first region row) of the first weave map, whose ``ms`` field differed (``runs/formal/observable_b536db0.txt``). Given the search unit of the RTL as the mutant, no run failed and the step failed

@@ -416,7 +416,12 @@ fails, as it did when run so.
 ``PROVE_MUTANT=observable PROVE_SECONDS=600 bash formal/run.sh FOLDER``
 gave that result. In 26 seconds ABC's PDR found in ``clean`` a
 counterexample of 346 steps, in which the design captures the first segment
-of line 1 and the mutant does not.
+of line 1 and the mutant does not. In a clean clone of b536db0 the same
+command also ran the ``bench`` step: all ten bench runs passed on the RTL,
+and all ten failed on the mutant, each first at beat 0 of the first weave
+map, the entry of region 0 in the first region row, whose ``ms`` field
+differed. The step took 41 s, and with the search unit of the RTL given as
+the mutant it failed (``runs/formal/observable_b536db0.txt``).
 
 The table gives the times of one run of ``make formal`` with the 25 tasks
 and the witness that ``formal/run.sh`` runs unless you name others, in a
@@ -528,5 +533,7 @@ The covers show that those assumptions still allow the mutant's own
 segments, a complete field after them in the search miter (by the witness)
 and, in the statistics miter, read-outs that follow them, and the
 observable mutant shows that the search miter's checks fail on a mutant
-that changes the segments that the statistics unit receives. Mutant 109 therefore reaches no port, given the core reset that the proof
-takes as given, and no test can catch it.
+that changes the segments that the statistics unit receives, and that the
+top-level bench sees at the weave map. Mutant 109 therefore reaches no
+port, given the core reset that the proof takes as given, and no test can
+catch it.

@@ -39,9 +39,10 @@ databases and their final netlists are equal to r16's byte for byte, their
 GDS differs from r16's only in its date records, and every figure in the
 table came out the same in all three runs. The flow files of 6fd5d9b differ
 from 4821480 only in `flow/eco.tcl`, which is not in the sign-off chain.
-Commits after 6fd5d9b change documents, run records and the messages of
-the field witness script (`formal/field_witness.py`), none of which is in
-the sign-off chain.
+Commits after 6fd5d9b change documents, run records, the messages of
+the field witness script (`formal/field_witness.py`) and the proof script's
+observable-mutant mode (`formal/run.sh`, `formal/observable_bench.py`),
+none of which is in the sign-off chain.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -159,7 +160,12 @@ Closed:
   end after that handoff (`formal/field_witness.py`, step 2300 of 2501; it
   fails on a witness without the reset and on a cut one). With
   `PROVE_MUTANT=observable` the proof fails on a mutant that drops line 1's
-  segments, as it should. `make formal` passed all 25 tasks and the witness
+  segments, as it should, and the top-level bench, run on the RTL and on
+  that mutant (`formal/observable_bench.py`, the `bench` step of
+  `PROVE_MUTANT=observable`), passes all ten runs on the RTL and fails all
+  ten on the mutant at the first weave map's region 0 entry, so the mutant
+  that the proof sees reaches a port (clean clone of b536db0,
+  `runs/formal/observable_b536db0.txt`; SR-14). `make formal` passed all 25 tasks and the witness
   in clean clones of 910018c and add9c91 in 29 and 24 minutes, and the
   observable mutant failed in 36 s and 26 s
   (`runs/formal/make_formal_910018c.txt`,
@@ -211,8 +217,6 @@ Open:
   first step checked after 30 minutes. The cover is shown reachable by one
   simulated field of one geometry, replayed on the task's model, which
   shows the assumptions consistent with a complete field, not every field.
-  The observable mutant is argued, not proved, to reach the read-out; its
-  failure is in the search miter's `clean` task.
 - The clock-net step's guard against splitting below a slow net reads only
   pins that Liberty marks as clock pins, which no buffer input is, so it
   holds no buffer back. Since r16 a clock gate's net takes one clone a
@@ -299,7 +303,7 @@ minutes). The Makefile pins the thread counts of r6 to r16 (`NUM_CORES` 8,
 | `make own-checks` | The own checks on the routed, extracted database |
 | `make eco` | ECO round on the routed database with sign-off's extraction (on r13 it routed clean and signed off; not in the sign-off chain) |
 | `make region-trial` | Global placement of the database after pin placement with the search array's registers in a region (`REGION_TYPE`), a trial that fails in this OpenROAD; not among the own checks |
-| `make formal` | Split proof of mutant 109 (search side, event rules, statistics side, covers and the field witness), about 29 minutes; `PROVE_MUTANT=observable` runs it on a mutant that must fail; not among the own checks |
+| `make formal` | Split proof of mutant 109 (search side, event rules, statistics side, covers and the field witness), about 29 minutes; `PROVE_MUTANT=observable` runs the `clean` task on a mutant that must fail it and the top-level bench on the RTL and that mutant, about 1 minute; not among the own checks |
 | `make signoff` | Everything, then the whole sign-off run and the own checks |
 | `python3 model/gen_cases.py` | Regenerates the bench scenarios from the reference model |
 
