@@ -50,7 +50,7 @@ none of which is in the sign-off chain.
 | Hold | >= 0 | +0.119 ns routed and extracted (fast corner, `u_mcd.g_row[2].g_tap[1].u_accumulator.running_sum[7]` into `u_comb_prev.step_below[0][21]`), `signoff` slack | r19, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
 | Line throughput (`bench_line_cycles`) | at most 1,920 cycles | 1,920 | r19 sign-off run, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
 | Map latency (`bench_map_latency_cycles`) | at most 4,000 cycles | 387 | r19 sign-off run, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
-| Starting utilization (cells, taps, macros) | 46% | 46.4% (43,961 cells, 38,201 taps, 7 macros) | floorplan and scan check of the CI run on 910018c, whose placement inputs are those of r16, r18 and r19 (26e4691 and 5cdb943: the same) |
+| Starting utilization (cells, taps, macros) | 46% | 46.4% (43,961 cells, 38,201 taps, 7 macros) | floorplan and scan check of the CI runs on 910018c and ba0f16a, whose placement inputs are those of r16, r18 and r19 (26e4691 and 5cdb943: the same) |
 | Placed cells | about 36,000 planned | 43,390 at `SEARCH_WIDTH` 25 (41,387 synthesized); 54,122 at 33. Since r3: 41,156 synthesized (sign-off's count); 40,392 at sign-off in r16 without buffers and ties | p2, 23d5d48; p1, 74a6227; r16 sign-off run |
 | Scan chains | 7 on `core_clk` within 10%, 1 on `ring_clk` | 636 to 637 flops, ring chain 276, shift simulation of the final netlist passes | r19, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
 | Global route overflow, met1 to met4 | 0 | 0 (2,112,083 um) | r19, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
@@ -66,7 +66,7 @@ none of which is in the sign-off chain.
 | Clock skew, own clock report at ss | project bars: 0.5 ns over the registers, 0.3 ns port-register spread | 0.411 ns on `core_clk`; port spread 0.249 ns on `core_clk`, 0.118 on `ring_clk` (r15: 0.380, a miss) | r19, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
 | Net capacitance, global route against extracted | within 10% for 90% of nets over 100 um | 43.7% (miss; best 46.4% in r13); the best fit of any layer model to these nets gives 47.8% on global routes and 57.5% on the routed wire, and 63.7% and 75.4% with each gcell's route count added (`make cap-ceiling`) | r19, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
 | Post-CTS slack of the 100 worst endpoints against routed | within 0.4 ns | all 100 within, worst 0.273 ns, mean +0.020 ns (r15: all within; r14: 1 beyond at 0.431) | r19, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20; the survivor, mutant 109, is proved to reach no port (`make formal`, run at 910018c and add9c91) | r19 sign-off run, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20; the survivor, mutant 109, is proved to reach no port (`make formal`, run at 910018c, add9c91 and ba0f16a) | r19 sign-off run, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
 | Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | r19 sign-off run, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written and checked by `make handoff-views`, with Liberty views of both modes; Liberty, LEF and netlists with r16's hashes (`runs/r19/handoff_manifest.txt`) | r19, 6fd5d9b (r18 at c748172; r16, 4821480) |
 
@@ -166,10 +166,12 @@ Closed:
   ten on the mutant at the first weave map's region 0 entry, so the mutant
   that the proof sees reaches a port (clean clone of b536db0,
   `runs/formal/observable_b536db0.txt`; SR-14). `make formal` passed all 25 tasks and the witness
-  in clean clones of 910018c and add9c91 in 29 and 24 minutes, and the
-  observable mutant failed in 36 s and 26 s
+  in clean clones of 910018c, add9c91 and ba0f16a in 29, 24 and 24
+  minutes, and the observable mutant failed the `clean` task in 36 s, 26 s
+  and (at b536db0) 24 s
   (`runs/formal/make_formal_910018c.txt`,
-  `runs/formal/make_formal_add9c91.txt`; *Verification*, Proof of mutant
+  `runs/formal/make_formal_add9c91.txt`,
+  `runs/formal/make_formal_ba0f16a.txt`; *Verification*, Proof of mutant
   109).
 - Mutants: the bench times `s_axis_tready` from every core reset release
   against the latency that *Galago-IVTC interface* (Resets) states, and
@@ -271,8 +273,9 @@ The test command is `bash .ci/run`. It runs the reference model's
 self-test, `signoff run signoff/galago_ivtc.toml --only
 lock,design,bench,coverage,mutants`, the flow through placement,
 `signoff run --early` on the placed database, and the floorplan and scan check.
-It passed in 23 minutes with `CI_THREADS=8` on a fresh clone of add9c91
-(later commits change only documents and run records) beside a run of
+It passed in 23 minutes with `CI_THREADS=8` on a fresh clone of ba0f16a
+beside a run of `make formal` (later commits change only documents and run
+records), in 23 minutes on add9c91 beside a run of
 `make formal`, in 25 minutes on 910018c and on e64cc18, in 28 minutes on 26e4691 beside a
 run of `make formal`, in 23 minutes on 6f9bc1e, in 25 minutes on 4347f46 (the r16
 record) beside a whole sign-off run on 7 jobs, in 25 minutes with
