@@ -1,14 +1,16 @@
 Design review
 =============
 
-The plan was reviewed against the block implementation specification by
-readers who had no part in it, each working concrete cases through it. Every
-finding below was fixed in the plan before the RTL was written, or is listed
-as open. The covering test is a bench run (``+test=NAME``), a flow check or a
-sign-off check.
+The findings DR-1 to DR-11 are those of *Galago-IVTC design review*, which
+checked the plan against the block implementation specification. Each was
+fixed in the plan before the RTL was written. The findings SR-1 to SR-14
+came up later in this project, in the specification and interface work, in
+the runs and in the proof of mutant 109; each is fixed or listed as open.
+The covering test is a bench run (``+test=NAME``), a flow check, a proof
+task or a sign-off check.
 
-First review
-------------
+Findings of the design review
+-----------------------------
 
 .. list-table::
    :header-rows: 1
@@ -75,8 +77,8 @@ First review
      - Kept: TUSER is two bits, the interface requires parity, and a parity that does not alternate sets ``PARITY`` and marks the map
      - ``errors``: a repeated parity, the ``ERRORS`` register and the frame entry's flag
 
-Second review
--------------
+Findings of this project
+------------------------
 
 .. list-table::
    :header-rows: 1
@@ -88,7 +90,7 @@ Second review
      - Fix
      - Covered by
    * - SR-1
-     - ``dout0`` goes unknown 1 ns after the rising edge that captures it. A capture register clocked 1.3 ns after the macro's ``clk0`` (an extra gate) gains setup, shows ample hold against data launched half a period earlier, and samples invalid data in silicon
+     - ``dout0`` goes unknown 1 ns after the rising edge that captures it. A capture register clocked 1.3 ns after the macro's ``clk0`` (an extra gate) gains setup, shows ample hold against data launched half a period earlier, and would sample invalid data on a real part
      - high
      - Every ``dout0`` capture register sits beside its macro on the macro's own gated clock, with no further gate. On the final layout a timing script checks at every corner that capture clock arrival plus hold time is earlier than ``clk0`` arrival plus the derated 1 ns and the wire delay
      - The capture-skew script on the routed database (``make sram-capture``), worst margin 0.839 ns on run r16 (0.787 ns on r14, 0.737 ns on r12, 0.511 ns on r11, 0.856 ns on r9, 0.848 ns on r7, 0.876 ns on r6, 0.885 ns on r4, 0.778 ns on r3; since r4 a buffer at each ``dout0`` pin adds to the data path's wire term). Since 387d3c8 the statistics capture register loads in every cycle and has no gate of its own
