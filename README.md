@@ -50,7 +50,7 @@ none of which is in the sign-off chain.
 | Hold | >= 0 | +0.119 ns routed and extracted (fast corner, `u_mcd.g_row[2].g_tap[1].u_accumulator.running_sum[7]` into `u_comb_prev.step_below[0][21]`), `signoff` slack | r19, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
 | Line throughput (`bench_line_cycles`) | at most 1,920 cycles | 1,920 | r19 sign-off run, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
 | Map latency (`bench_map_latency_cycles`) | at most 4,000 cycles | 387 | r19 sign-off run, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
-| Starting utilization (cells, taps, macros) | 46% | 46.4% (43,961 cells, 38,201 taps, 7 macros) | floorplan and scan check of the CI runs on 910018c and ba0f16a, whose placement inputs are those of r16, r18 and r19 (26e4691 and 5cdb943: the same) |
+| Starting utilization (cells, taps, macros) | 46% | 46.4% (43,961 cells, 38,201 taps, 7 macros) | floorplan and scan check of the CI runs on 910018c, ba0f16a and 2a5e20f, whose placement inputs are those of r16, r18 and r19 (26e4691 and 5cdb943: the same) |
 | Placed cells | about 36,000 planned | 43,390 at `SEARCH_WIDTH` 25 (41,387 synthesized); 54,122 at 33. Since r3: 41,156 synthesized (sign-off's count); 40,392 at sign-off in r16 without buffers and ties | p2, 23d5d48; p1, 74a6227; r16 sign-off run |
 | Scan chains | 7 on `core_clk` within 10%, 1 on `ring_clk` | 636 to 637 flops, ring chain 276, shift simulation of the final netlist passes | r19, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
 | Global route overflow, met1 to met4 | 0 | 0 (2,112,083 um) | r19, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
@@ -273,9 +273,9 @@ The test command is `bash .ci/run`. It runs the reference model's
 self-test, `signoff run signoff/galago_ivtc.toml --only
 lock,design,bench,coverage,mutants`, the flow through placement,
 `signoff run --early` on the placed database, and the floorplan and scan check.
-It passed in 23 minutes with `CI_THREADS=8` on a fresh clone of ba0f16a
-beside a run of `make formal` (later commits change only documents and run
-records), in 23 minutes on add9c91 beside a run of
+It passed in 25 minutes with `CI_THREADS=8` on a fresh clone of 2a5e20f
+(later commits change only documents and run records), in 23 minutes on
+ba0f16a beside a run of `make formal`, in 23 minutes on add9c91 beside a run of
 `make formal`, in 25 minutes on 910018c and on e64cc18, in 28 minutes on 26e4691 beside a
 run of `make formal`, in 23 minutes on 6f9bc1e, in 25 minutes on 4347f46 (the r16
 record) beside a whole sign-off run on 7 jobs, in 25 minutes with
