@@ -114,12 +114,12 @@ def best_fit(quantities, observed, tolerance):
                 break
             solution, *_ = np.linalg.lstsq(scaled[keep], target[keep], rcond=None)
             candidates.append(solution)
-    best = (-1.0, 0.0)
+    best = (-1.0, 0.0, None)
     for candidate in candidates:
         for factor in np.linspace(0.80, 1.20, 41):
             result = within_count(quantities, candidate * factor, observed, tolerance)
             if result[0] > best[0]:
-                best = result
+                best = result + (candidate * factor,)
     return best
 
 
@@ -162,12 +162,18 @@ def main():
             columns(routed, names, LAYERS + CUTS), usage_columns(routed_lengths, guides, names)])),
     ]
     print(f"{'model':<32} {'within':>8} {'median':>8}")
+    layer_c = None
     for label, quantities in models:
-        within, median = best_fit(quantities, observed, args.tolerance)
+        within, median, solution = best_fit(quantities, observed, args.tolerance)
         print(f"{label:<32} {within:8.1%} {median:8.1%}")
+        if label == "global route, layers":
+            layer_c = solution
     print(f"within {args.tolerance:.0%} of extraction, the best count found for each model on these nets "
           "(least squares, trimmed refits and scaling; a search, not a proven maximum)")
     print("gcell usage: each layer's length also times the mean count of global routes in its gcells on that layer and the layers beside it")
+    # The only model that the flow's estimate on global routes can carry: one C per layer
+    print("layer C of the best count found over global-route layer lengths, pF/um: " +
+          " ".join(f"{layer} {value / 1000:.5e}" for layer, value in zip(LAYERS, layer_c)))
 
 
 if __name__ == "__main__":
