@@ -180,7 +180,7 @@ if {[catch {
 
     # Write every signal net
     set stream [open $table w]
-    puts $stream "net\ttype\tlength_um\tpin_ff\twire_ff"
+    puts $stream "net\ttype\tlength_um\tpin_ff\twire_ff\trule"
     set count 0
     foreach db_net [signal_nets] {
       set name [$db_net getName]
@@ -189,8 +189,10 @@ if {[catch {
         fail "net $name has no timing net"
       }
       set length [routed_length [grt::route_layer_lengths $db_net]]
-      puts $stream [format "%s\t%s\t%.3f\t%.6f\t%.6f" $name [$db_net getSigType] $length \
-        [femtofarads $net pin_capacitance] [femtofarads $net wire_capacitance]]
+      set rule [$db_net getNonDefaultRule]
+      set rule_name [expr {$rule eq "NULL" ? "-" : [$rule getName]}]
+      puts $stream [format "%s\t%s\t%.3f\t%.6f\t%.6f\t%s" $name [$db_net getSigType] $length \
+        [femtofarads $net pin_capacitance] [femtofarads $net wire_capacitance] $rule_name]
       incr count
     }
     close $stream
@@ -222,11 +224,21 @@ if {[catch {
   set stream [open $global_table r]
   gets $stream
   while {[gets $stream line] >= 0} {
-    lassign [split $line "\t"] name type length pin_cap wire_cap
+    set fields [split $line "\t"]
+    if {[llength $fields] != 6} {
+      fail "global-route table line not understood: $line"
+    }
+    lassign $fields name type length pin_cap wire_cap rule
     number $length "length of $name"
     number $pin_cap "pin capacitance of $name"
     number $wire_cap "wire capacitance of $name"
     set global([net_key $name]) [list $length $pin_cap $wire_cap]
+    # Class of the net for the breakdown: signal, clock, or clock under a non-default rule
+    if {$type eq "CLOCK"} {
+      set class([net_key $name]) [expr {$rule eq "-" ? "clock" : "clock under a rule"}]
+    } else {
+      set class([net_key $name]) [expr {$rule eq "-" ? "signal" : "signal under a rule"}]
+    }
   }
   close $stream
   puts "cap: [array size global] global-route nets read"
@@ -332,6 +344,24 @@ if {[catch {
     [percentile [lsort -real $ratios] 0.5]]
   puts [format "cap: with pin capacitance added on both sides, %.1f%% within %.0f%%" \
     [expr {100.0 * $within_with_pins / $count}] [expr {$tolerance * 100}]]
+
+  # Break the count down by class of net, since the estimate gives every class one C per layer
+  foreach row $compared {
+    lappend by_class($class([lindex $row 0])) [lindex $row 5]
+  }
+  foreach name [lsort [array names by_class]] {
+    set class_errors [lsort -real $by_class($name)]
+    set class_within 0
+    foreach value $class_errors {
+      if {abs($value) <= $tolerance} {
+        incr class_within
+      }
+    }
+    puts [format "cap: %s: %d of %d nets within %.0f%% (%.1f%%), error median %+.1f%%, 10th percentile %+.1f%%, 90th percentile %+.1f%%" \
+      $name $class_within [llength $class_errors] [expr {$tolerance * 100}] \
+      [expr {100.0 * $class_within / [llength $class_errors]}] [expr {[percentile $class_errors 0.5] * 100}] \
+      [expr {[percentile $class_errors 0.1] * 100}] [expr {[percentile $class_errors 0.9] * 100}]]
+  }
 
   # Report the worst nets
   puts "cap: worst nets"
