@@ -3,7 +3,7 @@ Design review
 
 The findings DR-1 to DR-11 are those of *Galago-IVTC design review*, which
 checked the plan against the block implementation specification. Each was
-fixed in the plan before the RTL was written. The findings SR-1 to SR-15
+fixed in the plan before the RTL was written. The findings SR-1 to SR-16
 came up later in this project, in the specification and interface work, in
 the runs and in the proof of mutant 109; each is fixed or listed as open.
 The covering test is a bench run (``+test=NAME``), a flow check, a proof
@@ -164,3 +164,8 @@ Findings of this project
      - low
      - The report now also refits on the nets within a shrinking band of the last fit and scales each fit, reports the best count found, and says that it is a search and not a proven maximum; the README and the pending row give the new figures
      - ``runs/spacing/cap_ceiling.txt``: on r19's tables and both arms of trial t1, each model's count is at least that of its least-squares fit (r19: 52.3% against 43.9% for the layer model)
+   * - SR-16
+     - The layer table gives every net on a layer one C. In r20 the signal nets over 100 um are centred (error median +0.1%, 53.8% within 10%), but the clock nets are estimated 10.4% high at the median (44.3% within) and the 54 under the tree's non-default rule, which doubles the spacing, 30.7% high (1 within), so a C fitted to all nets cannot suit both classes
+     - low
+     - None in the flow: this OpenROAD's estimate on global routes takes only layer RC, with no class of net; the table's C is the best count found over all classes (r20). Listed open with the capacitance correlation
+     - The capacitance correlation's breakdown by class (``runs/r20/cap_correlation_classes.txt``)

@@ -8,75 +8,68 @@ for every field. Configuration and status travel on a daisy-chained register
 ring with its own 25 MHz clock. The core runs at 81 MHz on sky130hd, as one
 flat block with seven SRAM macros.
 
-![Routed layout, run r16 (cells only, fill in green)](runs/img/r16_routed.png)
+![Routed layout, run r20 (cells only, fill in green)](runs/img/r20_routed.png)
 
-The whole `signoff run` ends in **SIGNOFF PASS** on run r19, which is `make
-signoff` from a clean clone of 6fd5d9b: all 29 groups pass at the
+The whole `signoff run` ends in **SIGNOFF PASS** on run r20, which is `make
+signoff` from a clean clone of 834a4d2: all 29 groups pass at the
 specification's limits, with DRC, LVS, clocks, slack in both modes at every
 corner, slew, load and fanout, IR drop, power, equivalence, the bench,
-coverage, mutants and the figure record of r16 among them. r19 and r18 (the
-same at ac6eab1) rebuilt r16 byte for byte up to the routed database and
-final netlist (runs r6, r7, r9, r11, r12, r14 and r16 passed before them,
-and the ECO round on r13). One of
-the project's own checks still misses its bar, so **the design is not
-signed off**: net capacitance from global routing against extraction
-(43.7% of nets within 10%, against 90%), which no layer model found
-reaches: on r19's nets the best found is 52.3% from global-route layer
-lengths, and with a spacing rule on the long nets (trial t1) 64.1%, for
-nine times the router's first-pass time. It stands in `signoff/pending` as the project's own row, with its
-cause under Open. Every other own check passes on r16, r18 and r19, the post-CTS slack
-correlation among them, which missed by one endpoint in r14 and passes
-since the placement estimate gives horizontal and vertical wire their own
-capacitance (first in r15).
+coverage, mutants and the figure record of r16 among them. Runs r19 and r18
+(`make signoff` in clean clones of 6fd5d9b and ac6eab1) passed the same way
+and rebuilt r16 byte for byte up to the routed database and final netlist
+(runs r6, r7, r9, r11, r12, r14 and r16 passed before them, and the ECO
+round on r13). One of the project's own checks still misses its bar, so
+**the design is not signed off**: net capacitance from global routing
+against extraction, 51.3% of nets within 10% in r20, against 90%. Since
+r20 the flow's layer table carries the best count found for a layer model
+(43.7% in r19 with the least-squares table), and on r20's nets no layer
+model found does better than 51.8%; with a spacing rule on the long nets
+(trial t1) the best found was 64.1%, for nine times the router's first-pass
+time. It stands in `signoff/pending` as the project's own row, with its
+cause under Open. Every other own check passes on r16, r18, r19 and r20.
 
 ## Targets and results
 
 Figures come from the runs named, on the files of the commit named (runs are
-recorded in `runs/runs.rst`). Run r16 took r15's placement from the tree to
-the GDS at 4821480, and its whole sign-off run, own checks and hand-off views
-ran on that database. Runs r18 and r19 are `make signoff` in clean clones of
-ac6eab1 and 6fd5d9b, from the technology set-up to the whole sign-off run
-and the own checks, in 110 and 123 minutes. Their placed, tree and routed
-databases and their final netlists are equal to r16's byte for byte, their
-GDS differs from r16's only in its date records, and every figure in the
-table came out the same in all three runs. The flow files of 6fd5d9b differ
-from 4821480 only in `flow/eco.tcl`, which is not in the sign-off chain.
-Commits after 6fd5d9b change documents, run records, the messages of
-the field witness script (`formal/field_witness.py`) and the proof script's
-observable-mutant mode (`formal/run.sh`, `formal/observable_bench.py`),
-none of which is in the sign-off chain, and add the spacing trial (`make
-spacing-trial`, `flow/spacing_trial.tcl`) and the coupling report
-(`scripts/coupling_share.py`), which are not in it either. One own check's
-report changed: `scripts/cap_ceiling.py` (`make cap-ceiling`, which judges
-nothing) now searches for the best count within 10% instead of reporting a
-least-squares fit; its figures on r19's tables are in
-`runs/spacing/cap_ceiling.txt`.
+recorded in `runs/runs.rst`). Run r20 is `make signoff` in a clean clone of
+834a4d2, from the technology set-up to the whole sign-off run and the own
+checks, in 135 minutes. Its flow files differ from r19's (6fd5d9b) in the
+layer C of the technology set-up (`flow/platform.py`), which global
+routing's estimate and everything after it use; its placement and tree are
+r19's cell for cell. Runs r18 and r19 rebuilt run r16 (r15's placement taken
+from the tree to the GDS at 4821480) byte for byte up to the routed database
+and final netlist, with the same figures; r19's are given beside r20's
+where they differ. Commits after 834a4d2 add the capacitance correlation's
+breakdown by class of net (`scripts/cap_correlation.tcl`, reporting only;
+its count and verdict are unchanged, run again on r20's databases at
+50747ab), documents and run records. `make handoff-views` ran on r20's
+database at 50747ab, whose hand-off scripts are those of 834a4d2.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at ss 1.60 V 100 C, 5% OCV, 0.37 ns uncertainty | WNS >= 0 at 12.35 ns | +0.596 ns routed and extracted, both modes, `signoff` slack 45 of 45 items (worst `s_axis_tuser[0]` into `u_stream_in.s_axis_tready`; r14 +0.676, r15 +0.558) | r19, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
-| Hold | >= 0 | +0.119 ns routed and extracted (fast corner, `u_mcd.g_row[2].g_tap[1].u_accumulator.running_sum[7]` into `u_comb_prev.step_below[0][21]`), `signoff` slack | r19, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
-| Line throughput (`bench_line_cycles`) | at most 1,920 cycles | 1,920 | r19 sign-off run, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
-| Map latency (`bench_map_latency_cycles`) | at most 4,000 cycles | 387 | r19 sign-off run, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
+| Core clock, setup at ss 1.60 V 100 C, 5% OCV, 0.37 ns uncertainty | WNS >= 0 at 12.35 ns | +0.610 ns routed and extracted, both modes, `signoff` slack 45 of 45 items (worst `s_axis_tuser[0]` into `u_stream_in.s_axis_tready`; r19 +0.596, r14 +0.676, r15 +0.558) | r20, 834a4d2 (r19, 6fd5d9b) |
+| Hold | >= 0 | +0.096 ns routed and extracted (fast corner, `scan_in[1]` into the scan input of `u_comb_prev.step_below[0][5]`); r19 +0.119 (`u_mcd.g_row[2].g_tap[1].u_accumulator.running_sum[7]` into `u_comb_prev.step_below[0][21]`), `signoff` slack | r20, 834a4d2 (r19, 6fd5d9b) |
+| Line throughput (`bench_line_cycles`) | at most 1,920 cycles | 1,920 | r20 sign-off run, 834a4d2 (r19, 6fd5d9b; r18, ac6eab1; r16, 4821480) |
+| Map latency (`bench_map_latency_cycles`) | at most 4,000 cycles | 387 | r20 sign-off run, 834a4d2 (r19, 6fd5d9b; r18, ac6eab1; r16, 4821480) |
 | Starting utilization (cells, taps, macros) | 46% | 46.4% (43,961 cells, 38,201 taps, 7 macros) | floorplan and scan check of the CI runs on 910018c, ba0f16a and 2a5e20f, whose placement inputs are those of r16, r18 and r19 (26e4691 and 5cdb943: the same) |
-| Placed cells | about 36,000 planned | 43,390 at `SEARCH_WIDTH` 25 (41,387 synthesized); 54,122 at 33. Since r3: 41,156 synthesized (sign-off's count); 40,392 at sign-off in r16 without buffers and ties | p2, 23d5d48; p1, 74a6227; r16 sign-off run |
-| Scan chains | 7 on `core_clk` within 10%, 1 on `ring_clk` | 636 to 637 flops, ring chain 276, shift simulation of the final netlist passes | r19, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
-| Global route overflow, met1 to met4 | 0 | 0 (2,112,083 um) | r19, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
-| Detailed route | no violation | 0 violations, 0 antenna nets | r19, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
-| Slew, load, fanout (`signoff` electrical) | Liberty and SDC limits | every item passes (r15: 24 pins of one clock-gate net at 0.934 ns against 0.75, a miss) | r19 sign-off run, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
-| Port-register clock arrival | within 0.5 ns of the mean at every corner | 0.172 ns at ss, none of 117 over | r19 sign-off run, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
-| Clock-pin slew at tt | at most 150 ps | 113 ps, no pin over | r19 sign-off run, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
-| Static IR drop | 3% per rail | 0.227% (4.08 mV), fed at the met5 strap ends | r19 sign-off run, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
-| DRC, LVS | clean | DRC 0 violations, LVS clean | r19 sign-off run, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
-| Power, workload at tt | reported | 81.5 mW | r19 sign-off run, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
-| Idle standard-cell power | at most 15% of full load | 5.87% (1.970 mW idle, 33.530 mW load), final netlist with SPEF, `scripts/idle_power.py` | r19, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
-| SRAM capture margin (SR-1) | >= 0 | 0.839 ns worst (slow, `u_line_store.u_old_b`) | r19, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
-| Clock skew, own clock report at ss | project bars: 0.5 ns over the registers, 0.3 ns port-register spread | 0.411 ns on `core_clk`; port spread 0.249 ns on `core_clk`, 0.118 on `ring_clk` (r15: 0.380, a miss) | r19, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
-| Net capacitance, global route against extracted | within 10% for 90% of nets over 100 um | 43.7% (miss; best 46.4% in r13). The best count found for a layer model on these nets is 52.3% from global-route lengths (56.7% with cuts, 66.7% with each gcell's route count added) and 64.6% from the routed wire (77.7% with gcell counts); with a spacing rule on the long nets, 64.1% from global-route lengths (trial t1, router's first pass only) | r19, 6fd5d9b (r18, ac6eab1; r16, 4821480); best counts and t1 from `scripts/cap_ceiling.py` and `make spacing-trial` at 5f46a18 on r19's databases (`runs/spacing/`) |
-| Post-CTS slack of the 100 worst endpoints against routed | within 0.4 ns | all 100 within, worst 0.273 ns, mean +0.020 ns (r15: all within; r14: 1 beyond at 0.431) | r19, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20; the survivor, mutant 109, is proved to reach no port (`make formal`, run at 910018c, add9c91 and ba0f16a) | r19 sign-off run, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
-| Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | r19 sign-off run, 6fd5d9b (r18, ac6eab1; r16, 4821480) |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written and checked by `make handoff-views`, with Liberty views of both modes; Liberty, LEF and netlists with r16's hashes (`runs/r19/handoff_manifest.txt`) | r19, 6fd5d9b (r18 at c748172; r16, 4821480) |
+| Placed cells | about 36,000 planned | 43,390 at `SEARCH_WIDTH` 25 (41,387 synthesized); 54,122 at 33. Since r3: 41,156 synthesized (sign-off's count); 40,392 at sign-off in r16 and r20 without buffers and ties (48,221 placed cells in r20) | p2, 23d5d48; p1, 74a6227; r16 and r20 sign-off runs |
+| Scan chains | 7 on `core_clk` within 10%, 1 on `ring_clk` | 636 to 637 flops, ring chain 276, shift simulation of the final netlist passes | r20, 834a4d2 (r19, 6fd5d9b; r18, ac6eab1; r16, 4821480) |
+| Global route overflow, met1 to met4 | 0 | 0 (2,112,083 um) | r20, 834a4d2 (r19, 6fd5d9b; r18, ac6eab1; r16, 4821480) |
+| Detailed route | no violation | 0 violations, 0 antenna nets | r20, 834a4d2 (r19, 6fd5d9b; r18, ac6eab1; r16, 4821480) |
+| Slew, load, fanout (`signoff` electrical) | Liberty and SDC limits | every item passes (r15: 24 pins of one clock-gate net at 0.934 ns against 0.75, a miss) | r20 sign-off run, 834a4d2 (r19, 6fd5d9b; r18, ac6eab1; r16, 4821480) |
+| Port-register clock arrival | within 0.5 ns of the mean at every corner | 0.172 ns at ss, none of 117 over | r20 sign-off run, 834a4d2 (r19, 6fd5d9b; r18, ac6eab1; r16, 4821480) |
+| Clock-pin slew at tt | at most 150 ps | 113 ps, no pin over (r20 112.6, r19 113.5) | r20 sign-off run, 834a4d2 (r19, 6fd5d9b; r18, ac6eab1; r16, 4821480) |
+| Static IR drop | 3% per rail | 0.227% (4.08 mV), fed at the met5 strap ends | r20 sign-off run, 834a4d2 (r19, 6fd5d9b; r18, ac6eab1; r16, 4821480) |
+| DRC, LVS | clean | DRC 0 violations, LVS clean | r20 sign-off run, 834a4d2 (r19, 6fd5d9b; r18, ac6eab1; r16, 4821480) |
+| Power, workload at tt | reported | 81.5 mW | r20 sign-off run, 834a4d2 (r19, 6fd5d9b; r18, ac6eab1; r16, 4821480) |
+| Idle standard-cell power | at most 15% of full load | 5.87% (1.969 mW idle, 33.528 mW load; r19 1.970 and 33.530), final netlist with SPEF, `scripts/idle_power.py` | r20, 834a4d2 (r19, 6fd5d9b; r18, ac6eab1; r16, 4821480) |
+| SRAM capture margin (SR-1) | >= 0 | 0.828 ns worst (slow, `u_line_store.u_old_b`; r19 0.839) | r20, 834a4d2 (r19, 6fd5d9b) |
+| Clock skew, own clock report at ss | project bars: 0.5 ns over the registers, 0.3 ns port-register spread | 0.405 ns on `core_clk`; port spread 0.267 ns on `core_clk`, 0.117 on `ring_clk` (r19: 0.411, 0.249 and 0.118; r15: port spread 0.380, a miss) | r20, 834a4d2 (r19, 6fd5d9b) |
+| Net capacitance, global route against extracted | within 10% for 90% of nets over 100 um | 51.3% (miss; r19 43.7% with the least-squares layer C). On r20's nets the best count found for a layer model is 51.8% from global-route lengths (56.0% with cuts, which the flow's estimate does not carry; 66.1% with each gcell's route count added) and 77.6% from the routed wire with gcell counts; signal nets 53.8% within, clock nets 44.3%, clock nets under the tree's rule 1.9%; with a spacing rule on the long nets, 64.1% from global-route lengths (trial t1 on r19, router's first pass only) | r20, 834a4d2 (class breakdown at 50747ab on r20's databases); t1 from `make spacing-trial` at 5f46a18 on r19's databases (`runs/spacing/`) |
+| Post-CTS slack of the 100 worst endpoints against routed | within 0.4 ns | all 100 within, worst 0.256 ns, mean +0.011 ns (r19: worst 0.273; r15: all within; r14: 1 beyond at 0.431) | r20, 834a4d2 (r19, 6fd5d9b) |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20; the survivor, mutant 109, is proved to reach no port (`make formal`, run at 910018c, add9c91 and ba0f16a) | r20 sign-off run, 834a4d2 (r19, 6fd5d9b; r18, ac6eab1; r16, 4821480) |
+| Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | r20 sign-off run, 834a4d2 (r19, 6fd5d9b; r18, ac6eab1; r16, 4821480) |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written and checked by `make handoff-views`, with Liberty views of both modes (`runs/r20/handoff_manifest.txt`); in r18 and r19 Liberty, LEF and netlists had r16's hashes | r20 database, check at 50747ab (r19, 6fd5d9b; r18 at c748172; r16, 4821480) |
 
 ## Closed and open
 
@@ -85,7 +78,7 @@ for a finding: the statistics capture register loads in every cycle, so that
 synthesis gives it no clock gate (SR-1), and the root gates' enable registers
 are kept apart, since synthesis had merged the field and search enables into
 one flop (DR-2). Later RTL changes need a reason from a report, a review or a
-failing test. Runs r4 to r19 changed no RTL.
+failing test. Runs r4 to r20 changed no RTL.
 
 Closed:
 
@@ -98,10 +91,12 @@ Closed:
   floorplan, power grid, scan flops, placement and scan stitching. The
   set-up's RC before routing is fitted to OpenRCX extraction on this block:
   the per-layer table, which global routing uses, has R fitted over routed
-  lengths (`make rc-fit`, r2) and since r13 C fitted over global-route
-  lengths of the nets over 100 um (`make rc-fit-global`, on r12), since the
-  global route runs 8% longer than its routed wire at the median and
-  carries the pin access on met1. The placement estimate's signal C is
+  lengths (`make rc-fit`, r2) and C fitted over global-route lengths of the
+  nets over 100 um, since the global route runs 8% longer than its routed
+  wire at the median and carries the pin access on met1: from r13 to r19 a
+  least-squares fit (`make rc-fit-global`, on r12), and since r20 the best
+  count within 10% that `make cap-ceiling` found on r19's nets, which the
+  check counts. The placement estimate's signal C is
   fitted over Steiner lengths (`make rc-fit-placement`), since r15 apart
   for horizontal and vertical wire (0.189 and 0.130 fF per um, a
   least-squares fit on r14; the refit on r16 gives 0.190 and 0.132). The
@@ -114,16 +109,18 @@ Closed:
   hold repair, SRAM input and output buffers, port buffers beside their
   ports, global and detailed routing, antenna repair with the drivers of
   diode-laden nets sized up, fill and GDS (run r16).
-- The whole sign-off runs of r19 and r18, `make signoff` in clean clones of
-  6fd5d9b and ac6eab1: `SIGNOFF PASS`, all 29 groups, with r16's figure
-  record (`runs/r19/signoff_whole.txt`, `runs/r18/signoff_whole.txt`).
+- The whole sign-off runs of r20, r19 and r18, `make signoff` in clean
+  clones of 834a4d2, 6fd5d9b and ac6eab1: `SIGNOFF PASS`, all 29 groups,
+  with r16's figure record (`runs/r20/signoff_whole.txt`,
+  `runs/r19/signoff_whole.txt`, `runs/r18/signoff_whole.txt`).
 - The whole sign-off run of r16: `SIGNOFF PASS`, 28 groups passed, none
   pending, the figures recorded in `runs/signoff.csv` by `--record`
   (`runs/r16/signoff_whole.txt`), and a second whole run that compared the
   record passed all 29 (`runs/r16/signoff_recheck.txt`); runs r6, r7, r9, r11, r12 and r14 passed
   the same way. Run r15 failed slew on one clock-gate net and the figure
   record (r12's figures), which led to r16.
-- Own checks on r16 and again on r18 and r19, with the same figures: four-state simulation, scan shift through all eight
+- Own checks on r16, r18, r19 and r20 (r20's figures in the table above,
+  the others the same as r16's): four-state simulation, scan shift through all eight
   chains, SRAM capture skew (SR-1), idle power, the three RC fits, the
   clock report (register skew and port spreads at both corners) and the
   post-CTS slack correlation pass.
@@ -184,12 +181,14 @@ Closed:
 - Mutants: the bench times `s_axis_tready` from every core reset release
   against the latency that *Galago-IVTC interface* (Resets) states, and
   catches mutants 17 and 91, which had survived (30 of 30 and 19 of 20 in
-  the r11 to r16, r18 and r19 sign-off runs).
+  the r11 to r16 and r18 to r20 sign-off runs).
 - Rebuilds from a clean clone: the databases of r12, r14 and r15 were
   built by `make finish` in clean clones of their commits, from the
   technology set-up (83, 75 and 79 minutes), r11 in a clone of 7535e92
   that moved to 802f0d2 before its tree stage (88 minutes), and r16 from
   r15's placement in the same clone at 4821480 (52 minutes from the tree).
+  `make signoff` from a clean clone of 834a4d2 built run r20 in 135
+  minutes, with r19's placement and tree cell for cell.
   `make signoff` from clean clones of 6fd5d9b and ac6eab1 rebuilt r16 as
   runs r19 and r18 in 123 and 110 minutes, equal byte for byte up to the
   routed database and the final netlist, and from a
@@ -198,42 +197,42 @@ Closed:
 
 Open:
 
-- The own check that misses its bar (excerpts in `runs/r16/`, `runs/r18/`
+- The own check that misses its bar (excerpts in `runs/r20/`, `runs/r19/`
   and `runs/spacing/`, row in `signoff/pending`). It has had more than three
-  different attempts (runs r2 to r16, and trial t1), so it stays listed with
+  different attempts (runs r2 to r20, and trial t1), so it stays listed with
   its best figure and cause, and the design is not signed off:
 
-  | Check | Bar | r16, r18 and r19 result |
+  | Check | Bar | r20 result |
   |---|---|---|
-  | Net capacitance, global route against OpenRCX | 90% of nets over 100 um within 10% | 43.7% within, median error 11.5% (best 46.4%, r13): FAIL |
+  | Net capacitance, global route against OpenRCX | 90% of nets over 100 um within 10% | 51.3% within, median error 9.7% (r19: 43.7%): FAIL |
 
   The attempts were the layer table over routed lengths (r2 to r12, 39.5%
-  in r12), the layer C over global-route lengths (r13, 46.4%), the layer
-  models of `make cap-ceiling`, and a spacing rule on the long nets (trial
-  t1). Coupling to other nets is 40% of a correlated net's extracted
-  capacitance at the median in r19, and coupling to neighbours that each add
-  over 0.5 fF spreads from 8% to 56% of it between the 10th and 90th
-  percentiles (`scripts/coupling_share.py`), so the same length on the same
-  layers gives different capacitance net by net. `make cap-ceiling` reported
-  least-squares fits until 5f46a18 (47.8% with global-route
-  lengths and cuts, 57.5% with the routed wire's, 63.7% and 75.4% with gcell
-  route counts), which understated those models: it now searches for the
-  best count within 10%, and on r19's nets finds 52.3% with global-route
-  layer lengths, 56.7% with cuts, 66.7% with gcell route counts, and 77.7%
-  even with the routed wire's lengths and gcell counts
-  (`runs/spacing/cap_ceiling.txt`). It is a search, not a proven maximum.
-  The flow's layer table, refitted for the count, would so take the figure
-  to about 52%; it was not refitted, since a new table changes global-route
-  repair and needs a new routed and sign-off run. In trial t1 (`make
-  spacing-trial`, on r19's tree database), a rule that keeps the adjacent
-  track empty beside 4,333 long nets cut the coupling share to 24% at the
-  median and raised the flow's own figure from 42.6% to 54.1% and the best
-  count found to 64.1% (81.0% with gcell counts), after the router's first
-  pass only: that pass took 62 minutes against under 7 without the rule and
-  left 117,486 violations against 20,091, so the full route was not run and
-  the flow keeps no rule. No model found reaches the bar from global
-  routing, and the flow's estimate stays the layer one, since OpenROAD
-  estimates parasitics only by layer.
+  in r12), the layer C over global-route lengths (r13 to r19, 46.4% at
+  best, in r13), the layer models of `make cap-ceiling`, a spacing rule on
+  the long nets (trial t1), and the layer C of the best count found on
+  r19's nets (r20, 51.3%; the best layer model found on r20's own nets
+  gives 51.8%). Coupling to other nets is 40% of a correlated net's
+  extracted capacitance at the median in r19, and coupling to neighbours
+  that each add over 0.5 fF spreads from 8% to 56% of it between the 10th
+  and 90th percentiles (`scripts/coupling_share.py`), so the same length on
+  the same layers gives different capacitance net by net. By class of net
+  in r20, the signal nets are centred (median +0.1%, 53.8% within), the
+  clock nets are estimated 10.4% high at the median (44.3% within) and the
+  54 under the tree's non-default rule 30.7% high (1 within), and the
+  estimate gives every net of a layer one C (SR-16). Setting a capacitance
+  on the cuts left the estimate unchanged, so the model with cuts (56.0% on
+  r20) is not open to the flow; with each gcell's route count the best
+  found is 66.1%, and 77.6% even with the routed wire's lengths and counts
+  (`runs/r20/cap_ceiling.txt`; a search, not a proven maximum). In trial
+  t1 (`make spacing-trial`, on r19's tree database), a rule that keeps the
+  adjacent track empty beside 4,333 long nets cut the coupling share to 24%
+  at the median and raised the flow's figure from 42.6% to 54.1% and the
+  best count found to 64.1% (81.0% with gcell counts), after the router's
+  first pass only: that pass took 62 minutes against under 7 without the
+  rule and left 117,486 violations against 20,091, so the full route was
+  not run and the flow keeps no rule. No model found reaches the bar from
+  global routing, and the flow's estimate stays the layer one, since
+  OpenROAD estimates parasitics only by layer.
 - The solver has not reached the search miter's cover of a complete field
   after the mutant's own handoff (`cover_field`): the shortest field's
   front end lasts over 2,266 solver steps, and it had no result for the
@@ -265,7 +264,8 @@ Open:
   estimate's per-pin error after routing (0.044 ns standard deviation at
   the port registers in r15), and repairs later in the stage moved it from
   0.212 to 0.290 ns by estimate in r15 (routed 0.380, a miss of the 0.3 ns
-  project bar); in r16 it routed at 0.249 ns.
+  project bar); in r16 to r19 it routed at 0.249 ns, and in r20, with the
+  same tree and a new route, at 0.267 ns.
 - A repair of slew and load after antenna repair in global routing stops with
   EST-0104 in this OpenROAD, and `repair_design` at a 50% slew margin
   crashed (a stack overflow in the timer's levelization) or stalled, so the
@@ -323,7 +323,7 @@ minutes). The Makefile pins the thread counts of r6 to r16 (`NUM_CORES` 8,
 | `make cts route finish` | Clock tree, routing, fill and GDS |
 | `make handoff` | Hand-off views in `build/handoff` from the final database: GDS, abstract LEF, netlists, SDC, and per corner a SPEF and a Liberty view of each mode, checked and listed in a manifest (`make handoff-views` only reads the final files) |
 | `make rc-fit`, `make rc-fit-global`, `make rc-fit-placement` | Fit the per-layer RC over routed lengths, the layer C over global-route lengths (nets over 100 um, which the table's C follows) and the placement estimate's wire RC over Steiner lengths to the final SPEF; part of the own checks |
-| `make cap-ceiling` | The best count within 10% found for each layer model (least squares, trimmed refits and scaling; a search, not a proven maximum) to the capacitance correlation's nets, from the tables of the checks above, also with each gcell's count of global routes from the route guide; part of the own checks |
+| `make cap-ceiling` | The best count within 10% found for each layer model (least squares, trimmed refits and scaling; a search, not a proven maximum) to the capacitance correlation's nets, from the tables of the checks above, also with each gcell's count of global routes from the route guide, and the layer C of the best count for the layer model, which the set-up's table takes since r20; part of the own checks |
 | `make spacing-trial` | Trial t1: the tree database routed again with the long signal nets under a spacing rule, and r19's global route as it is, each through the router's first pass, then the capacitance correlation, both RC fits, the layer models and the coupling report on each; about 1 h 40 min; not among the own checks |
 | `make coupling-share-bad` | The coupling report (`scripts/coupling_share.py`) must stop on a SPEF with an unknown capacitance unit |
 | `make own-checks` | The own checks on the routed, extracted database |
