@@ -22,8 +22,8 @@ round on r13). One of the project's own checks still misses its bar, so
 **the design is not signed off**: net capacitance from global routing
 against extraction, 51.3% of nets within 10% in r20, against 90%. Since
 r20 the flow's layer table carries the best count found for a layer model
-(43.7% in r19 with the least-squares table), and on r20's nets no layer
-model found does better than 51.8%; with a spacing rule on the long nets
+(43.7% in r19 with the least-squares table), and on r20's nets no set of
+per-layer C found does better than 51.8%; with a spacing rule on the long nets
 (trial t1) the best found was 64.1%, for nine times the router's first-pass
 time. It stands in `signoff/pending` as the project's own row, with its
 cause under Open. Every other own check passes on r16, r18, r19 and r20.
@@ -33,11 +33,15 @@ cause under Open. Every other own check passes on r16, r18, r19 and r20.
 Figures come from the runs named, on the files of the commit named (runs are
 recorded in `runs/runs.rst`). Run r20 is `make signoff` in a clean clone of
 834a4d2, from the technology set-up to the whole sign-off run and the own
-checks, in 135 minutes. Its flow files differ from r19's (6fd5d9b) in the
-layer C of the technology set-up (`flow/platform.py`), which global
-routing's estimate and everything after it use; its placement and tree are
-r19's cell for cell. Runs r18 and r19 rebuilt run r16 (r15's placement taken
-from the tree to the GDS at 4821480) byte for byte up to the routed database
+checks, in 135 minutes. Of the files in the sign-off chain, only the layer
+C of the technology set-up (`flow/platform.py`) differs from r19's
+(6fd5d9b); global routing's estimate and everything after it use it, and
+r20's placement and tree are r19's cell for cell. The commits between also
+add the spacing trial (with its Makefile targets), the coupling report and
+the proof scripts' observable-mutant mode (`formal/`), which are not in the
+chain, and change the report of `make cap-ceiling`, which judges nothing.
+Runs r18 and r19 rebuilt run r16 (r15's placement taken from the tree to
+the GDS at 4821480) byte for byte up to the routed database
 and final netlist, with the same figures; r19's are given beside r20's
 where they differ. Commits after 834a4d2 add the capacitance correlation's
 breakdown by class of net (`scripts/cap_correlation.tcl`, reporting only;
