@@ -55,7 +55,7 @@ database at 50747ab, whose hand-off scripts are those of 834a4d2.
 | Hold | >= 0 | +0.096 ns routed and extracted (fast corner, `scan_in[1]` into the scan input of `u_comb_prev.step_below[0][5]`); r19 +0.119 (`u_mcd.g_row[2].g_tap[1].u_accumulator.running_sum[7]` into `u_comb_prev.step_below[0][21]`), `signoff` slack | r20, 834a4d2 (r19, 6fd5d9b) |
 | Line throughput (`bench_line_cycles`) | at most 1,920 cycles | 1,920 | r20 sign-off run, 834a4d2 (r19, 6fd5d9b; r18, ac6eab1; r16, 4821480) |
 | Map latency (`bench_map_latency_cycles`) | at most 4,000 cycles | 387 | r20 sign-off run, 834a4d2 (r19, 6fd5d9b; r18, ac6eab1; r16, 4821480) |
-| Starting utilization (cells, taps, macros) | 46% | 46.4% (43,961 cells, 38,201 taps, 7 macros) | floorplan and scan check of the CI runs on 910018c, ba0f16a and 2a5e20f, whose placement inputs are those of r16, r18 and r19 (26e4691 and 5cdb943: the same) |
+| Starting utilization (cells, taps, macros) | 46% | 46.4% (43,961 cells, 38,201 taps, 7 macros) | floorplan and scan check of the CI runs on 72190df, 910018c, ba0f16a and 2a5e20f, whose placements are those of r20, r16, r18 and r19 (26e4691 and 5cdb943: the same) |
 | Placed cells | about 36,000 planned | 43,390 at `SEARCH_WIDTH` 25 (41,387 synthesized); 54,122 at 33. Since r3: 41,156 synthesized (sign-off's count); 40,392 at sign-off in r16 and r20 without buffers and ties (48,221 placed cells in r20) | p2, 23d5d48; p1, 74a6227; r16 and r20 sign-off runs |
 | Scan chains | 7 on `core_clk` within 10%, 1 on `ring_clk` | 636 to 637 flops, ring chain 276, shift simulation of the final netlist passes | r20, 834a4d2 (r19, 6fd5d9b; r18, ac6eab1; r16, 4821480) |
 | Global route overflow, met1 to met4 | 0 | 0 (2,112,083 um) | r20, 834a4d2 (r19, 6fd5d9b; r18, ac6eab1; r16, 4821480) |
@@ -298,8 +298,11 @@ The test command is `bash .ci/run`. It runs the reference model's
 self-test, `signoff run signoff/galago_ivtc.toml --only
 lock,design,bench,coverage,mutants`, the flow through placement,
 `signoff run --early` on the placed database, and the floorplan and scan check.
-It passed in 21 minutes with `CI_THREADS=8` on a fresh clone of 8746d65
-(the later commit changes only the README), in 25 minutes on 2a5e20f, in 23 minutes on
+It passed in 31 minutes with `CI_THREADS=8` on a fresh clone of 72190df
+(the later commits change only the README; the flow through placement took
+1,471 s there, against 1,061 to 1,184 s in earlier runs, with nothing else
+running, and the cause was not traced), in 21 minutes on 8746d65, in 25
+minutes on 2a5e20f, in 23 minutes on
 ba0f16a beside a run of `make formal`, in 23 minutes on add9c91 beside a run of
 `make formal`, in 25 minutes on 910018c and on e64cc18, in 28 minutes on 26e4691 beside a
 run of `make formal`, in 23 minutes on 6f9bc1e, in 25 minutes on 4347f46 (the r16
