@@ -298,20 +298,18 @@ The test command is `bash .ci/run`. It runs the reference model's
 self-test, `signoff run signoff/galago_ivtc.toml --only
 lock,design,bench,coverage,mutants`, the flow through placement,
 `signoff run --early` on the placed database, and the floorplan and scan check.
-It passed in 31 minutes with `CI_THREADS=8` on a fresh clone of 72190df
-(the later commits change only the README; the flow through placement took
-1,471 s there, against 1,061 to 1,184 s in earlier runs, with nothing else
-running, and the cause was not traced), in 21 minutes on 8746d65, in 25
-minutes on 2a5e20f, in 23 minutes on
-ba0f16a beside a run of `make formal`, in 23 minutes on add9c91 beside a run of
-`make formal`, in 25 minutes on 910018c and on e64cc18, in 28 minutes on 26e4691 beside a
-run of `make formal`, in 23 minutes on 6f9bc1e, in 25 minutes on 4347f46 (the r16
-record) beside a whole sign-off run on 7 jobs, in 25 minutes with
-`CI_THREADS=4` on 5cdb943 beside r16's detailed routing, in 20 minutes on
-4a9a606 (the r14 record) and in 18 minutes on 7a67e06 (the r12 record),
-each with an empty `HOME` and no
-other environment than `PATH`, `PDK_ROOT` and `FLOW_HOME` (`CI_THREADS`
-sets the count, 8 by default). It does not run the clock tree, routing or
+The function checks run on 6 jobs (`CI_SIDE_THREADS`) beside the
+placement, and the early check beside the floorplan check. It passed in 23
+minutes with `CI_THREADS=8` on a fresh clone of a380ed3, with the same placed
+database as r20's, and the placement took 1,245 s. Before a380ed3 the steps
+ran one after another, and CI passed in 18 to 31 minutes from 7a67e06 to
+72190df. The 31 minutes on 72190df came from a slow machine rather than from
+the flow, since every step took 29% to 52% longer than on 8746d65
+(placement 1,471 s against 967 s), the function checks too, whose inputs are
+the same in both commits. Every CI run had an
+empty `HOME` and no other environment than `PATH`, `PDK_ROOT` and
+`FLOW_HOME` (`CI_THREADS` sets the placement's thread count, 8 by default).
+It does not run the clock tree, routing or
 the whole sign-off run, which `make signoff` does. In runs r15 and r16 the
 stages took: synthesis and floorplan 2 minutes, placement 13 minutes on 8
 threads, the tree 5 to 6 minutes on 6 threads, global routing 8 and detailed
