@@ -168,4 +168,4 @@ Findings of this project
      - The layer table gives every net on a layer one C. In r20 the signal nets over 100 um are centred (error median +0.1%, 53.8% within 10%), but the clock nets are estimated 10.4% high at the median (44.3% within) and the 54 under the tree's non-default rule, which doubles the spacing, 30.7% high (1 within), so a C fitted to all nets cannot suit both classes
      - low
      - None in the flow: this OpenROAD's estimate on global routes takes only layer RC, with no class of net; the table's C is the best count found over all classes (r20). Listed open with the capacitance correlation
-     - The capacitance correlation's breakdown by class (``runs/r20/cap_correlation_classes.txt``)
+     - The capacitance correlation's breakdown by class (``runs/r20/cap_correlation_classes.txt``; in the flow's own run of r21, ``runs/r21/cap_correlation.txt``)

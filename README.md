@@ -10,8 +10,9 @@ flat block with seven SRAM macros.
 
 ![Routed layout, run r20 (cells only, fill in green)](runs/img/r20_routed.png)
 
-The whole `signoff run` ends in **SIGNOFF PASS** on run r20, which is `make
-signoff` from a clean clone of 834a4d2: all 29 groups pass at the
+The whole `signoff run` ends in **SIGNOFF PASS** on runs r21 and r20, which
+are `make signoff` from clean clones of a380ed3 and 834a4d2 (r21 rebuilt
+r20 byte for byte up to the final database and netlist): all 29 groups pass at the
 specification's limits, with DRC, LVS, clocks, slack in both modes at every
 corner, slew, load and fanout, IR drop, power, equivalence, the bench,
 coverage, mutants and the figure record of r16 among them. Runs r19 and r18
@@ -48,6 +49,13 @@ breakdown by class of net (`scripts/cap_correlation.tcl`, reporting only;
 its count and verdict are unchanged, run again on r20's databases at
 50747ab), documents and run records. `make handoff-views` ran on r20's
 database at 50747ab, whose hand-off scripts are those of 834a4d2.
+Run r21, `make signoff` in a clean clone of a380ed3 (162 minutes, then `make
+handoff-views`), rebuilt every database of r20 from synthesis to the final
+one, and the final netlist, byte for byte, with the SPEF and GDS equal but
+for their dates (`runs/r21/rebuild_compare.txt`), and gave every figure of
+the table again; the class breakdown in the capacitance row is also the
+flow's own in r21 (`runs/r21/cap_correlation.txt`). Of the chain's files,
+only that report's script differs from 834a4d2.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -113,9 +121,9 @@ Closed:
   hold repair, SRAM input and output buffers, port buffers beside their
   ports, global and detailed routing, antenna repair with the drivers of
   diode-laden nets sized up, fill and GDS (run r16).
-- The whole sign-off runs of r20, r19 and r18, `make signoff` in clean
-  clones of 834a4d2, 6fd5d9b and ac6eab1: `SIGNOFF PASS`, all 29 groups,
-  with r16's figure record (`runs/r20/signoff_whole.txt`,
+- The whole sign-off runs of r21, r20, r19 and r18, `make signoff` in clean
+  clones of a380ed3, 834a4d2, 6fd5d9b and ac6eab1: `SIGNOFF PASS`, all 29 groups,
+  with r16's figure record (`runs/r21/signoff_whole.txt`, `runs/r20/signoff_whole.txt`,
   `runs/r19/signoff_whole.txt`, `runs/r18/signoff_whole.txt`).
 - The whole sign-off run of r16: `SIGNOFF PASS`, 28 groups passed, none
   pending, the figures recorded in `runs/signoff.csv` by `--record`
@@ -123,7 +131,7 @@ Closed:
   record passed all 29 (`runs/r16/signoff_recheck.txt`); runs r6, r7, r9, r11, r12 and r14 passed
   the same way. Run r15 failed slew on one clock-gate net and the figure
   record (r12's figures), which led to r16.
-- Own checks on r16, r18, r19 and r20 (r20's figures in the table above,
+- Own checks on r16, r18, r19, r20 and r21 (r20's figures, which r21 repeats, in the table above,
   the others the same as r16's): four-state simulation, scan shift through all eight
   chains, SRAM capture skew (SR-1), idle power, the three RC fits, the
   clock report (register skew and port spreads at both corners) and the
@@ -192,7 +200,9 @@ Closed:
   that moved to 802f0d2 before its tree stage (88 minutes), and r16 from
   r15's placement in the same clone at 4821480 (52 minutes from the tree).
   `make signoff` from a clean clone of 834a4d2 built run r20 in 135
-  minutes, with r19's placement and tree cell for cell.
+  minutes, with r19's placement and tree cell for cell, and from a clean
+  clone of a380ed3 rebuilt it as run r21 in 162 minutes, equal byte for
+  byte up to the final database and netlist.
   `make signoff` from clean clones of 6fd5d9b and ac6eab1 rebuilt r16 as
   runs r19 and r18 in 123 and 110 minutes, equal byte for byte up to the
   routed database and the final netlist, and from a
