@@ -21,13 +21,13 @@ and rebuilt r16 byte for byte up to the routed database and final netlist
 (runs r6, r7, r9, r11, r12, r14 and r16 passed before them, and the ECO
 round on r13). One of the project's own checks still misses its bar, so
 **the design is not signed off**: net capacitance from global routing
-against extraction, 51.3% of nets within 10% in r20, against 90%. Since
+against extraction, 51.3% of nets within 10% in r20 and r21, against 90%. Since
 r20 the flow's layer table carries the best count found for a layer model
 (43.7% in r19 with the least-squares table), and on r20's nets no set of
 per-layer C found does better than 51.8%; with a spacing rule on the long nets
 (trial t1) the best found was 64.1%, for nine times the router's first-pass
 time. It stands in `signoff/pending` as the project's own row, with its
-cause under Open. Every other own check passes on r16, r18, r19 and r20.
+cause under Open. Every other own check passes on r16, r18, r19, r20 and r21.
 
 ## Targets and results
 
@@ -47,7 +47,8 @@ and final netlist, with the same figures; r19's are given beside r20's
 where they differ. Commits after 834a4d2 add the capacitance correlation's
 breakdown by class of net (`scripts/cap_correlation.tcl`, reporting only;
 its count and verdict are unchanged, run again on r20's databases at
-50747ab), documents and run records. `make handoff-views` ran on r20's
+50747ab), the CI script's steps side by side (a380ed3, outside the chain),
+documents and run records. `make handoff-views` ran on r20's
 database at 50747ab, whose hand-off scripts are those of 834a4d2.
 Run r21, `make signoff` in a clean clone of a380ed3 (162 minutes, then `make
 handoff-views`), rebuilt every database of r20 from synthesis to the final
@@ -311,7 +312,11 @@ lock,design,bench,coverage,mutants`, the flow through placement,
 The function checks run on 6 jobs (`CI_SIDE_THREADS`) beside the
 placement, and the early check beside the floorplan check. It passed in 23
 minutes with `CI_THREADS=8` on a fresh clone of a380ed3, with the same placed
-database as r20's, and the placement took 1,245 s. Before a380ed3 the steps
+database as r20's, and the placement took 1,245 s. On a fresh clone of
+332d6e0, which adds only records and README text to a380ed3, it passed in 31 minutes
+with the same placed database, and every step ran slower (placement 1,697
+s, its global placement 1,238 s of CPU time against 950 s on a380ed3), so
+the machine's speed, not the flow, sets the spread. Before a380ed3 the steps
 ran one after another, and CI passed in 18 to 31 minutes from 7a67e06 to
 72190df. The 31 minutes on 72190df came from a slow machine rather than from
 the flow, since every step took 29% to 52% longer than on 8746d65
