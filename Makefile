@@ -354,6 +354,12 @@ coupling-share-bad:
 	! $(PYTHON) scripts/coupling_share.py --spef tests/cases/coupling_bad_unit.spef \
 	  --compare tests/cases/coupling_compare.tsv
 
+# Layout picture of the final GDS (flow/layout_picture.py); only reads the GDS
+LAYOUT_PICTURE ?= $(REPORTS)/6_final_layout.png
+.PHONY: layout-picture
+layout-picture:
+	PICTURE_GDS=$(RESULTS)/6_final.gds PICTURE_OUT=$(LAYOUT_PICTURE) $${PYTHON_EXE:-$(PYTHON)} flow/layout_picture.py
+
 # Port equivalence of mutant 109 by a split proof; a proof of one survivor, so not among the own checks
 .PHONY: formal
 formal:
