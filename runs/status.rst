@@ -33,7 +33,7 @@ Run r21, ``make signoff`` in a clean clone of a380ed3 (162 minutes, then ``make
 handoff-views``), rebuilt every database of r20 from synthesis to the final
 one, and the final netlist, byte for byte, with the SPEF and GDS equal but
 for their dates (``runs/r21/rebuild_compare.txt``), and gave every figure of
-the table again; the class breakdown in the capacitance row is also the
+the README's targets table again; the class breakdown in the capacitance row is also the
 flow's own in r21 (``runs/r21/cap_correlation.txt``). Of the chain's files,
 only that report's script differs from 834a4d2.
 
@@ -84,7 +84,7 @@ failing test. Runs r4 to r21 changed no RTL.
   record passed all 29 (``runs/r16/signoff_recheck.txt``); runs r6, r7, r9, r11, r12 and r14 passed
   the same way. Run r15 failed slew on one clock-gate net and the figure
   record (r12's figures), which led to r16.
-- Own checks on r16, r18, r19, r20 and r21 (r20's figures, which r21 repeats, in the table above,
+- Own checks on r16, r18, r19, r20 and r21 (r20's figures, which r21 repeats, in the README's targets table,
   the others the same as r16's): four-state simulation, scan shift through all eight
   chains, SRAM capture skew (SR-1), idle power, the three RC fits, the
   clock report (register skew and port spreads at both corners) and the
@@ -267,7 +267,12 @@ with the same placed database, and every step ran slower (placement 1,697
 s, its global placement 1,238 s of CPU time against 950 s on a380ed3), so
 the machine's speed, not the flow, sets the spread. On a fresh clone of
 cf7886f, which adds only README text to 332d6e0, it passed in 1,735 s (29
-minutes). Before a380ed3 the steps
+minutes). On a fresh clone of 22652d4, which shortens the README and adds the
+layout picture's target outside the chain, it passed in 32 minutes with the
+same placed database (its detailed placement's sha1 b94543fa, as in r20),
+the placement taking 1,762 s, of which global placement 945 s at 146% CPU
+(481 iterations and two timing-driven repairs) and the run without the
+ports 226 s. Before a380ed3 the steps
 ran one after another, and CI passed in 18 to 31 minutes from 7a67e06 to
 72190df. The 31 minutes on 72190df came from a slow machine rather than from
 the flow, since every step took 29% to 52% longer than on 8746d65

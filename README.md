@@ -116,7 +116,8 @@ The test command is `bash .ci/run`: the model's self-test, `signoff run
 signoff/galago_ivtc.toml --only lock,design,bench,coverage,mutants`, the flow
 through placement, `signoff run --early` on the placed database, and the
 floorplan and scan check. It passed on fresh clones of a380ed3 in 23 minutes,
-332d6e0 in 31 and cf7886f in 29 (the spread is the machine's speed; *Galago-IVTC
+332d6e0 in 31, cf7886f in 29 and 22652d4 in 32 (the spread is the machine's
+speed, as each step's time shows; *Galago-IVTC
 status*, Test command and CI timings). It does not run the clock tree, routing
 or the whole sign-off run, which `make signoff` does in about two and a half
 hours. The Makefile pins the thread counts (`NUM_CORES` 8, `CTS_CORES` 6,
