@@ -169,3 +169,8 @@ Findings of this project
      - low
      - None in the flow: this OpenROAD's estimate on global routes takes only layer RC, with no class of net; the table's C is the best count found over all classes (r20). Listed open with the capacitance correlation
      - The capacitance correlation's breakdown by class (``runs/r20/cap_correlation_classes.txt``; in the flow's own run of r21, ``runs/r21/cap_correlation.txt``)
+   * - SR-17
+     - A rebuild from a clean clone is taken to give the same bytes at every stage, but in r22 the global-route database differed from r21's in 8,667 bytes with the same inputs, thread counts and log, so a byte comparison alone cannot tell a changed route from an inert difference
+     - low
+     - None in the flow. ``scripts/odb_dump.py`` writes a database's instances, pins with their preferred access points, port access points, and nets with their guides and flags as text, for comparing two builds; it stops on a missing database. The master pins' access tables are not in the dump, since this OpenROAD's Python binding does not open them, so what the bytes hold is not found. Listed open
+     - r22: the dumps of both global-route databases are equal (553,045 lines), the capacitance correlation printed r21's lines, and detailed routing wrote r21's database with r21's violation count at each of its 12 passes (``runs/r22/rebuild_compare.txt``)

@@ -37,6 +37,16 @@ the README's targets table again; the class breakdown in the capacitance row is 
 flow's own in r21 (``runs/r21/cap_correlation.txt``). Of the chain's files,
 only that report's script differs from 834a4d2.
 
+Run r22, ``make signoff`` in a clean clone of b754bfa (182 minutes, then
+``make handoff-views`` and ``make layout-picture``), ran the same sign-off
+chain as r21, since no file that the build reads changed between a380ed3 and
+b754bfa but the Makefile's new picture target. It wrote r21's databases,
+final netlist, SPEF and GDS (the last two but for their dates), except the
+global-route database, whose bytes differ while ``scripts/odb_dump.py``
+writes the same text from both and the capacitance correlation and
+detailed routing read the same from it, and gave every figure of the
+README's targets table again (*Runs*, r22).
+
 Closed
 ------
 
@@ -45,7 +55,7 @@ for a finding: the statistics capture register loads in every cycle, so that
 synthesis gives it no clock gate (SR-1), and the root gates' enable registers
 are kept apart, since synthesis had merged the field and search enables into
 one flop (DR-2). Later RTL changes need a reason from a report, a review or a
-failing test. Runs r4 to r21 changed no RTL.
+failing test. Runs r4 to r22 changed no RTL.
 
 - The interface, plan, microarchitecture, integration and verification
   documents in ``doc/``, the design review table with every DR and SR row, and
@@ -74,8 +84,8 @@ failing test. Runs r4 to r21 changed no RTL.
   hold repair, SRAM input and output buffers, port buffers beside their
   ports, global and detailed routing, antenna repair with the drivers of
   diode-laden nets sized up, fill and GDS (run r16).
-- The whole sign-off runs of r21, r20, r19 and r18, ``make signoff`` in clean
-  clones of a380ed3, 834a4d2, 6fd5d9b and ac6eab1: ``SIGNOFF PASS``, all 29 groups,
+- The whole sign-off runs of r22, r21, r20, r19 and r18, ``make signoff`` in clean
+  clones of b754bfa, a380ed3, 834a4d2, 6fd5d9b and ac6eab1: ``SIGNOFF PASS``, all 29 groups,
   with r16's figure record (``runs/r21/signoff_whole.txt``, ``runs/r20/signoff_whole.txt``,
   ``runs/r19/signoff_whole.txt``, ``runs/r18/signoff_whole.txt``).
 - The whole sign-off run of r16: ``SIGNOFF PASS``, 28 groups passed, none
@@ -84,7 +94,7 @@ failing test. Runs r4 to r21 changed no RTL.
   record passed all 29 (``runs/r16/signoff_recheck.txt``); runs r6, r7, r9, r11, r12 and r14 passed
   the same way. Run r15 failed slew on one clock-gate net and the figure
   record (r12's figures), which led to r16.
-- Own checks on r16, r18, r19, r20 and r21 (r20's figures, which r21 repeats, in the README's targets table,
+- Own checks on r16, r18, r19, r20, r21 and r22 (r20's figures, which r21 and r22 repeat, in the README's targets table,
   the others the same as r16's): four-state simulation, scan shift through all eight
   chains, SRAM capture skew (SR-1), idle power, the three RC fits, the
   clock report (register skew and port spreads at both corners) and the
@@ -155,7 +165,9 @@ failing test. Runs r4 to r21 changed no RTL.
   ``make signoff`` from a clean clone of 834a4d2 built run r20 in 135
   minutes, with r19's placement and tree cell for cell, and from a clean
   clone of a380ed3 rebuilt it as run r21 in 162 minutes, equal byte for
-  byte up to the final database and netlist.
+  byte up to the final database and netlist; from a clean clone of b754bfa,
+  run r22 rebuilt r21 in 182 minutes, equal byte for byte but the
+  global-route database's bytes (its contents read the same).
   ``make signoff`` from clean clones of 6fd5d9b and ac6eab1 rebuilt r16 as
   runs r19 and r18 in 123 and 110 minutes, equal byte for byte up to the
   routed database and the final netlist, and from a
@@ -244,6 +256,12 @@ Open
   equals the derated one), and the abstract LEF obstructs met5 over the
   whole block; both are stated in *Galago-IVTC integration notes*
   (Hand-off views).
+- In r22 the global-route database differs from r21's in 8,667 bytes,
+  between byte 22,176,218 and byte 38,394,592, while its log, the text that
+  ``scripts/odb_dump.py`` writes from it, the capacitance correlation's
+  lines and the detailed route that starts from it are r21's. The dump does
+  not reach the master pins' access tables, which this OpenROAD's Python
+  binding does not open, so what the bytes hold is not found.
 - The soft region guide for the search array is not applied. With the
   search array's registers in a region of any type, this OpenROAD's global
   placement counts 2,065,368 um2 of fixed cells against the 1,380,368 um2
