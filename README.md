@@ -126,8 +126,8 @@ floorplan and scan check. It passed on fresh clones of a380ed3 in 23 minutes,
 332d6e0 in 31, cf7886f in 29 and 22652d4 in 32 (the spread is the machine's
 speed, as each step's time shows; *Galago-IVTC
 status*, Test command and CI timings). It does not run the clock tree, routing
-or the whole sign-off run, which `make signoff` does in about two and a half
-hours. The Makefile pins the thread counts (`NUM_CORES` 8, `CTS_CORES` 6,
+or the whole sign-off run, which `make signoff` does in 135 to 182 minutes (runs r20
+to r22). The Makefile pins the thread counts (`NUM_CORES` 8, `CTS_CORES` 6,
 `ROUTE_CORES` 7), since the router's result depends on them.
 
 | Command | What it does |
