@@ -290,7 +290,10 @@ layout picture's target outside the chain, it passed in 32 minutes with the
 same placed database (its detailed placement's sha1 b94543fa, as in r20),
 the placement taking 1,762 s, of which global placement 945 s at 146% CPU
 (481 iterations and two timing-driven repairs) and the run without the
-ports 226 s. Before a380ed3 the steps
+ports 226 s. On a fresh clone of c976a12, which adds run r22's record,
+the database dump script and README text, it passed in 35 minutes (10:41
+to 11:16 UTC), again with r20's placed database, the placement taking
+1,906 s. Before a380ed3 the steps
 ran one after another, and CI passed in 18 to 31 minutes from 7a67e06 to
 72190df. The 31 minutes on 72190df came from a slow machine rather than from
 the flow, since every step took 29% to 52% longer than on 8746d65
