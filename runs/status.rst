@@ -298,8 +298,9 @@ text to c976a12, passed in 2,045 s (34 minutes), and the landing check of
 11fd74d, which changes only document text, in 1,753 s (29 minutes), and the landing
 check of 9acee89, which also changes only document text, in 2,144 s (36
 minutes), the landing check of b228906, again document text only, in
-1,728 s (29 minutes), and the landing check of f764d7c, also document text
-only, in 1,716 s (29 minutes). Before a380ed3 the steps
+1,728 s (29 minutes), the landing check of f764d7c, also document text
+only, in 1,716 s (29 minutes), and the landing check of aa96ee4, document
+text only as well, in 1,315 s (22 minutes). Before a380ed3 the steps
 ran one after another, and CI passed in 18 to 31 minutes from 7a67e06 to
 72190df. The 31 minutes on 72190df came from a slow machine rather than from
 the flow, since every step took 29% to 52% longer than on 8746d65

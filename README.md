@@ -123,7 +123,7 @@ The test command is `bash .ci/run`: the model's self-test, `signoff run
 signoff/galago_ivtc.toml --only lock,design,bench,coverage,mutants`, the flow
 through placement, `signoff run --early` on the placed database, and the
 floorplan and scan check. It passed on fresh clones of a380ed3 in 23 minutes,
-332d6e0 in 31, cf7886f in 29, 22652d4 in 32, c976a12 in 35, abf6abf in 34, 11fd74d in 29, 9acee89 in 36, b228906 in 29 and f764d7c in 29 (the spread is the machine's
+332d6e0 in 31, cf7886f in 29, 22652d4 in 32, c976a12 in 35, abf6abf in 34, 11fd74d in 29, 9acee89 in 36, b228906 in 29, f764d7c in 29 and aa96ee4 in 22 (the spread is the machine's
 speed, as each step's time shows; *Galago-IVTC
 status*, Test command and CI timings). It does not run the clock tree, routing
 or the whole sign-off run, which `make signoff` does in 135 to 182 minutes (runs r20
