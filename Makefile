@@ -104,6 +104,27 @@ CHECKS_WORK ?= build/checks
 fourstate: $(RESULTS)/1_synth.odb
 	$(PYTHON) scripts/fourstate.py --rtl --netlist $(RESULTS)/1_2_yosys.v --build $(CHECKS_WORK)/fourstate
 
+# Status transfer latency against the interface's bounds, on the RTL
+STATUS_LATENCY_WORK ?= $(CHECKS_WORK)/status_latency
+STATUS_LATENCY_RTL ?= rtl/status_sync.sv
+
+.PHONY: status-latency status-latency-bad
+
+status-latency:
+	mkdir -p $(STATUS_LATENCY_WORK)
+	iverilog -g2012 -o $(STATUS_LATENCY_WORK)/sim rtl/sync_bit.sv rtl/reset_sync.sv $(STATUS_LATENCY_RTL) tests/status_sync_tb.sv
+	vvp -n $(STATUS_LATENCY_WORK)/sim | tee $(STATUS_LATENCY_WORK)/status_latency.log
+	grep -q "^STATUS LATENCY PASS" $(STATUS_LATENCY_WORK)/status_latency.log
+
+# The check must fail on a status crossing that drops a send meeting a transfer
+status-latency-bad:
+	rm -rf $(CHECKS_WORK)/status_latency_bad
+	mkdir -p $(CHECKS_WORK)/status_latency_bad/rtl
+	cp rtl/status_sync.sv $(CHECKS_WORK)/status_latency_bad/rtl/
+	patch -p1 --batch -d $(CHECKS_WORK)/status_latency_bad -i $(CURDIR)/tests/cases/status_sync_dropped_send.patch
+	! $(MAKE) --no-print-directory status-latency STATUS_LATENCY_WORK=$(CHECKS_WORK)/status_latency_bad \
+	  STATUS_LATENCY_RTL=$(CHECKS_WORK)/status_latency_bad/rtl/status_sync.sv
+
 # Shift a pattern through every scan chain of the final netlist
 SCAN_NETLIST ?= $(RESULTS)/6_final.v
 

@@ -42,6 +42,7 @@
       "+test=ring",
       "+test=backpressure",
       "+test=errors",
+      "+test=status",
       "+test=drain",
       "+test=commits",
       "+test=narrow"

@@ -64,7 +64,7 @@ A scenario is a text file of 32-bit hexadecimal words, one per line, read by
      - Core reset. [15:0] length in ``core_clk`` cycles
      - 1
    * - 0x6
-     - Ring reset. [15:0] length in ``ring_clk`` cycles
+     - Ring reset. [27:24] mode: 0 a reset of [15:0] ``ring_clk`` cycles, 1 assert ``ring_rst_n`` and go on to the next command, 2 release it. While it is held, fields run on the geometry of the last commit, and the reset values apply from the release
      - 1
    * - 0x7
      - Expect map. The next 33 words are the map beats, in order. The map is queued for the map monitor, and the command does not wait
@@ -98,7 +98,9 @@ Error codes of a field command: 0 none; 1 short line (line [27:20] is 64
 beats short); 2 long line (line [27:20] runs 1 beat past W without
 ``s_axis_tlast``, then the field stops); 3 early start (the field stops after
 line [27:20], and the next field follows at once); 4 no start of field (the
-first beat has ``s_axis_tuser[0]`` = 0).
+first beat has ``s_axis_tuser[0]`` = 0); 5 and 6 line [27:20] of one and of
+two beats, ended by ``s_axis_tlast``, after which the field stops. At line 0,
+code 5 sends a start-of-field beat that also ends its line.
 
 A field command offers each line as one burst of W beats, each beat held until
 taken, then idles to the end of the line period counted from the line's first
@@ -158,13 +160,35 @@ Runs
    * - ``backpressure``
      - Map backpressure from 2 to 400 cycles per beat, which holds off the next field
    * - ``errors``
-     - Short and long lines, early starts, a missing start of field, repeated parity, discarded beats after a line length error, and the first field after a core reset
+     - Short and long lines, early starts, a missing start of field, repeated parity, discarded beats after a line length error, the first field after a core reset, and a start beat that ends its line, with the next field's parity compared with it
+   * - ``status``
+     - Status that must reach ``STATUS``, ``CADENCE`` and ``ERRORS`` with no later transfer to carry it, each read twice, 1,000 and 2,000 ``ring_clk`` cycles after it: a field abandoned at its second beat just after a map, beats without a start of field between fields, and five maps while ``ring_rst_n`` is held low
    * - ``drain``
      - Fields of W = 1,920 followed by long idle times, so that each map comes out with no field behind it, then one field of W = 1,024 and H = 256 (q = 512) with lines back to back and comb thresholds of 0, whose statistics sums reach 18 bits
    * - ``commits``
      - Writes without a commit, commits during a field, three commits within one field, a commit before an early start, and commits that wait behind a held-back map
    * - ``narrow``
      - 3:2 film at W = 128 and H = 8 until the frame locks, then fields of H = 64. At H = 8: comb, clean and motion thresholds of 0x18, 0x24, 0x42 and 0x81 on pans of 1 to 8 steps, whose comb scores reach 184, with gaps of 0 to 3 cycles inside the lines; ``LOCK`` of 0x537 and 0xACE with 3:2 and 2:2 film until the frame locks and the regions turn film, then video until it unlocks; and moved pictures with lines back to back and gaps of 0 to 3 cycles, where field n is field n-2 moved by each of the 3 x ``SEARCH_WIDTH`` search offsets (75)
+
+Status transfer latency
+-----------------------
+
+The bench reads the status registers through the ring, so it cannot time a
+status transfer to the cycle. ``tests/status_sync_tb.sv`` drives the status
+crossing alone, with the ring's reset synchronizer, at the two clock periods.
+It sends 20,000 new status words and error bits at random gaps of 0 to 39
+``core_clk`` cycles and holds the ring in reset across five of them, 200
+times. Each must reach the ring's registers within the bounds of *Galago-IVTC
+interface* (Status transfer): 15 ``ring_clk`` cycles, or 17 from the release
+of a ring reset. The bench prints the worst latency seen and ends with
+``STATUS LATENCY PASS`` or ``STATUS LATENCY FAIL``. It runs in CI as ``make
+status-latency``. ``make status-latency-bad`` runs it on a copy of the
+crossing patched by ``tests/cases/status_sync_dropped_send.patch``, which
+drops a status that meets a transfer in flight, and must fail.
+
+The simulation has no metastability, so each synchronizer captures its input
+at the first edge after it changes. The bounds allow one more cycle at each
+of the four synchronizer crossings of a transfer.
 
 Surviving mutants
 -----------------

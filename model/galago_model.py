@@ -36,8 +36,11 @@ DEFAULTS = {WIDTH: 15, HEIGHT: 135, COMB_T0: 8, COMB_T1: 24, COMB_T2: 64,
 # Error bits
 PARITY, LINE_LENGTH, EARLY_SOF, NO_SOF = 0x1, 0x2, 0x4, 0x8
 
-# Field command error codes
+# Field command error codes. ERROR_ONE_BEAT and ERROR_TWO_BEATS end the error
+# line with s_axis_tlast on pixel 0 and pixel 1, and send nothing more of the field.
 ERROR_NONE, ERROR_SHORT, ERROR_LONG, ERROR_EARLY, ERROR_NO_SOF = 0, 1, 2, 3, 4
+ERROR_ONE_BEAT, ERROR_TWO_BEATS = 5, 6
+STUB_ERRORS = (ERROR_ONE_BEAT, ERROR_TWO_BEATS)
 
 # Cadence patterns as (en, ep) per position
 PATTERNS = {
@@ -362,7 +365,10 @@ class Galago:
     The caller keeps the scenario free of races that the model cannot see. A
     commit is polled to completion, or made during a field, before the field
     that must use it. A core reset never meets a map, and no reset meets a
-    status transfer in flight.
+    status transfer in flight. Every status reaches the ring, so the ring
+    state is the one after the last map, abandonment or error. A ring reset
+    can be held while fields run, and the status that waits is sent once it
+    ends.
     """
 
     def __init__(self, search_width=SEARCH_WIDTH):
@@ -382,6 +388,7 @@ class Galago:
         self.status_field = 0
         self.status_cadence = 0
         self.errors = 0
+        self.ring_held = False
 
     def commit(self):
         self.snapshot = dict(self.registers)
@@ -391,6 +398,7 @@ class Galago:
             self.waiting = Config(self.snapshot)
 
     def ring_write(self, address, data, hop=0, done=0):
+        assert not self.ring_held, "ring write during a ring reset"
         if hop or done:
             return
         data &= 0xFFFF
@@ -409,6 +417,7 @@ class Galago:
             self.errors &= ~data & 0xF
 
     def ring_read(self, address):
+        assert not self.ring_held, "ring read during a ring reset"
         if address == ID:
             return ID_VALUE
         if address == COMMIT:
@@ -466,6 +475,17 @@ class Galago:
         self.reset_ring_state()
         self.in_flight = Config(DEFAULTS)
 
+    def ring_hold(self):
+        """Assert the ring reset and keep it. The core keeps its configuration."""
+        self.reset_ring_state()
+        self.ring_held = True
+
+    def ring_release(self):
+        """End a held ring reset: the ring commits its defaults on its own."""
+        assert self.ring_held
+        self.ring_held = False
+        self.in_flight = Config(DEFAULTS)
+
     def both_resets(self):
         self.reset_ring_state()
         self.core_reset()
@@ -476,10 +496,14 @@ class Galago:
         self.errors |= self.pending_errors
         self.pending_errors = 0
 
-    def abandon(self, error):
+    def report(self, error):
+        """An error leaves at once, with the newest field count and cadence state."""
         self.pending_errors |= error
-        self.partial = None
         self.send_status()
+
+    def abandon(self, error):
+        self.partial = None
+        self.report(error)
 
     def field(self, command, writes=()):
         """Run one field command. Return its map, or None for no map."""
@@ -495,12 +519,12 @@ class Galago:
             assert self.partial is None, "a field without start of field would join the partial field"
             assert not writes
             if not self.discarding:
-                self.pending_errors |= NO_SOF
+                self.report(NO_SOF)
             return None
 
         parity_error = self.last_parity is not None and command.parity == self.last_parity
         if parity_error:
-            self.pending_errors |= PARITY
+            self.report(PARITY)
         self.last_parity = command.parity
         self.discarding = False
 
@@ -508,7 +532,7 @@ class Galago:
         for address, data in writes:
             self.ring_write(address, data)
 
-        if command.error in (ERROR_SHORT, ERROR_LONG):
+        if command.error in (ERROR_SHORT, ERROR_LONG) + STUB_ERRORS:
             assert command.error_line < config.height
             self.discarding = True
             self.abandon(LINE_LENGTH)

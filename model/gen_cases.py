@@ -37,6 +37,12 @@ LINE_NARROW = 160
 # Core reset longer than four ring cycles, so that the ring's transfer waits at the release
 LONG_CORE_RESET = 16
 
+# Ring reset modes: a pulse of the given length, or held across later commands
+RING_RESET_PULSE, RING_RESET_HOLD, RING_RESET_RELEASE = 0, 1, 2
+
+# 1,000 ring cycles in core cycles, for status that must have arrived
+STATUS_WAIT = 3300
+
 # Configuration of most runs: W = 128, H = 8
 SMALL = {WIDTH: 1, HEIGHT: 2, COMB_T0: 8, COMB_T1: 20, COMB_T2: 40, CLEAN_T: 24,
          MOTION_T: 48, LOCK: 0x0348}
@@ -305,6 +311,18 @@ class Scenario:
             geometry.ring_reset()
         self.commit_race = True
         self.cycles += 4 * length
+
+    def ring_reset_hold(self):
+        self.emit(OP_RING_RESET << 28 | RING_RESET_HOLD << 24, "ring reset asserted and held")
+        self.model.ring_hold()
+
+    def ring_reset_release(self):
+        self.emit(OP_RING_RESET << 28 | RING_RESET_RELEASE << 24, "ring reset released")
+        self.model.ring_release()
+        for geometry in self.geometries:
+            geometry.ring_reset()
+        self.commit_race = True
+        self.cycles += 4
 
     def both_resets(self, length=4):
         self.emit(OP_BOTH_RESETS << 28 | length, f"both resets, {length} ring cycles")
@@ -757,7 +775,7 @@ def run_errors():
     run.field(source, next(pictures), parity=1 - source.parity)
     check(gm.EARLY_SOF | gm.PARITY)
 
-    # Missing start of field: reported with the next status transfer
+    # Missing start of field
     run.field(source, next(pictures), error=gm.ERROR_NO_SOF)
     run.field(source, next(pictures), parity=1 - source.parity)
     check(gm.NO_SOF)
@@ -774,6 +792,14 @@ def run_errors():
         run.field(source, next(pictures))
     check(gm.PARITY)
 
+    # A start beat that ends its line started a field, so the next field is compared with it
+    run.field(source, next(pictures), error=gm.ERROR_ONE_BEAT, error_line=0)
+    run.field(source, next(pictures))
+    check(gm.LINE_LENGTH)
+    run.field(source, next(pictures), error=gm.ERROR_ONE_BEAT, error_line=0, parity=1 - source.parity)
+    run.field(source, next(pictures))
+    check(gm.LINE_LENGTH | gm.PARITY)
+
     # The first field after a core reset cannot raise PARITY
     run.settle()
     run.core_reset(4)
@@ -781,6 +807,59 @@ def run_errors():
     run.field(source, next(pictures))
     check(0)
     run.poll(STATUS)
+    run.end()
+    return run
+
+
+def run_status():
+    run = Scenario("status")
+    run.program(SMALL)
+    source = Source(150)
+    pictures = video(150)
+    for _ in range(2):
+        run.field(source, next(pictures))
+    run.drain()
+    run.poll(ERRORS)
+    run.write(ERRORS, 0xF)
+    run.read(ERRORS)
+
+    def check_twice(*addresses):
+        run.drain()
+        run.idle(STATUS_WAIT)
+        for address in addresses:
+            run.read(address)
+        run.idle(STATUS_WAIT)
+        for address in addresses:
+            run.read(address)
+
+    # An abandonment that meets the transfer of the map before it
+    run.field(source, next(pictures))
+    run.field(source, next(pictures), error=gm.ERROR_TWO_BEATS, error_line=0)
+    check_twice(ERRORS, STATUS, CADENCE)
+    assert run.model.errors == gm.LINE_LENGTH
+    run.write(ERRORS, 0xF)
+    run.read(ERRORS)
+
+    # Beats without a start of field, between fields, with no map or abandonment after them
+    run.field(source, next(pictures))
+    run.drain()
+    run.idle(324)
+    run.field(source, next(pictures), error=gm.ERROR_NO_SOF)
+    check_twice(ERRORS, STATUS)
+    assert run.model.errors == gm.NO_SOF
+    run.write(ERRORS, 0xF)
+    run.read(ERRORS)
+
+    # Maps while the ring is held in reset: the last one reaches the ring after it
+    run.field(source, next(pictures), parity=1 - source.parity)
+    run.settle()
+    run.ring_reset_hold()
+    for _ in range(5):
+        run.field(source, next(pictures))
+    run.drain()
+    run.ring_reset_release()
+    check_twice(STATUS, CADENCE, ERRORS)
+    run.poll(COMMIT)
     run.end()
     return run
 

@@ -17,9 +17,12 @@ module status_sync (
 
   logic [3:0]  error_pulses;
   logic [3:0]  errors_kept;
+  logic [16:0] status_latest;
+  logic        status_waiting;
   logic        request;
   logic        acknowledge_seen;
   logic        transfer_free;
+  logic        send;
   logic        load;
   logic [20:0] holding;
   logic        request_seen;
@@ -29,7 +32,10 @@ module status_sync (
 
   assign error_pulses = {err_no_sof, err_early_sof, err_line_length, err_parity};
   assign transfer_free = ~request & ~acknowledge_seen;
-  assign load = status_send & transfer_free;
+
+  // Send a new status, one that met a transfer in flight, or errors alone
+  assign send = status_send | status_waiting | (|errors_kept) | (|error_pulses);
+  assign load = send & transfer_free;
 
   sync_bit u_acknowledge_sync (
     .clk      (core_clk),
@@ -41,16 +47,22 @@ module status_sync (
   // Keep the holding register free of reset so that a core reset never changes it under a capture
   always_ff @(posedge core_clk) begin
     if (load) begin
-      holding <= {errors_kept | error_pulses, status_word};
+      holding <= {errors_kept | error_pulses, status_send ? status_word : status_latest};
     end
   end
 
-  // Gather errors until a transfer carries them
+  // Keep the newest status and the errors until a transfer carries them
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
+      status_latest <= 17'd0;
+      status_waiting <= 1'b0;
       errors_kept <= 4'd0;
       request <= 1'b0;
     end else begin
+      if (status_send) begin
+        status_latest <= status_word;
+      end
+      status_waiting <= (status_send | status_waiting) & ~transfer_free;
       errors_kept <= load ? 4'd0 : errors_kept | error_pulses;
       request <= load | (request & ~acknowledge_seen);
     end

@@ -137,6 +137,7 @@ module stream_in
   logic       flush_step;
   logic       line_advance;
   logic       start_taken;
+  logic       start_seen;
   logic       length_error;
   logic       early_start;
   logic       no_sof;
@@ -215,6 +216,9 @@ module stream_in
 
   assign pop = take || drop;
   assign start_taken = take && state == START;
+
+  // A start beat that ends its line at once still starts a field for the parity check
+  assign start_seen = state == START && (take || length_error);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -315,11 +319,11 @@ module stream_in
       field_abort <= field_abort_next;
       field_end <= field_end_next;
       front_done <= completed;
-      err_parity <= start_taken && parity_repeat;
+      err_parity <= start_seen && parity_repeat;
       err_line_length <= length_error;
       err_early_sof <= early_start;
       err_no_sof <= no_sof;
-      if (start_taken) begin
+      if (start_seen) begin
         field_parity <= head_parity;
         parity_error <= parity_repeat;
         parity_seen <= 1'b1;

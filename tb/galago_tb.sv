@@ -40,6 +40,13 @@ module galago_tb;
   localparam int ERROR_LONG = 2;
   localparam int ERROR_EARLY = 3;
   localparam int ERROR_NO_SOF = 4;
+  localparam int ERROR_ONE_BEAT = 5;
+  localparam int ERROR_TWO_BEATS = 6;
+
+  // Ring reset modes
+  localparam int RING_RESET_PULSE = 0;
+  localparam int RING_RESET_HOLD = 1;
+  localparam int RING_RESET_RELEASE = 2;
 
   typedef struct packed {
     int unsigned seq;
@@ -751,12 +758,14 @@ module galago_tb;
     // Decide which lines run as normal lines
     case (error_code)
       ERROR_NONE: normal_through = height - 1;
-      ERROR_SHORT, ERROR_LONG: normal_through = (error_line < height) ? error_line - 1 : height - 1;
+      ERROR_SHORT, ERROR_LONG, ERROR_ONE_BEAT, ERROR_TWO_BEATS:
+        normal_through = (error_line < height) ? error_line - 1 : height - 1;
       ERROR_EARLY: normal_through = (error_line < height) ? error_line : height - 1;
       default: normal_through = -1;
     endcase
     injected = (error_code == ERROR_NO_SOF) || (error_code == ERROR_EARLY && error_line < height - 1) ||
-               ((error_code == ERROR_SHORT || error_code == ERROR_LONG) && error_line < height);
+               ((error_code == ERROR_SHORT || error_code == ERROR_LONG || error_code == ERROR_ONE_BEAT ||
+                 error_code == ERROR_TWO_BEATS) && error_line < height);
     if (error_code != ERROR_NONE && !injected)
       $display("field %0d: error line %0d is not inside the field, no error injected", fields_driven, error_line);
     if (cut_line >= height) begin
@@ -791,6 +800,8 @@ module galago_tb;
       long_line = (error_code == ERROR_LONG && line == error_line);
       beats = width;
       if (error_code == ERROR_SHORT && line == error_line) beats = width - SHORT_LINE_BEATS;
+      if (error_code == ERROR_ONE_BEAT && line == error_line) beats = 1;
+      if (error_code == ERROR_TWO_BEATS && line == error_line) beats = 2;
       if (long_line) beats = width + 1;
       row_picture = (ticker && line >= 3 * commit_height) ? ticker_picture : picture;
       row_parity = '{parity, !parity, parity};
@@ -840,7 +851,8 @@ module galago_tb;
       previous_last = last_taken;
 
       // Stop after the error line, or idle to the end of the line period
-      if (error_code == ERROR_EARLY && line == error_line) break;
+      if ((error_code == ERROR_EARLY || error_code == ERROR_ONE_BEAT || error_code == ERROR_TWO_BEATS) &&
+          line == error_line) break;
       while (core_cycle < first_offer + period) @(negedge core_clk);
       if (long_line) break;
     end
@@ -853,6 +865,8 @@ module galago_tb;
       ERROR_SHORT: outcome = $sformatf("short line %0d", error_line);
       ERROR_LONG: outcome = $sformatf("long line %0d", error_line);
       ERROR_EARLY: outcome = $sformatf("early start after line %0d", error_line);
+      ERROR_ONE_BEAT: outcome = $sformatf("line %0d of one beat", error_line);
+      ERROR_TWO_BEATS: outcome = $sformatf("line %0d of two beats", error_line);
       default: outcome = "no start of field";
     endcase
     if (cut_line >= 0) outcome = $sformatf("core reset at line %0d", cut_line);
@@ -871,18 +885,28 @@ module galago_tb;
     $display("core reset for %0d cycles", length);
   endtask
 
-  task automatic apply_ring_reset(input int length);
+  // A held ring reset lets fields run on the core's configuration until the release
+  task automatic apply_ring_reset(input int mode, input int length);
     activity = "ring reset";
-    ring_resets++;
     wait_ring();
-    ring_rst_n = 1'b0;
+    if (mode != RING_RESET_RELEASE) begin
+      ring_resets++;
+      ring_rst_n = 1'b0;
+    end
+    if (mode == RING_RESET_HOLD) begin
+      $display("ring reset asserted and held");
+      return;
+    end
     repeat (length) wait_ring();
     ring_rst_n = 1'b1;
     reg_width = WIDTH_RESET;
     reg_height = HEIGHT_RESET;
     commit_width = WIDTH_RESET;
     commit_height = HEIGHT_RESET;
-    $display("ring reset for %0d cycles", length);
+    if (mode == RING_RESET_PULSE)
+      $display("ring reset for %0d cycles", length);
+    else
+      $display("ring reset released");
   endtask
 
   // Assert both resets together, as a power-on reset does
@@ -959,7 +983,7 @@ module galago_tb;
           longint line_cycles;
           line_cycles = 128 * committed_width + 2 + LINE_FLUSH_LIMIT + scenario[at + 2][1:0] * (128 * committed_width / 7 + 1);
           if (word[15:0] > line_cycles) line_cycles = word[15:0];
-          if (word[19:16] > ERROR_NO_SOF)
+          if (word[19:16] > ERROR_TWO_BEATS)
             finish_fail($sformatf("scenario word %0d: unknown field error code %0d", at, word[19:16]));
           core_cycles += 4 * committed_height * line_cycles + 2 * MAP_LATENCY_LIMIT + MAP_ENTRIES * slowest_map;
           ring_cycles += 100 * pending.size();
@@ -996,11 +1020,15 @@ module galago_tb;
           at += 1;
         end
         4'h6, 4'hC: begin
+          if (word[31:28] == 4'h6 && word[27:24] > RING_RESET_RELEASE)
+            finish_fail($sformatf("scenario word %0d: unknown ring reset mode %0d", at, word[27:24]));
           ring_cycles += word[15:0] + 2;
-          width = WIDTH_RESET;
-          height = HEIGHT_RESET;
-          committed_width = WIDTH_RESET;
-          committed_height = HEIGHT_RESET;
+          if (word[31:28] == 4'hC || word[27:24] != RING_RESET_HOLD) begin
+            width = WIDTH_RESET;
+            height = HEIGHT_RESET;
+            committed_width = WIDTH_RESET;
+            committed_height = HEIGHT_RESET;
+          end
           at += 1;
         end
         4'h7: at += 1 + MAP_ENTRIES;
@@ -1121,7 +1149,7 @@ module galago_tb;
           pc += 1;
         end
         4'h6: begin
-          apply_ring_reset(word[15:0]);
+          apply_ring_reset(word[27:24], word[15:0]);
           pc += 1;
         end
         4'h7: begin
