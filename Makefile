@@ -213,8 +213,26 @@ HANDOFF_VIA_LEF ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_f
 HANDOFF_SPEF_SLOW ?= $(HANDOFF)/spef/galago_ivtc_$(HANDOFF_SLOW).spef
 HANDOFF_SPEF_FAST ?= $(HANDOFF)/spef/galago_ivtc_$(HANDOFF_FAST).spef
 
+# Technology set-up, every file that flow/platform.py writes, with the macro
+# names of its SRAMS list
+HANDOFF_SRAMS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+HANDOFF_SETUP := $(addprefix $(PLATFORM_OUT)/,config.mk setRC.tcl make_tracks.tcl inputs.sha256 \
+  $(foreach sram,$(HANDOFF_SRAMS),lib/$(sram).lib lef/$(sram).lef))
+HANDOFF_SRAM_KIT ?= $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib
+
+# Own-check records of the final layout, as make target:file under CHECKS_WORK
+HANDOFF_RECORDS := cap-correlation:cap_correlation/compare.tsv cap-correlation:cap_correlation/unmatched.tsv \
+  slack-correlation:slack_correlation/slack_correlation.tsv rc-fit:rc_fit/rc_fit.tsv \
+  rc-fit-global:rc_fit_global/rc_fit.tsv rc-fit-placement:rc_fit_placement/placement_rc.tsv \
+  sram-capture:sram_capture/sram_capture.txt sram-capture:sram_capture/sram_capture.tsv
+
+# Repair and slack margins of the back end, as the stages got them
+HANDOFF_MARGINS := SLEW_MARGIN CAP_MARGIN HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
+HANDOFF_FLOW_MARGINS := $(filter $(addsuffix =%,$(HANDOFF_MARGINS)),$(BACK_END))
+
 HANDOFF_INPUTS := $(HANDOFF_ODB) $(RESULTS)/6_final.v $(RESULTS)/6_final.gds $(RESULTS)/6_final.sdc \
-  constraints/func.sdc constraints/shift.sdc $(PLATFORM_OUT)/config.mk \
+  constraints/func.sdc constraints/shift.sdc flow/config.mk $(HANDOFF_SETUP) \
+  $(foreach sram,$(HANDOFF_SRAMS),$(HANDOFF_SRAM_KIT)/$(sram)_TT_1p8V_25C.lib) \
   $(HANDOFF_RCX_SLOW) $(HANDOFF_RCX_FAST) $(HANDOFF_VIA_LEF)
 HANDOFF_RUN := $(ORFS) NUM_CORES=$(HANDOFF_CORES) LOG_DIR=$(abspath $(HANDOFF_WORK)) \
   HANDOFF_WORK=$(abspath $(HANDOFF_WORK)) HANDOFF_ODB=$(abspath $(HANDOFF_ODB)) run
@@ -224,23 +242,62 @@ HANDOFF_RUN := $(ORFS) NUM_CORES=$(HANDOFF_CORES) LOG_DIR=$(abspath $(HANDOFF_WO
 handoff: finish
 	$(MAKE) --no-print-directory handoff-views
 
-# Only reads the final files, and stops if one is missing
+# Only reads the final files and the own checks' records, and stops if one is
+# missing. A record older than the final database was made on an earlier
+# layout, so it stops the target too.
 handoff-views:
 	@missing=""; for file in $(HANDOFF_INPUTS); do [ -s $$file ] || missing="$$missing $$file"; done; \
 	if [ -n "$$missing" ]; then echo "handoff: missing input:$$missing"; exit 1; fi; \
-	echo "handoff: inputs present, writing $(HANDOFF)"
+	echo "handoff: inputs present"
+	@failed=0; for record in $(HANDOFF_RECORDS); do \
+	  check=$${record%%:*}; file=$(CHECKS_WORK)/$${record#*:}; \
+	  if [ ! -s $$file ]; then echo "handoff: missing record $$file, written by make $$check"; failed=1; \
+	  elif [ $(HANDOFF_ODB) -nt $$file ]; then \
+	    echo "handoff: record $$file is older than $(HANDOFF_ODB), run make $$check again"; failed=1; fi; \
+	done; \
+	if [ $$failed = 1 ]; then exit 1; fi; \
+	echo "handoff: records present"
+	@if [ "$(words $(HANDOFF_FLOW_MARGINS))" != "$(words $(HANDOFF_MARGINS))" ]; then \
+	  echo "handoff: the back-end settings give only $(HANDOFF_FLOW_MARGINS) of $(HANDOFF_MARGINS)"; exit 1; fi; \
+	echo "handoff: writing $(HANDOFF)"
 	rm -rf $(HANDOFF) $(HANDOFF_WORK)
-	mkdir -p $(HANDOFF)/gds $(HANDOFF)/netlist $(HANDOFF)/sdc $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF)/gds $(HANDOFF)/netlist $(HANDOFF)/sdc $(HANDOFF)/records $(HANDOFF_WORK)
+
+# Copy the layout, the constraints and the set-up
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/gds/galago_ivtc.gds
 	cp $(RESULTS)/6_final.v $(HANDOFF)/netlist/galago_ivtc.v
 	cp constraints/func.sdc constraints/shift.sdc $(HANDOFF)/sdc/
 	cp $(RESULTS)/6_final.sdc $(HANDOFF)/sdc/galago_ivtc_flow.sdc
+	cp -r $(PLATFORM_OUT) $(HANDOFF)/setup
+
+# Copy the own checks' records
+	@for record in $(HANDOFF_RECORDS); do file=$${record#*:}; \
+	  echo "handoff: record $$file"; \
+	  mkdir -p $(HANDOFF)/records/$$(dirname $$file) && cp $(CHECKS_WORK)/$$file $(HANDOFF)/records/$$file || exit 1; \
+	done
+
+# Write the margins of the flow and the constraints
+	@echo "handoff: record margins.txt"
+	@{ echo "Galago-IVTC margins" && echo && \
+	  echo "Repair margins up to placement, in percent (flow/config.mk)" && \
+	  sed -nE 's/^export (SLEW_MARGIN|CAP_MARGIN) *= *([^ ]+).*/\1=\2/p' flow/config.mk | grep . && echo && \
+	  echo "Repair margins in percent and slack margins in ns, clock tree to finishing (Makefile, flow/backend.mk)" && \
+	  printf '%s\n' $(HANDOFF_FLOW_MARGINS) && echo && \
+	  echo "Slew margin of the clock tree step's own repair, in percent (flow/cts.tcl)" && \
+	  sed -nE 's/^set (tree_slew_margin) ([0-9.]+).*/\1=\2/p' flow/cts.tcl | grep . && echo && \
+	  echo "Derates, clock uncertainty and slew limit of both modes" && \
+	  ( cd $(HANDOFF)/sdc && grep -E '^(set_clock_uncertainty|set_timing_derate|set_max_transition)' func.sdc shift.sdc ); \
+	} > $(HANDOFF)/records/margins.txt
+
+# Extract each corner
 	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff_parasitics.tcl RUN_LOG_NAME_STEM=parasitics_slow \
 	  HANDOFF_CORNER=slow HANDOFF_RCX_RULES=$(HANDOFF_RCX_SLOW) HANDOFF_VIA_LEF=$(HANDOFF_VIA_LEF) \
 	  HANDOFF_SPEF=$(abspath $(HANDOFF)/spef/galago_ivtc_$(HANDOFF_SLOW).spef)
 	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff_parasitics.tcl RUN_LOG_NAME_STEM=parasitics_fast \
 	  HANDOFF_CORNER=fast HANDOFF_RCX_RULES=$(HANDOFF_RCX_FAST) HANDOFF_VIA_LEF=$(HANDOFF_VIA_LEF) \
 	  HANDOFF_SPEF=$(abspath $(HANDOFF)/spef/galago_ivtc_$(HANDOFF_FAST).spef)
+
+# Write the timing views and the abstract
 	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff_timing.tcl RUN_LOG_NAME_STEM=timing_slow \
 	  HANDOFF_MODE=func HANDOFF_CORNER=slow HANDOFF_SPEF=$(abspath $(HANDOFF_SPEF_SLOW)) HANDOFF_SDC=$(CURDIR)/constraints/func.sdc \
 	  HANDOFF_LIBERTY=$(abspath $(HANDOFF)/lib/galago_ivtc_func_$(HANDOFF_SLOW).lib)
@@ -258,12 +315,15 @@ handoff-views:
 	$(HANDOFF_RUN) RUN_SCRIPT=$(CURDIR)/flow/handoff_abstract.tcl RUN_LOG_NAME_STEM=abstract \
 	  HANDOFF_LEF=$(abspath $(HANDOFF)/lef/galago_ivtc.lef) \
 	  HANDOFF_SUPPLY_NETLIST=$(abspath $(HANDOFF)/netlist/galago_ivtc_supply.v)
+
+# Check the views and the set-up, then list the package
 	$(PYTHON) scripts/check_handoff.py --odb $(HANDOFF_ODB) --work $(HANDOFF_WORK) \
 	  --netlist $(HANDOFF)/netlist/galago_ivtc.v --supply-netlist $(HANDOFF)/netlist/galago_ivtc_supply.v \
 	  --lef $(HANDOFF)/lef/galago_ivtc.lef --slow $(HANDOFF)/lib/galago_ivtc_func_$(HANDOFF_SLOW).lib \
 	  --fast $(HANDOFF)/lib/galago_ivtc_func_$(HANDOFF_FAST).lib \
 	  --shift-slow $(HANDOFF)/lib/galago_ivtc_shift_$(HANDOFF_SLOW).lib \
-	  --shift-fast $(HANDOFF)/lib/galago_ivtc_shift_$(HANDOFF_FAST).lib
+	  --shift-fast $(HANDOFF)/lib/galago_ivtc_shift_$(HANDOFF_FAST).lib \
+	  --setup $(HANDOFF)/setup --sram-kit $(HANDOFF_SRAM_KIT) --sdc $(HANDOFF)/sdc/func.sdc
 	$(PYTHON) flow/handoff_manifest.py $(HANDOFF) --source $(HANDOFF_ODB) \
 	  --made-by "gds/galago_ivtc.gds=copy of the flow's 6_final.gds" \
 	  --made-by "netlist/galago_ivtc.v=copy of the flow's 6_final.v" \
@@ -278,8 +338,24 @@ handoff-views:
 	  --made-by "sdc/func.sdc=copy of constraints/func.sdc (mode func)" \
 	  --made-by "sdc/shift.sdc=copy of constraints/shift.sdc (mode shift)" \
 	  --made-by "sdc/galago_ivtc_flow.sdc=copy of the flow's 6_final.sdc (both modes, test inputs free)" \
+	  --made-by "setup/config.mk=stock sky130hd config.mk with the SRAM views, corners, don't-use, clock-tree and hold-buffer lists and routing layers added, paths as on the build machine, flow/platform.py" \
+	  --made-by "setup/setRC.tcl=layer, via and wire RC before routing, fitted to OpenRCX extraction of this block, flow/platform.py" \
+	  --made-by "setup/make_tracks.tcl=copy of the stock sky130hd make_tracks.tcl, flow/platform.py" \
+	  --made-by "setup/inputs.sha256=sha256 over the set-up's inputs (the script, the stock platform, the cell and SRAM views), flow/platform.py" \
+	  --made-by "setup/lib/*.lib=the kit's typical SRAM Liberty without its 0.04 ns max_transition on addr0, addr1 and wmask0, flow/platform.py" \
+	  --made-by "setup/lef/*.lef=the kit's SRAM LEF as LEF 5.7, with an antenna gate area on every input pin, flow/platform.py" \
+	  --made-by "records/cap_correlation/compare.tsv=make cap-correlation, wire C of the global-route estimate against extraction per net, scripts/cap_correlation.tcl" \
+	  --made-by "records/cap_correlation/unmatched.tsv=make cap-correlation, nets found on one side only, scripts/cap_correlation.tcl" \
+	  --made-by "records/slack_correlation/slack_correlation.tsv=make slack-correlation, post-CTS against routed slack per endpoint, scripts/slack_correlation.tcl" \
+	  --made-by "records/rc_fit/rc_fit.tsv=make rc-fit, the set-up's layer and via RC against a fit to extraction over routed lengths, scripts/rc_fit.py" \
+	  --made-by "records/rc_fit_global/rc_fit.tsv=make rc-fit-global, the set-up's layer RC against a fit over global-route lengths, scripts/rc_fit.py" \
+	  --made-by "records/rc_fit_placement/placement_rc.tsv=make rc-fit-placement, the set-up's wire RC against a fit over Steiner lengths, scripts/rc_fit.py" \
+	  --made-by "records/sram_capture/sram_capture.txt=make sram-capture, worst SRAM capture margin per macro and corner, scripts/sram_capture.tcl" \
+	  --made-by "records/sram_capture/sram_capture.tsv=make sram-capture, SRAM capture margin per flop, scripts/sram_capture.tcl" \
+	  --made-by "records/margins.txt=make handoff-views, repair and slack margins of the flow, derates, uncertainty and slew limit of the SDCs" \
 	  --note "Corners: slow sky130_fd_sc_hd__$(HANDOFF_SLOW) with maximum RC, fast sky130_fd_sc_hd__$(HANDOFF_FAST) with minimum RC" \
-	  --note "SRAM timing is an estimate: typical-only models, derated 10% in sign-off"
+	  --note "SRAM timing is an estimate: typical-only models, derated 10% in sign-off" \
+	  --note "SRAM pin slew: setup/lib drops the kit's 0.04 ns limit on addr0, addr1 and wmask0, and the SDC's 0.75 ns limit stands in"
 
 # Own checks on the routed, extracted database
 .PHONY: own-checks cap-correlation rc-fit rc-fit-global cap-ceiling rc-fit-placement slack-correlation clock-report sram-capture idle-power

@@ -104,3 +104,25 @@ alone.
 The mode SDCs take their port budgets from ``at_mean_arrival``, which the
 sign-off command's ``/opt/signoff/sdc.tcl`` defines, so they must be read on
 a machine that has that command, or with both budgets typed in.
+
+The package also holds the technology set-up that the block was built and
+signed off with, in ``setup/``. It has the platform settings with the
+don't-use, clock-tree and hold cell lists and the routing layers
+(``config.mk``), the layer and wire RC used before routing (``setRC.tcl``),
+and the SRAM Liberty and LEF views as the set-up edits them. The
+``records/`` folder holds the block's own checks on the delivered layout:
+the capacitance and slack correlations, the three fits of the set-up's RC
+to extraction, and the SRAM capture margin. Its ``margins.txt`` gives the
+repair and slack margins of the flow and the derates, clock uncertainty and
+slew limit of both modes. The manifest names the check that wrote each
+record, and ``make handoff-views`` stops if a record is missing or older
+than the final database.
+
+The kit's SRAM Liberty views limit the slew at the address and mask pins
+(``addr0``, ``addr1`` and ``wmask0``) to 0.04 ns, which no driver meets at
+the slow corner. This limit is waived for the block. The block is timed
+with the set-up's Liberty copies, which drop it, and the design limit of
+0.75 ns (``set_max_transition`` in the functional SDC) stands in for it. If
+you time the delivered netlist and SPEF with the kit's SRAM Liberty, these
+pins show as slew violations. Use the copies in ``setup/lib`` instead, or
+accept the violations.

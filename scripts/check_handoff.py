@@ -193,6 +193,48 @@ foreach pin [get_lib_pins */galago_ivtc/*] {{ puts "PORT [get_name $pin] [get_pr
     say("")
 
 
+# SRAM pins whose kit slew limit the set-up drops, as *Galago-IVTC integration
+# notes*, Hand-off views, states it
+SLEW_EXCEPTION_PINS = {"addr0", "addr1", "wmask0"}
+
+
+def slew_limits(path):
+    # {bus or pin: max_transition in ns} of every cell
+    library = liberty_groups(path.read_text())
+    limits = {}
+    for lib in children(library, "library"):
+        for cell in children(lib, "cell"):
+            for group in children(cell, "bus") + children(cell, "pin"):
+                for member in [group] + children(group, "pin"):
+                    if "max_transition" in member[2]:
+                        limits[member[1]] = float(member[2]["max_transition"])
+    return limits
+
+
+def check_setup(setup, kit, sdc):
+    # Design slew limit that stands in for the dropped ones
+    design = re.search(r"^\s*set_max_transition\s+([\d.]+)\s+\[current_design\]", sdc.read_text(), re.M)
+    design_limit = float(design.group(1)) if design else None
+    report(design_limit is not None, "SDC slew limit",
+           f"{design_limit} ns in {sdc.name}" if design else f"no set_max_transition on the design in {sdc}")
+
+    # Compare each SRAM Liberty copy with the kit's view
+    copies = sorted((setup / "lib").glob("*.lib"))
+    report(bool(copies), "set-up SRAM views", f"{len(copies)} in {setup / 'lib'}")
+    for copy in copies:
+        original = kit / f"{copy.stem}_TT_1p8V_25C.lib"
+        if not original.is_file():
+            sys.exit(f"check_handoff: missing kit view {original}")
+        print(f"check_handoff: reading {copy} against {original}", flush=True)
+        kept = slew_limits(copy)
+        stock = slew_limits(original)
+        dropped = {name: limit for name, limit in stock.items() if name not in kept}
+        changed = sorted(name for name, limit in kept.items() if stock.get(name) != limit)
+        ok = set(dropped) == SLEW_EXCEPTION_PINS and not changed
+        text = " ".join(f"{name} {limit:g}" for name, limit in sorted(dropped.items())) or "none"
+        report(ok, f"{copy.stem} slew limits", f"kit limits dropped (ns): {text}; {len(changed)} other limits changed")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True)
@@ -203,12 +245,16 @@ def main():
     parser.add_argument("--fast", required=True, help="Liberty view of the fast corner")
     parser.add_argument("--shift-slow", required=True, help="Liberty view of mode shift, slow corner")
     parser.add_argument("--shift-fast", required=True, help="Liberty view of mode shift, fast corner")
+    parser.add_argument("--setup", required=True, help="the package's copy of the technology set-up")
+    parser.add_argument("--sram-kit", required=True, help="folder of the kit's SRAM Liberty views")
+    parser.add_argument("--sdc", required=True, help="SDC of mode func")
     parser.add_argument("--work", required=True)
     # The board load of the mode's SDC
     parser.add_argument("--load", type=float, default=0.020, help="output load in pF for the arc figures")
     args = parser.parse_args()
 
-    files = [args.odb, args.netlist, args.supply_netlist, args.lef, args.slow, args.fast, args.shift_slow, args.shift_fast]
+    files = [args.odb, args.netlist, args.supply_netlist, args.lef, args.slow, args.fast, args.shift_slow, args.shift_fast,
+             args.sdc]
     missing = [name for name in files if not Path(name).is_file() or Path(name).stat().st_size == 0]
     if missing:
         sys.exit(f"check_handoff: missing or empty: {' '.join(missing)}")
@@ -256,6 +302,10 @@ puts "DIE [expr {{[$die xMin] / $unit}}] [expr {{[$die yMin] / $unit}}] [expr {{
     check_views("func", args.slow, args.fast, supply_ports, signals, supplies, work, args.load, FUNC_PICKS)
     check_views("shift", args.shift_slow, args.shift_fast, supply_ports, signals, supplies, work, args.load,
                 SHIFT_PICKS)
+
+    # Set-up's SRAM slew exception
+    check_setup(Path(args.setup), Path(args.sram_kit), Path(args.sdc))
+    say("")
 
     say(f"HANDOFF CHECK FAIL: {' '.join(failures)}" if failures else "HANDOFF CHECK PASS")
     (work / "check.txt").write_text("\n".join(lines) + "\n")
