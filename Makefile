@@ -143,9 +143,9 @@ BACK_END := $(BACK_END_SETTINGS) SKIP_CTS_REPAIR_TIMING=1 POST_CTS_TCL=$(CURDIR)
 
 CTS_INPUTS := $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc constraints/func.sdc flow/config.mk \
   flow/cts.tcl flow/pre_cts.tcl flow/padding.tcl flow/clock_roots.tcl flow/macro_buffers.tcl \
-  flow/port_buffers.tcl flow/clock_nets.tcl flow/port_skew.tcl flow/backend.mk $(PLATFORM_STAMP)
+  flow/port_buffers.tcl flow/clock_nets.tcl flow/port_skew.tcl flow/hold_repair.tcl flow/backend.mk $(PLATFORM_STAMP)
 ROUTE_INPUTS := $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk flow/global_route.tcl \
-  flow/antenna.tcl flow/backend.mk $(PLATFORM_STAMP)
+  flow/hold_repair.tcl flow/antenna.tcl flow/backend.mk $(PLATFORM_STAMP)
 FINISH_INPUTS := $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/config.mk flow/backend.mk $(PLATFORM_STAMP)
 
 $(STAMPS)/cts.sha256: $(RESULTS)/3_place.odb FORCE
@@ -177,7 +177,7 @@ $(RESULTS)/6_final.gds: $(STAMPS)/finish.sha256
 # stamp holds the hashes of the database it wrote and of its scripts.
 # Not in the sign-off chain, since runs r6 to r11 left no violation for it.
 ECO_SIGNOFF ?= build/signoff/eco_extraction
-ECO_HASH = sha256sum $(RESULTS)/5_route.odb flow/eco.tcl flow/backend.mk | sha256sum
+ECO_HASH = sha256sum $(RESULTS)/5_route.odb flow/eco.tcl flow/hold_repair.tcl flow/backend.mk | sha256sum
 
 .PHONY: eco
 

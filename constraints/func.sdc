@@ -99,6 +99,10 @@ set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
 # held data settles before the synchronized strobe.
 set_max_delay 12.35 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_max_delay 12.35 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
-# Hold between the asynchronous clocks has no meaning, the synchronizers cover it
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# Cut hold between registers of the two clocks, since each such path ends in
+# a synchronizer or a held register and the clocks are asynchronous. The cut
+# starts at registers only, so hold from the test inputs (scan_en, scan_mode),
+# whose delays are on core_clk and which pass through no synchronizer, is still
+# timed and repaired into ring_clk.
+set_false_path -hold -from [all_registers -clock core_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [all_registers -clock ring_clk] -to [get_clocks core_clk]

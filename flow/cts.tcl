@@ -1,3 +1,5 @@
+source $::env(FLOW_DIR)/hold_repair.tcl
+
 # Buffer the wires from the clock ports to the tree roots. The tree builder
 # left the 1,690 um from the west-edge core_clk port to its root unbuffered in
 # run r2 (1.12 ns of slew at the root's input at the slow corner). A limit of

@@ -10,6 +10,8 @@ proc need_file {path} {
   }
 }
 
+source $::env(FLOW_DIR)/hold_repair.tcl
+
 set_thread_count $::env(NUM_CORES)
 set results $::env(RESULTS_DIR)
 set parasitics $::env(ECO_PARASITICS)
@@ -217,7 +219,7 @@ if {[llength $untouched]} {
   eco_fail "[llength $untouched] nets over the slew or load limit were not repaired: [lrange $untouched 0 9]"
 }
 
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
+repair_hold_cells -hold_margin $::env(ECO_HOLD_MARGIN) -allow_setup_violations
 
 # Free the cells that the repair resized
 # A resized cell keeps the LOCKED status of its old master, and the

@@ -1,5 +1,7 @@
 # Global route settings
 
+source $::env(FLOW_DIR)/hold_repair.tcl
+
 # Leave room on the lower layers, where the SRAM pins and the cell pins crowd the tracks
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.35

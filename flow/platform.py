@@ -81,7 +81,8 @@ MIN_CLOCK_LAYER = "met3"
 # Cells kept out of synthesis and repair, on top of the stock list. Enable
 # flops have only a slow scan twin, flops with both outputs would make
 # scan_replace pick the larger twin, and a plain clock gate has no test enable.
-# Delay cells are kept for hold repair.
+# Delay cells would slow the setup repairs, so every step bars them, and the
+# hold repair lifts the bar on HOLD_CELLS alone (flow/hold_repair.tcl).
 DONT_USE = [
     "sky130_fd_sc_hd__dfrbp_*",
     "sky130_fd_sc_hd__dfxbp_*",
@@ -103,7 +104,7 @@ CLOCK_CELLS = [
     "sky130_fd_sc_hd__clkbuf_16",
 ]
 
-# Delay cells that only hold repair may use
+# Delay cells that the hold repair of the tree, global-route and ECO stages may insert
 HOLD_CELLS = [
     "sky130_fd_sc_hd__dlygate4sd1_1",
     "sky130_fd_sc_hd__dlygate4sd3_1",
