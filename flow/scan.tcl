@@ -6,6 +6,12 @@ if {$scan_enable eq "NULL"} {
   utl::error FLW 901 "No scan_en net in the netlist"
 }
 
+# Lift the hold cuts between the clocks before the swap. They name the
+# registers of each clock, and a cut whose registers were all replaced is
+# written out with an empty -from, which the next stage cannot read.
+unset_path_exceptions -hold -from [all_registers -clock core_clk] -to [get_clocks ring_clk]
+unset_path_exceptions -hold -from [all_registers -clock ring_clk] -to [get_clocks core_clk]
+
 # Swap every flop for its scan twin of the same drive
 # scan_replace picks sdfrbp for dfrtp whatever the dont-use list says, so the
 # swap is made here by name.
@@ -35,6 +41,10 @@ foreach inst [$block getInsts] {
 if {[llength $missing]} {
   utl::error FLW 903 "No scan twin for [lsort -unique $missing]"
 }
+
+# Cut hold between the clocks again on the scan twins, as constraints/func.sdc does
+set_false_path -hold -from [all_registers -clock core_clk] -to [get_clocks ring_clk]
+set_false_path -hold -from [all_registers -clock ring_clk] -to [get_clocks core_clk]
 
 # Hold each scan input on the flop's own output until the chains are stitched,
 # so that no input floats and Q carries its chain load.
