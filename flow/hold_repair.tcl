@@ -1,13 +1,24 @@
 # Hold repair with the hold cells
 
-# Lift the hold cells from the don't-use list for the hold repair alone.
-# The delay cells stay barred for every other step, and the stock steps bar
-# them all again through DONT_USE_CELLS, so each hold repair goes through here.
+# Give the hold repair the hold cells and no other buffer. The delay cells
+# stay barred for every other step, and the stock steps bar them all again
+# through DONT_USE_CELLS, so each hold repair goes through here. Without the
+# other buffers barred, the repair also sized some hold cells into buffers.
 proc repair_hold_cells {args} {
-  puts "Hold repair with $::env(HOLD_BUF_CELLS)"
+  set others {}
+  foreach cell [get_lib_cells */*] {
+    if {[get_property $cell is_buffer] && [get_name $cell] ni $::env(HOLD_BUF_CELLS)} {
+      lappend others $cell
+    }
+  }
+  puts "Hold repair with $::env(HOLD_BUF_CELLS), [llength $others] other buffer views barred"
+  set_dont_use $others
   unset_dont_use $::env(HOLD_BUF_CELLS)
   set status [catch {repair_timing -hold {*}$args} message]
-  set_dont_use $::env(HOLD_BUF_CELLS)
+
+  # Restore the stage's list
+  unset_dont_use $others
+  set_dont_use $::env(DONT_USE_CELLS)
   if {$status} {
     error $message
   }
