@@ -183,22 +183,31 @@ Fields, line gaps and tready
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``s_axis_tready`` is high while a field is being received, except for the
-line flush after each line. After the last beat of each line the front end
-steps D = (SEARCH_WIDTH - 1)/2 more times on its own, so that the last segment
-of the line is scored, and ``s_axis_tready`` stays low for at most 32 cycles
-from the cycle after the last beat of a line. The 1080i line period (2,400
-cycles for 1,920 pixels) leaves 480 cycles, so a DMA that sends each line in
-one burst is never stalled inside a line.
+line flush after each line and two stalls in line 0. After the last beat of
+each line the front end steps D = (SEARCH_WIDTH - 1)/2 more times on its own,
+so that the last segment of the line is scored, and ``s_axis_tready`` stays
+low for at most 32 cycles from the cycle after the last beat of a line. The
+1080i line period (2,400 cycles for 1,920 pixels) leaves 480 cycles, so the
+line flush never stalls a DMA that sends each line in one burst.
+
+In line 0, ``s_axis_tready`` stays low for at most 15 cycles after an early
+start or a start that arrives before an abandonment is complete (see Errors
+on the stream). If a commit reaches the core in the cycle before a start beat
+is taken, ``s_axis_tready`` is low for the one cycle after that beat, and the
+field runs on the new commit.
 
 After the last beat of the last line, ``s_axis_tready`` stays low until the
 end-of-field work is done and the last map beat has been taken. The block is
-then between fields. A start-of-field beat is accepted only between fields.
+then between fields. ``s_axis_tready`` rises at the first rising edge of
+``core_clk`` after the edge that takes the last map beat, or two edges later
+if a commit is waiting at the core. A start-of-field beat that follows a
+complete field is accepted only between fields.
 
 The block is between fields when no field is in progress, the pipeline has
 drained, the end-of-field work is finished, and the last map beat (or the
 abandonment of the field) is complete. A waiting configuration commit is
-applied at this point, before the first beat of the next field is taken. The
-first field after a core reset is taken only after the first commit has been
+applied at this point, before the block begins the next field. The first
+field after a core reset is taken only after the first commit has been
 applied (see Resets).
 
 Minimum gaps: with ``map_ready`` held high, the block is between fields within
@@ -233,10 +242,16 @@ Errors on the stream
 An abandoned field gives no map and no history entry, and does not advance
 the field count. After an abandonment caused by a line length error, the
 following beats are discarded without ``NO_SOF`` until the next start of
-field. For an early start the beat that carries the start is held (not
-taken) until the abandonment is complete and any waiting commit is applied,
-and is then taken as the first beat of the new field. The first field after
-a core reset has no previous field, so it cannot raise ``PARITY``.
+field. For an early start, or a start that arrives before an abandonment is
+complete, the block takes the start beat and the next beat, then holds
+``s_axis_tready`` low for at most 15 cycles until the abandonment is complete
+and any waiting commit is applied. The new field then begins with the start
+beat, and no beat is lost. A start-of-field beat with ``s_axis_tlast`` = 1
+starts a field whose line 0 is short, so the field is abandoned at once with
+``LINE_LENGTH``. It still counts as a field that started, for its own
+``PARITY`` check and as the parity that the next field is compared with. The
+first field after a core reset has no previous field, so it cannot raise
+``PARITY``.
 
 Measurements
 ------------
@@ -403,8 +418,9 @@ history has been written, the frame entry is updated first:
   candidate if it is consistent at every age and has evidence at some age,
   and likewise a 2:2 phase. If exactly one 3:2 phase is a candidate, the
   frame locks to it (mode' = 1, count' = ``LOCK_START``). Otherwise, if
-  exactly one 2:2 phase is a candidate, it locks to that (mode' = 2). Otherwise
-  it stays unlocked (mode' = 0, phase' = 0, count' = 0).
+  exactly one 2:2 phase is a candidate, it locks to that (mode' = 2,
+  count' = ``LOCK_START``). Otherwise it stays unlocked (mode' = 0,
+  phase' = 0, count' = 0).
 
 Regions
 ~~~~~~~
@@ -502,8 +518,10 @@ A ring frame is four beats. A beat with ``start`` = 1 opens a frame.
    * - 3
      - Data [7:0]
 
-A node forwards every beat of a frame to ``ring_out`` in order, with the
-changes below, and adds at least one cycle of latency:
+A node forwards every beat of a frame to ``ring_out`` in order and adds at
+least one cycle of latency. While the next node is ready, the node offers each
+beat on ``ring_out`` one cycle after taking it, and passes one beat per cycle.
+It changes the beats as follows:
 
 * Beat 0 with done = 0 and hop count 0: this node is the target and forwards
   the beat with done = 1.
@@ -511,7 +529,8 @@ changes below, and adds at least one cycle of latency:
   less one.
 * Beat 0 with done = 1: forwarded unchanged.
 * For a read that targets this node, beats 2 and 3 are replaced by the
-  register's value, read when beat 2 leaves.
+  register's value, read at the ``ring_clk`` edge from which ``ring_out``
+  offers beat 2.
 * A write that targets this node takes effect when beat 3 arrives.
 
 A beat with ``start`` = 1 that arrives while a frame is incomplete abandons
@@ -619,19 +638,30 @@ sent.
 
 A write to a configuration register while a transfer is in flight changes the
 register file only. A commit during a field takes effect from the first field
-that starts after the block is between fields. The core never waits on the
-ring: a field that starts before a commit arrives runs on the configuration
-applied before it.
+that starts after the block is between fields, if no earlier transfer is
+waiting. A commit made while one waits is sent after it, and can take effect
+a field later, from the field after the next. The core never waits on the
+ring. A field runs on the configuration applied when the block begins it, so
+a commit that reaches the core up to 27 cycles after the field's start beat
+was taken can still apply to it.
 
 Status transfer
 ~~~~~~~~~~~~~~~
 
-After each map, and after each abandoned field, the core sends the field
-count, the cadence state of the frame entry and the error bits gathered since
-the last status transfer that was sent. If the previous transfer is still in
-flight, the status is not sent, and its error bits are kept for the next one.
-The ring updates ``STATUS`` [15:8] and ``CADENCE`` from each transfer and ORs
-the error bits into ``ERRORS``.
+After each map, each abandoned field and each error on the stream, the core
+sends the field count and the cadence state of its last map, with the error
+bits gathered since the last status transfer. The ring updates ``STATUS``
+[15:8] and ``CADENCE`` from each transfer and ORs the error bits into
+``ERRORS``. A status that meets a transfer in flight is sent once that
+transfer completes, with the newest field count and cadence state and every
+error bit gathered in the meantime. ``STATUS``, ``CADENCE`` and ``ERRORS``
+therefore show a map, an abandoned field or an error within 15 ``ring_clk``
+cycles of the last map beat being taken, of the abandonment or of the beat
+that raised the error. While the ring is held in reset the core keeps the
+status that waits, and the ring shows it within 17 ``ring_clk`` cycles of the
+release of ``ring_rst_n``. A core reset clears the status and error bits that
+have not been sent, and the field count and cadence state that the core
+sends before its first map after the reset are 0.
 
 Resets
 ------
@@ -660,8 +690,10 @@ leave reset and commits the last snapshot on its own, so the core and the ring
 agree on the configuration after the reset. ``STATUS`` [0] reads 0 from the
 core's reset until the core has applied that commit. While the ring is held
 in reset the core therefore also holds off the stream. A transfer in flight
-when the core reset arrives is completed or repeated, never half applied.
-If you hold ``core_rst_n`` low for at least four ``ring_clk`` cycles while
+when the core reset arrives is completed or repeated, never half applied,
+and the first field after the reset can run on it. A snapshot committed
+during the reset then applies from the next field. If you hold
+``core_rst_n`` low for at least four ``ring_clk`` cycles while
 ``ring_rst_n`` is high, the ring's transfer already waits at the release, and
 ``s_axis_tready`` rises on the sixth rising edge of ``core_clk`` after the
 release, whatever the core was doing when the reset arrived. After a shorter
@@ -670,9 +702,10 @@ synchronizer's recovery or removal time, can add one cycle.
 
 Ring reset alone. The register file and snapshot return to their defaults,
 and the ring commits them on its own when it leaves reset. The core keeps its
-applied configuration until that commit is applied between fields. The holding
-register that drives the crossing has no reset, so a ring reset never changes
-the configuration under a capture.
+applied configuration until that commit is applied between fields.
+``STATUS`` [0] reads 1 once the ring is out of reset, because the core keeps
+its configuration. The holding register that drives the crossing has no
+reset, so a ring reset never changes the configuration under a capture.
 
 Both together. The two commits above meet in one transfer: the core applies
 the defaults once both are out of reset.
@@ -690,13 +723,13 @@ Requests that meet
    * - Two commits while a transfer waits for the core
      - The newer snapshot is sent after the waiting transfer, the older one in between is not
    * - Commit during a field
-     - Applied once the block is between fields, before the next field's first beat
+     - Applied once the block is between fields, before it begins the next field, if no earlier transfer is waiting. A commit made while one waits is sent after it, and can take effect a field later, from the field after the next
    * - Statistics writes from the comb units and the search unit
      - Different words of a region. Their order is free and every result is the same
    * - Map backpressure against a new field
      - The new field waits, with ``s_axis_tready`` low, until the map is out
-   * - Status transfer in flight at the next map
-     - That status is skipped and its errors carried into the next one
+   * - Map, abandoned field or error while a status transfer is in flight
+     - Sent when the transfer completes, with the newest status and every error bit gathered meanwhile
    * - Ring read of ``ERRORS`` and a status transfer in one cycle
      - The read returns the value before the update
    * - Ring write of 1 to an ``ERRORS`` bit and a status transfer setting it in one cycle
