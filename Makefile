@@ -86,12 +86,17 @@ CHECK_FLOORPLAN := $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl 
 check-floorplan: $(RESULTS)/3_place.odb
 	$(CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=check_floorplan
 
-# The check must fail on a flipped and shifted macro, and on a broken chain
+# The check must fail on a flipped and shifted macro, on a broken chain, and
+# on an SRAM supply pin left off VPWR (on both supply items)
 check-floorplan-bad: $(RESULTS)/3_place.odb
 	! $(CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=check_floorplan_bad \
 	  FLOORPLAN_EDIT=$(CURDIR)/tests/cases/floorplan_flipped_macro.tcl
 	! $(CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=check_floorplan_bad_scan \
 	  FLOORPLAN_EDIT=$(CURDIR)/tests/cases/scan_broken_chain.tcl
+	! $(CHECK_FLOORPLAN) RUN_LOG_NAME_STEM=check_floorplan_bad_supply \
+	  FLOORPLAN_EDIT=$(CURDIR)/tests/cases/floorplan_unconnected_supply.tcl
+	grep -q '^FAIL  u_line_store/u_cur vccd1 grid ' $(FLOW_WORK)/logs/sky130hd/galago_ivtc/$(FLOW_VARIANT)/check_floorplan_bad_supply.log
+	grep -q '^FAIL  instance supply pins ' $(FLOW_WORK)/logs/sky130hd/galago_ivtc/$(FLOW_VARIANT)/check_floorplan_bad_supply.log
 
 FORCE:
 

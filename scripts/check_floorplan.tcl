@@ -435,15 +435,32 @@ report_item [expr {![llength $supply_misses]}] "supply layers" \
   [expr {[llength $supply_misses] ? "shapes off the grid layers: [lsort -unique $supply_misses]" : "met1 rails, met4 and met5 straps, via pads only between"}]
 report_item [expr {$strap_misses == 0}] "strap directions" "$strap_misses met4 straps not vertical or met5 straps not horizontal"
 
-# Each SRAM supply pin must carry met4-to-met5 vias of its macro grid
+# ---------------------------------------------------------------------------
+# Supply connections
+
+puts "Check: supply connections"
+set supply_nets {POWER VPWR GROUND VGND}
+set macro_supplies {vccd1 VPWR vssd1 VGND}
+set supply_pin_names {VPWR VGND VPB VNB KAPWR VPWRIN LOWLVPWR vccd1 vssd1}
+
+# Judge each SRAM supply pin by its own net and the macro grid vias over it
 dict for {path data} $placed {
   set inst [lindex $data 5]
-  set vias 0
-  foreach pin_name {vccd1 vssd1} {
+  lassign [box_um [$inst getBBox]] mx0 my0 mx1 my1
+  foreach {pin_name supply} $macro_supplies {
+    set item "$path $pin_name grid"
     set iterm [$inst findITerm $pin_name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-    lassign [box_um [$inst getBBox]] mx0 my0 mx1 my1
-    foreach swire [[$iterm getNet] getSWires] {
+    if {$iterm eq "NULL"} {
+      report_item 0 $item "[[$inst getMaster] getName] has no pin $pin_name"
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      report_item 0 $item "$pin_name on no net (wanted $supply)"
+      continue
+    }
+    set vias 0
+    foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
         if {![$box isVia]} continue
         set via [$box getTechVia]
@@ -453,9 +470,76 @@ dict for {path data} $placed {
         if {$vx0 >= $mx0 && $vx1 <= $mx1 && $vy0 >= $my0 && $vy1 <= $my1} { incr vias }
       }
     }
+    report_item [expr {[$net getName] eq $supply && $vias > 0}] $item \
+      "$pin_name on [$net getName] (wanted $supply), $vias met4-met5 vias over the macro"
   }
-  report_item [expr {$vias > 0}] "$path macro grid" "$vias met4-met5 vias on vccd1 and vssd1"
 }
+
+# Check the supply pins of every instance against the grid nets
+set supply_pins 0
+set supply_counts {}
+set pin_offenders {}
+set loose_pins {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    set pin_name [$mterm getName]
+    set type [$mterm getSigType]
+    if {$type ni {POWER GROUND} && $pin_name ni $supply_pin_names} continue
+    incr supply_pins
+    dict incr supply_counts $pin_name
+    set net [$iterm getNet]
+    if {$type ni {POWER GROUND}} {
+      lappend pin_offenders "[$inst getName] $pin_name of type $type"
+    } elseif {$net eq "NULL"} {
+      dict set loose_pins [$inst getName] $pin_name [dict get $supply_nets $type]
+    } elseif {[$net getName] ne [dict get $supply_nets $type]} {
+      lappend pin_offenders "[$inst getName] $pin_name on [$net getName]"
+    }
+  }
+}
+
+# Placement adds buffers after the power grid, and the flow ties their
+# supplies at the next global_connect, in the clock tree stage. Judge a pin
+# without a net by the global connections stored in the database, which
+# follow a changed add_global_connection pattern as well.
+set bindings {}
+foreach rule [$block getGlobalConnects] {
+  set pin_pattern [$rule getPinPattern]
+  set rule_net [[$rule getNet] getName]
+  foreach inst [$rule getInsts] {
+    set inst_name [$inst getName]
+    if {![dict exists $loose_pins $inst_name]} continue
+    foreach pin_name [dict keys [dict get $loose_pins $inst_name]] {
+      if {[catch {regexp -- $pin_pattern $pin_name} match]} {
+        dict lappend bindings "$inst_name $pin_name" "an unreadable pattern $pin_pattern"
+      } elseif {$match} {
+        dict lappend bindings "$inst_name $pin_name" $rule_net
+      }
+    }
+  }
+}
+
+# Pass a loose pin only when its rules bind it to its own supply alone
+set loose_count 0
+dict for {inst_name pins} $loose_pins {
+  dict for {pin_name supply} $pins {
+    incr loose_count
+    set key "$inst_name $pin_name"
+    set bound [expr {[dict exists $bindings $key] ? [lsort -unique [dict get $bindings $key]] : {}}]
+    if {$bound ne [list $supply]} {
+      lappend pin_offenders "$inst_name $pin_name on no net and bound to [expr {[llength $bound] ? [join $bound { and }] : "nothing"}]"
+    }
+  }
+}
+
+# Report counts and the first offenders
+set pin_counts {}
+dict for {pin_name count} $supply_counts { lappend pin_counts "$pin_name $count" }
+set detail "$supply_pins pins ([join $pin_counts {, }]), $loose_count without a net judged by the global connection rules,"
+append detail " [llength $pin_offenders] not tied to VPWR or VGND by type"
+if {[llength $pin_offenders]} { append detail ", first [join [lrange $pin_offenders 0 4] {, }]" }
+report_item [expr {$supply_pins > 0 && ![llength $pin_offenders]}] "instance supply pins" $detail
 
 # ---------------------------------------------------------------------------
 # Scan
