@@ -3,7 +3,7 @@ Design review
 
 The findings DR-1 to DR-11 are those of *Galago-IVTC design review*, which
 checked the plan against the block implementation specification. Each was
-fixed in the plan before the RTL was written. The findings SR-1 to SR-16
+fixed in the plan before the RTL was written. The findings SR-1 to SR-24
 came up later in this project, in the specification and interface work, in
 the runs and in the proof of mutant 109; each is fixed or listed as open.
 The covering test is a bench run (``+test=NAME``), a flow check, a proof
@@ -174,3 +174,38 @@ Findings of this project
      - low
      - None in the flow. ``scripts/odb_dump.py`` writes a database's instances, pins with their preferred access points, port access points, and nets with their guides and flags as text, for comparing two builds; it stops on a missing database. The master pins' access tables are not in the dump, since this OpenROAD's Python binding does not open them, so what the bytes hold is not found. Listed open
      - r22: the dumps of both global-route databases are equal (553,045 lines), the capacitance correlation printed r21's lines, and detailed routing wrote r21's database with r21's violation count at each of its 12 passes (``runs/r22/rebuild_compare.txt``)
+   * - SR-18
+     - A map, abandonment or error whose status met a transfer in flight was dropped and nothing sent it later, so ``ERRORS`` could stay 0x0000 after an abandonment right after a map or after beats without a start of field between fields, and ``STATUS`` could show field 1 after five maps under a held ring reset
+     - high
+     - The status crossing keeps the newest status word and a waiting flag, and sends the status, or gathered errors alone, as soon as the transfer is free. *Galago-IVTC interface* (Status transfer) gives the bound: 15 ``ring_clk`` cycles, 17 from a ring reset release
+     - ``+test=status`` (failed on the previous RTL, 6 errors), ``make status-latency`` in CI (worst 11.2 and 11.5 cycles; 1,575 failures on the previous crossing)
+   * - SR-19
+     - A start beat with ``s_axis_tlast`` = 1 was dropped before the field was counted as started, so the parity check skipped it: the next field of the same parity as the field before raised ``PARITY``, and a repeated parity on the one-beat field was not flagged
+     - medium
+     - The parity check runs on every start beat that starts a field, taken or abandoned at once
+     - ``+test=errors``, a one-beat field and its mirror (the frame entry of the next field had bit 9 set on the previous RTL)
+   * - SR-20
+     - The hand-off package held neither the generated technology set-up nor the correlation and margin records, and did not say that the SRAM copies drop the 0.04 ns pin slew limit
+     - medium
+     - ``make handoff-views`` copies the set-up, the own checks' records and a margins record, stops on a missing or stale one, and checks that only the three SRAM pin limits are dropped; *Galago-IVTC integration notes* (Hand-off views) states the exception
+     - ``make handoff-views`` on run r23
+   * - SR-21
+     - The hold-cell list restricted nothing: the stock steps set the don't-use list, which bars every delay cell, so hold repair inserted ordinary buffers
+     - medium
+     - ``flow/hold_repair.tcl`` gives each hold repair (tree, global route, ECO round) the four hold cells and no other buffer, and every other step keeps the delay cells barred
+     - Run r23: the tree stage's and global route's hold repairs inserted 924 and 83 hold cells and no other buffer
+   * - SR-22
+     - The hold false paths between the clocks started at the clocks, so they also cut hold from ``scan_en`` and ``scan_mode`` into ``ring_clk``, which pass through no synchronizer, and the flow never repaired those paths
+     - medium
+     - The cuts start at the registers of each clock. The scan swap lifts them and sets them again on the scan flops, since they name registers
+     - Run r23's placed database in the flow's mode: 291 hold endpoints from ``scan_en`` and 168 from ``scan_mode`` into ``ring_clk``, none under the previous SDC
+   * - SR-23
+     - The floorplan check skipped an SRAM supply pin with no net and added the vias of both supplies, so a macro with ``vccd1`` off ``VPWR`` passed
+     - medium
+     - Each SRAM supply pin is judged on its own net and vias, and every instance's supply pins are checked against ``VPWR`` and ``VGND``, a pin without a net by the stored global connections
+     - ``make check-floorplan-bad``: the new bad input fails both supply items, and passed the previous script
+   * - SR-24
+     - *Galago-IVTC interface* still differs from the RTL in three places found while checking it: a targeted write takes effect when the node passes beat 3 on, so it waits while the next node stalls, not when beat 3 arrives; ``STATUS`` [0] falls 2 to 3 ``ring_clk`` cycles after the core reset, not from it; and the line flush lasts at most 12 cycles at ``SEARCH_WIDTH`` 25, well within the stated 32
+     - low
+     - None yet. Listed open
+     - None

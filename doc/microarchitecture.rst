@@ -65,7 +65,7 @@ Units and instances
    * - ``u_status_sync``
      - ``status_sync``
      - both
-     - Status holding register and four-phase handshake from core to ring
+     - Status holding register and four-phase handshake from core to ring, with the newest status and the gathered errors kept for the next transfer while one is in flight
    * - ``u_ring_node``
      - ``ring_node``
      - ``ring_clk``
@@ -143,7 +143,7 @@ Signals between units
    * - ``field_start``
      - ``u_stream_in``
      - back end
-     - Pulse when the first beat of a field is taken, with ``field_parity`` and ``parity_error`` valid from then until the next start
+     - Pulse when the first beat of a field is taken, with ``field_parity`` and ``parity_error`` valid from then until the next start. A start beat that ends its line at once is not taken, but it still sets ``field_parity``, ``parity_error`` and ``err_parity``
    * - ``field_abort``
      - ``u_stream_in``
      - back end

@@ -90,8 +90,11 @@ Clocks and modes
 
 The two clocks are asynchronous in every mode, and no clock groups are
 declared. Every crossing and both reset inputs are bounded by
-``set_max_delay -ignore_clock_latency 12.35`` with ``set_false_path -hold`` on
-the same paths. Only two-stage synchronizers on single request and acknowledge
+``set_max_delay -ignore_clock_latency 12.35``. Hold is cut on the reset inputs
+and on paths that start at a register of one clock and end at the other, so
+that hold from ``scan_en`` and ``scan_mode``, which are timed on ``core_clk``
+and pass through no synchronizer, is still checked and repaired into
+``ring_clk`` when the flow leaves them free. Only two-stage synchronizers on single request and acknowledge
 bits cross, and the buses that they qualify are held stable by a four-phase
 handshake. In ``scan_mode`` the reset synchronizers are bypassed so that the
 tester drives the resets directly.
@@ -254,6 +257,8 @@ design still meets the period.
      - Placement parasitics and the clock latencies both change at global
        route. Hold repair runs against the slow and fast corners in one
        session, while sign-off reads the fast corner alone with minimum RC.
+       It inserts and sizes only the hold cells of the technology set-up
+       (four delay cells), which every other step is barred from.
        Run r2 repaired hold to +0.15 ns and signed off at +0.036 ns, so
        0.15 ns is the least margin that has left hold positive.
    * - Global route

@@ -11,7 +11,21 @@ Figures and their runs
 ----------------------
 
 Figures come from the runs named, on the files of the commit named (runs are
-recorded in *Runs*). Run r20 is ``make signoff`` in a clean clone of
+recorded in *Runs*). The README's figures are those of run r23, ``make
+signoff`` in a clean clone of fb208ce into which 18a5478 was pulled during
+placement. That commit changes only ``flow/hold_repair.tcl``, which the tree
+stage reads first, so the run is that of a clean clone of 18a5478. Against
+r22 (b754bfa) it changes ``rtl/status_sync.sv`` and ``rtl/stream_in.sv``
+(SR-18, SR-19), the hold cuts of ``constraints/func.sdc`` and their renewal
+around the scan swap (SR-22), and the hold repair (SR-21). The commits after
+18a5478 change documents, records and ``scripts/hold_cells.py``, which the
+build does not read. ``signoff run --record`` and the whole run that
+compared the new record ran in a second clean clone of 18a5478 with r23's
+results copied in, and ``make handoff-views`` ran in r23's clone after its
+own checks (*Runs*, r23). The rest of this section describes the runs before
+it.
+
+Run r20 is ``make signoff`` in a clean clone of
 834a4d2, from the technology set-up to the whole sign-off run and the own
 checks, in 135 minutes. Of the files in the sign-off chain, only the layer
 C of the technology set-up (``flow/platform.py``) differs from r19's
@@ -55,13 +69,23 @@ for a finding: the statistics capture register loads in every cycle, so that
 synthesis gives it no clock gate (SR-1), and the root gates' enable registers
 are kept apart, since synthesis had merged the field and search enables into
 one flop (DR-2). Later RTL changes need a reason from a report, a review or a
-failing test. Runs r4 to r22 changed no RTL.
+failing test. Runs r4 to r22 changed no RTL. Run r23 changes two RTL files,
+each for a bench run that failed on the RTL before it: the status crossing
+sends a status that met a transfer in flight once the transfer is free
+(SR-18), and a start beat that ends its line counts as a started field for
+``PARITY`` (SR-19) (``runs/r23/bench_before_after.txt``).
 
 - The interface, plan, microarchitecture, integration and verification
   documents in ``doc/``, the design review table with every DR and SR row, and
   the stage setup margins, derived in the specification.
-- The reference model (``model/``), which generates the ten bench scenarios in
-  ``tests/cases/``, and its self-test (68 checks).
+- The reference model (``model/``), which generates the eleven bench scenarios in
+  ``tests/cases/``, and its self-test (68 checks). The ``status`` run reads
+  ``STATUS``, ``CADENCE`` and ``ERRORS`` 1,000 and 2,000 ring cycles after an
+  abandonment right after a map, after beats without a start of field, and
+  after five maps under a held ring reset; ``make status-latency`` (in CI)
+  holds every status transfer to the interface's 15 ``ring_clk`` cycles, 17
+  from a ring reset release (worst 11.2 and 11.5 at b4e74d6), and fails on a
+  crossing that drops a status (``runs/r23/status_latency.txt``).
 - Constraints for both modes, the generated technology set-up, synthesis,
   floorplan, power grid, scan flops, placement and scan stitching. The
   set-up's RC before routing is fitted to OpenRCX extraction on this block:
@@ -84,6 +108,25 @@ failing test. Runs r4 to r22 changed no RTL.
   hold repair, SRAM input and output buffers, port buffers beside their
   ports, global and detailed routing, antenna repair with the drivers of
   diode-laden nets sized up, fill and GDS (run r16).
+- Run r23: the whole sign-off run of ``make signoff`` passed 28 groups and
+  failed the figure record on five figures that the changes moved
+  (``runs/r23/signoff_whole.txt``); ``signoff run --record`` on r23's
+  databases passed 28 and wrote ``runs/signoff.csv``
+  (``runs/r23/signoff_record.txt``), and a second whole run against the new
+  record passed all 29 (``runs/r23/signoff_recheck.txt``).
+- Hold repair gives the tree, global-route and ECO stages the four hold
+  cells and no other buffer (``flow/hold_repair.tcl``, SR-21): r23's
+  databases hold 1,006 ``dlygate4sd3_1`` hold buffers and one that a slew
+  repair sized to ``clkbuf_2``, and no other delay cell
+  (``runs/r23/hold_cells.txt``). The hold cuts between the clocks start at
+  registers, so that 291 hold endpoints from ``scan_en`` and 168 from
+  ``scan_mode`` into ``ring_clk`` are timed in the flow's mode
+  (``runs/r23/hold_cut.txt``, SR-22).
+- The floorplan check judges each SRAM supply pin on its own and every
+  instance's supply pins (SR-23): all 97 items pass on r23's placement, and
+  ``make check-floorplan-bad`` fails on its three bad inputs, the new one on
+  exactly the two supply items, which the previous script passed
+  (``runs/r23/floorplan_check.txt``).
 - The whole sign-off runs of r22, r21, r20, r19 and r18, ``make signoff`` in clean
   clones of b754bfa, a380ed3, 834a4d2, 6fd5d9b and ac6eab1: ``SIGNOFF PASS``, all 29 groups,
   with r16's figure record (``runs/r21/signoff_whole.txt``, ``runs/r20/signoff_whole.txt``,
@@ -94,6 +137,10 @@ failing test. Runs r4 to r22 changed no RTL.
   record passed all 29 (``runs/r16/signoff_recheck.txt``); runs r6, r7, r9, r11, r12 and r14 passed
   the same way. Run r15 failed slew on one clock-gate net and the figure
   record (r12's figures), which led to r16.
+- Own checks on r23 but the three under Open: four-state simulation, scan
+  shift through all eight chains (638 to 639 flops, ring chain 276), SRAM
+  capture (0.686 ns at worst), idle power (7.32%), the three RC fits and the
+  register skew (0.408 ns) (``runs/r23/``).
 - Own checks on r16, r18, r19, r20, r21 and r22 (r20's figures, which r21 and r22 repeat, in the README's targets table,
   the others the same as r16's): four-state simulation, scan shift through all eight
   chains, SRAM capture skew (SR-1), idle power, the three RC fits, the
@@ -177,14 +224,35 @@ failing test. Runs r4 to r22 changed no RTL.
 Open
 ----
 
-- The own check that misses its bar (excerpts in ``runs/r20/``, ``runs/r19/``
-  and ``runs/spacing/``, row in ``signoff/pending``). It has had more than three
-  different attempts (runs r2 to r20, and trial t1), so it stays listed with
-  its best figure and cause, and the design is not signed off:
+- Post-CTS slack correlation on r23 (``runs/r23/slack_correlation.txt``,
+  row in ``signoff/pending``): 20 of the 100 worst endpoints differ from
+  their routed, extracted slack by more than 0.4 ns, at worst 0.928 ns,
+  mean offset +0.256 ns (r20 to r22: all within, worst 0.256 ns). The
+  twenty are comb-unit registers on paths from ``u_stream_in.pixel_x``
+  through chains of ``buf_2`` and ``buf_4`` from placement, whose nets the
+  placement estimate loads about 20% above extraction, with 0.40 to 0.48 ns
+  of slew at the slow corner against 0.14 to 0.23 ns routed, so
+  ``u_comb_prev.extreme[0][0]`` reads 15.59 ns of arrival after the tree
+  against 14.47 ns routed (slack +2.43 ns routed). No attempt has followed
+  this run, so the design is not signed off.
+- Port-register spread of ``core_clk`` at the slow corner on r23
+  (``runs/r23/clock_report.txt``, row in ``signoff/pending``): 0.330 ns
+  against the project's 0.3 ns bar (r22: 0.267 ns), from
+  ``u_line_store.gather_f1[20]`` to ``u_stream_in.slot[0][9]``. Sign-off's
+  limit, 0.5 ns from the mean, passes at 0.162 ns. No attempt has followed
+  this run.
+- The worst setup path of r23 (+0.288 ns, against +0.610 ns in r22) ends at
+  the enable of an inferred clock gate (``_72586_``), one of those that the
+  tree builder moves away from their enable logic (below).
+- The own check that has had more than three attempts (excerpts in
+  ``runs/r23/``, ``runs/r20/``, ``runs/r19/`` and ``runs/spacing/``, row in
+  ``signoff/pending``). It stays listed with its best figure and cause:
 
   Net capacitance, global route against OpenRCX: 90% of nets over 100 um
-  within 10% required; r20 gives 51.3% within, median error 9.7% (r19:
-  43.7%), a FAIL.
+  within 10% required; r23 gives 51.7% of 4,080 nets within, median error
+  9.6% (r20 to r22: 51.3%; r19: 43.7%), a FAIL. The best layer model found
+  on r23's nets gives 52.4%, 66.8% with each gcell's route count and 78.4%
+  with the routed wire's lengths and counts.
 
   The attempts were the layer table over routed lengths (r2 to r12, 39.5%
   in r12), the layer C over global-route lengths (r13 to r19, 46.4% at
@@ -226,6 +294,14 @@ Open
   in the flow's extraction at the slow corner, under the 0.75 ns limit).
   Holding every buffer fed by a slow gate moved the load one level down in
   a trial (SR-9).
+- The ECO round (``make eco``) is outside the build and CI. It last ran at
+  c748172 on r15's database, and its hold repair, now through
+  ``flow/hold_repair.tcl``, has not run on a routed database.
+- *Galago-IVTC interface* still differs from the RTL in three points found
+  while checking it (SR-24): a targeted ring write takes effect when the
+  node passes beat 3 on, so it waits while the next node stalls; ``STATUS``
+  [0] falls 2 to 3 ``ring_clk`` cycles after the core reset, not from it;
+  and the stated 32-cycle line flush is a loose bound for 12 flush steps.
 - The ECO round's retry after DRT-1231 has not met a case. Its clock-net
   split places the clone by estimate and adds hold buffers on an estimate
   without wire for the nets that it changed, so its result rests on the
@@ -273,7 +349,7 @@ Test command and CI timings
 ---------------------------
 
 The test command is ``bash .ci/run``. It runs the reference model's
-self-test, ``signoff run signoff/galago_ivtc.toml --only
+self-test, the status transfer latency bench (since f0d1664), ``signoff run signoff/galago_ivtc.toml --only
 lock,design,bench,coverage,mutants``, the flow through placement,
 ``signoff run --early`` on the placed database, and the floorplan and scan check.
 The function checks run on 6 jobs (``CI_SIDE_THREADS``) beside the
@@ -300,7 +376,13 @@ check of 9acee89, which also changes only document text, in 2,144 s (36
 minutes), the landing check of b228906, again document text only, in
 1,728 s (29 minutes), the landing check of f764d7c, also document text
 only, in 1,716 s (29 minutes), and the landing check of aa96ee4, document
-text only as well, in 1,315 s (22 minutes). Before a380ed3 the steps
+text only as well, in 1,315 s (22 minutes), and the landing check of
+283849e, also document text only, in 1,022 s (17 minutes). On a fresh clone
+of f0d1664, which adds the status bench and the new bench runs and judges
+every supply pin in the floorplan check, it passed in 1,380 s (23 minutes)
+at ``CI_THREADS=4`` and ``CI_SIDE_THREADS=3``, beside run r23's placement
+and tree on the same machine (status bench 7 s, function checks 376 s,
+early check 161 s). Before a380ed3 the steps
 ran one after another, and CI passed in 18 to 31 minutes from 7a67e06 to
 72190df. The 31 minutes on 72190df came from a slow machine rather than from
 the flow, since every step took 29% to 52% longer than on 8746d65

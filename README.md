@@ -8,109 +8,134 @@ for every field. Configuration and status travel on a daisy-chained register
 ring with its own 25 MHz clock. The core runs at 81 MHz on sky130hd, as one
 flat block (`galago_ivtc`) with seven SRAM macros.
 
-<img src="runs/img/r21_layout.png" width="640" alt="Final GDS of run r21, met1 to met5">
+<img src="runs/img/r23_layout.png" width="640" alt="Final GDS of run r23, met1 to met5">
 
-*Final GDS of run r21 (commit a380ed3; r22's draws the same bytes), met1 to met5: the six line-store
+*Final GDS of run r23 (commit 18a5478), met1 to met5: the six line-store
 macros in the north and south rows, the statistics macro on the east edge, and
 the search array's wire between them. Drawn by `make layout-picture`
 (`flow/layout_picture.py`).*
 
 ## Status
 
-**The design is not signed off.** The whole `signoff run` ends in **SIGNOFF
-PASS** (29 groups, both modes, every corner) on run r22, `make signoff` in a
-clean clone of b754bfa; no later commit changes a file that the build reads.
-It rebuilt run r21 (clean clone of a380ed3) byte for byte in every database
-but the global-route one, whose bytes differ while its dump and everything
-read from it are the same (`runs/r22/rebuild_compare.txt`), and r21 had rebuilt
-run r20 (clean clone of 834a4d2) byte for byte. One of the
-project's own checks misses its bar: net capacitance from global routing
-against extraction, 51.3% of nets within 10% against 90% required. It stands
-in `signoff/pending` and under Open below. Every other own check passes.
+**The design is not signed off.** Run r23, `make signoff` in a clean clone of
+18a5478, lays out the RTL with the status transfer and start-beat parity
+fixes, hold repair with the hold cells and the crossing hold cuts that start
+at registers. Its whole sign-off run passed 28 groups and failed only the
+figure record, whose figures those changes moved (setup, cell area, wire
+length, power, excepted endpoints). The record was written again from r23's
+databases (`signoff run --record`, `runs/signoff.csv`), and a second whole
+run against it ended in **SIGNOFF PASS** (29 groups, both modes, every
+corner). Three of the project's own checks miss their bars on r23 and stand
+in `signoff/pending` and under Open below: net capacitance from global
+routing against extraction (51.7% of nets within 10%, 90% required), the
+post-CTS slack of the 100 worst endpoints (20 beyond 0.4 ns of routed) and
+the port-register spread of `core_clk` (0.330 ns against the project's 0.3
+ns). Every other own check passes. Later commits change documents, records
+and `scripts/hold_cells.py` only, which the build does not read.
 
 ## Targets and results
 
-Figures are those of run r20 at 834a4d2, given again by runs r21 at a380ed3
-and r22 at b754bfa, unless the row names another run. *Galago-IVTC status* (Figures and their
-runs) says which files each run used; *Runs* holds the run records.
+Figures are those of run r23 at 18a5478 unless the row names another run.
+*Galago-IVTC status* (Figures and their runs) says which files each run
+used; *Runs* holds the run records.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup at ss 1.60 V 100 C, 5% OCV, 0.37 ns uncertainty | WNS >= 0 at 12.35 ns | +0.610 ns routed and extracted, both modes (worst `s_axis_tuser[0]` into `u_stream_in.s_axis_tready`) | r20 834a4d2, r21 a380ed3, r22 b754bfa |
-| Hold | >= 0 | +0.096 ns, fast corner | r20, r21, r22 |
-| Line throughput | at most 1,920 cycles | 1,920 | r20, r21, r22 |
-| Map latency | at most 4,000 cycles | 387 | r20, r21, r22 |
-| Starting utilization (cells, taps, macros) | 46% | 46.4% | floorplan check in CI at 72190df, on r20's placement |
-| Placed cells | about 36,000 planned | 43,390 at `SEARCH_WIDTH` 25, the smallest allowed (41,387 synthesized; 54,122 placed at 33); 48,221 in r20's final database | p2 23d5d48, p1 74a6227, r20 |
-| Scan chains | 7 on `core_clk` within 10%, 1 on `ring_clk` | 636 to 637 flops, ring chain 276; shift simulation of the final netlist passes | r20, r21, r22 |
-| Global route overflow, met1 to met4 | 0 | 0 | r20, r21, r22 |
-| DRC, LVS, antennas | clean | 0 violations, LVS clean, 0 antenna nets | r20, r21, r22 |
-| Slew, load, fanout | Liberty and SDC limits | all pass | r20, r21, r22 |
-| Port-register clock arrival | within 0.5 ns of the mean at every corner | 0.172 ns | r20, r21, r22 |
-| Clock-pin slew at tt | at most 150 ps | 112.6 ps | r20, r21, r22 |
-| Static IR drop | 3% per rail | 0.227%, fed at the met5 strap ends | r20, r21, r22 |
-| Power, workload at tt | reported | 81.5 mW | r20, r21, r22 |
-| Idle standard-cell power | at most 15% of full load | 5.87% (1.969 mW against 33.528 mW) | r20, r21, r22 |
-| SRAM capture margin | >= 0 | 0.828 ns (estimate: typical-only SRAM model) | r20, r21, r22 |
-| Clock skew, project bars | 0.5 ns over registers, 0.3 ns port-register spread | 0.405 ns; port spread 0.267 ns `core_clk`, 0.117 ns `ring_clk` | r20, r21, r22 |
-| **Net capacitance, global route against extracted** | **90% of nets over 100 um within 10%** | **51.3%: miss** (signal nets 53.8%, clock nets 44.3%) | r20, r21, r22 |
-| Post-CTS slack of the 100 worst endpoints against routed | within 0.4 ns | all within, worst 0.256 ns | r20, r21, r22 |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | r20, r21, r22 |
-| Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | r20, r21, r22 |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all written and checked (`runs/r22/handoff_manifest.txt`) | r21 a380ed3, r22 b754bfa |
+| Setup at ss 1.60 V 100 C, 5% OCV, 0.37 ns uncertainty | WNS >= 0 at 12.35 ns | +0.288 ns routed and extracted, both modes (worst `u_stream_in.pixel_x[0]` into the enable of the clock gate `_72586_`) | r23 18a5478 |
+| Hold | >= 0 | +0.081 ns, fast corner | r23 |
+| Line throughput | at most 1,920 cycles | 1,920 | r23 |
+| Map latency | at most 4,000 cycles | 387 | r23 |
+| Status registers after a map, abandonment or error | within the interface's 15 `ring_clk` cycles (17 from a ring reset release) | 11.2 cycles at worst (11.5) in `make status-latency`; the `status` bench run reads them 1,000 and 2,000 cycles after | b4e74d6, r23 |
+| Starting utilization (cells, taps, macros) | 46% | 46.5% | floorplan check on r23's placement at f0d1664 |
+| Placed cells | about 36,000 planned | 44,682 in r23's placement at `SEARCH_WIDTH` 25, the smallest allowed (41,750 synthesized; 54,122 placed at 33); sign-off counts 40,973 without buffers and ties | r23, p1 74a6227 |
+| Scan chains | 7 on `core_clk` within 10%, 1 on `ring_clk` | 638 to 639 flops, ring chain 276; shift simulation of the final netlist passes | r23 |
+| Global route overflow, met1 to met4 | 0 | 0 | r23 |
+| DRC, LVS, antennas | clean | 0 violations, LVS clean, 0 antenna nets | r23 |
+| Slew, load, fanout | Liberty and SDC limits | all pass | r23 |
+| Port-register clock arrival | within 0.5 ns of the mean at every corner | 0.162 ns | r23 |
+| Clock-pin slew at tt | at most 150 ps | 127.1 ps | r23 |
+| Static IR drop | 3% per rail | 0.238%, fed at the met5 strap ends | r23 |
+| Power, workload at tt | reported | 83.66 mW | r23 |
+| Idle standard-cell power | at most 15% of full load | 7.32% (2.611 mW against 35.660 mW) | r23 |
+| SRAM capture margin | >= 0 | 0.686 ns (estimate: typical-only SRAM model) | r23 |
+| Clock skew, project bars | 0.5 ns over registers, 0.3 ns port-register spread | 0.408 ns; **port spread 0.330 ns `core_clk`: miss**, 0.164 ns `ring_clk` | r23 |
+| **Net capacitance, global route against extracted** | **90% of nets over 100 um within 10%** | **51.7%: miss** (signal nets 53.4%, clock nets 47.7%) | r23 |
+| **Post-CTS slack of the 100 worst endpoints against routed** | **within 0.4 ns** | **20 beyond, worst 0.928 ns: miss** (r20 to r22: all within, worst 0.256 ns) | r23 |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | r23 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | r23 |
+| Hand-off | GDS, LEF, Liberty, netlist, SPEF, SDC, with the generated technology set-up and its correlation and margin records | GDS, abstract LEF, four Liberty views, two netlists, three SDCs, two SPEFs, the technology set-up (eight files) and nine records, checked and listed (`runs/r23/handoff_manifest.txt`) | r23 |
 
 ## Closed and open
 
-RTL freeze is declared at 387d3c8; runs r4 to r22 changed no RTL, and a later
-RTL change needs a reason from a report, a review or a failing test.
-*Galago-IVTC status* (Closed, Open) gives every item below in full, with its
-figures, runs and causes; *Design review* holds the DR and SR rows.
+RTL freeze is declared at 387d3c8. Runs r4 to r22 changed no RTL. Run r23
+changes `rtl/status_sync.sv` and `rtl/stream_in.sv`, each for a bench run
+that failed on the RTL before it (SR-18, SR-19). *Galago-IVTC status*
+(Closed, Open) gives every item below in full, with its figures, runs and
+causes; *Design review* holds the DR and SR rows.
 
 Closed:
 
 - Documents: specification with floorplan and clocking, interface, integration
   notes, microarchitecture, verification, and the design review table.
-- Reference model (`model/`, self-test of 68 checks) and the ten bench
+- Reference model (`model/`, self-test of 68 checks) and the eleven bench
   scenarios it generates (`tests/cases/`).
-- Constraints for `func` and `shift`, technology set-up, synthesis, floorplan,
-  power grid, scan, placement, clock tree, routing, antenna repair, fill, GDS.
-- Whole sign-off runs with SIGNOFF PASS: r22, r21, r20, r19 and r18 (`make
-  signoff` in clean clones of b754bfa, a380ed3, 834a4d2, 6fd5d9b and
-  ac6eab1), and r16, r14, r12, r11, r9, r7 and r6; r18 and r19 rebuilt r16,
-  r21 rebuilt r20 and r22 rebuilt r21, byte for byte up to the final netlist
-  (in r22 but for the global-route database's bytes).
-- Own checks other than the capacitance correlation: four-state simulation,
-  scan shift, SRAM capture, idle power, the RC fits, the clock report and the
-  post-CTS slack correlation.
-- Hand-off views (`make handoff`), the ECO round (`make eco`; the whole
-  sign-off run passed on its result on r13, and every group but the figure
-  record on r15), and the proof that the one surviving mutant (109) reaches no
-  port (`make formal`).
+- Status transfers reach `STATUS`, `CADENCE` and `ERRORS` within a bound
+  (`+test=status`, `make status-latency`), and a start beat that ends its
+  line counts as a started field for `PARITY` (`+test=errors`).
+- Constraints for `func` and `shift`, with the hold cuts between the clocks
+  starting at registers, so that hold from the test inputs into `ring_clk`
+  is repaired; technology set-up, synthesis, floorplan, power grid, scan,
+  placement, clock tree, hold repair with the hold cells alone, routing,
+  antenna repair, fill, GDS.
+- Whole sign-off runs with SIGNOFF PASS: r23 against its new record, and
+  r22, r21, r20, r19 and r18 (`make signoff` in clean clones of b754bfa,
+  a380ed3, 834a4d2, 6fd5d9b and ac6eab1), and r16, r14, r12, r11, r9, r7 and r6.
+- Own checks other than the three below: four-state simulation, scan shift,
+  SRAM capture, idle power, the RC fits, the register skew, and the floorplan
+  check with every supply pin judged on its own (`make check-floorplan-bad`
+  fails on three bad inputs).
+- Hand-off package (`make handoff`) with the set-up, the records and the
+  SRAM pin-slew exception stated (*Galago-IVTC integration notes*, Hand-off
+  views), and the proof that the one surviving mutant (109) reaches no port
+  (`make formal`).
 
 Open:
 
-- **Net capacitance correlation, 51.3% against 90% (r20, r21, r22).** OpenROAD
-  estimates global-route parasitics with one C per layer, while coupling,
-  40% of a net's extracted C at the median, varies from net to net. The best
-  layer model found on r20's nets gives 51.8%, 77.6% even with the routed
-  wire's lengths and gcell counts; a spacing rule on the long nets (trial t1)
-  gave 64.1% at nine times the router's first-pass time. More than three
-  attempts missed, so it stays listed with this figure and cause.
+- **Net capacitance correlation, 51.7% against 90% (r23; 51.3% in r20 to
+  r22).** OpenROAD estimates global-route parasitics with one C per layer,
+  while coupling, 40% of a net's extracted C at the median, varies from net
+  to net. The best layer model found on r23's nets gives 52.4%, 78.4% even
+  with the routed wire's lengths and gcell counts; a spacing rule on the
+  long nets (trial t1) gave 64.1% at nine times the router's first-pass
+  time. More than three attempts missed, so it stays listed with this
+  figure and cause.
+- **Post-CTS slack correlation (r23): 20 of the 100 worst endpoints beyond
+  0.4 ns, worst 0.928 ns.** The placement estimate reads about 20% more
+  load and twice the slew on chains of placement buffers from
+  `u_stream_in.pixel_x` into the comb units than extraction does, so those
+  paths read 1.1 ns slower after the tree than routed. No attempt has
+  followed this run.
+- **Port-register spread of `core_clk` at the slow corner, 0.330 ns against
+  the project's 0.3 ns bar (r23; 0.267 ns in r22).** Sign-off's own limit,
+  0.5 ns from the mean, passes at 0.162 ns. No attempt has followed this
+  run.
 - The proof's cover of a complete field after the mutant's handoff
   (`cover_field`) has no solver result; one simulated field stands in.
 - The clock-net step's guard holds no buffer back (SR-9); the ECO round's
   retry after DRT-1231 has not met a case; the tree builder moves inferred
-  clock gates away from their enables; `repair_design` at a 50% slew margin
-  crashed, so diode loads are handled by sizing drivers.
-- Port-register spread 0.267 ns against the project's 0.3 ns bar: a thin
-  margin (r15 missed at 0.380 ns).
+  clock gates away from their enables, whose paths now set the worst setup
+  slack; `repair_design` at a 50% slew margin crashed, so diode loads are
+  handled by sizing drivers.
+- The ECO round (`make eco`, `flow/eco.tcl`) is outside the build and CI. It
+  last ran at c748172 on r15's database, and its hold repair through
+  `flow/hold_repair.tcl` has not run on a routed database.
 - Hand-off Liberty views carry no derate, and the abstract LEF obstructs met5
   over the whole block (*Galago-IVTC integration notes*, Hand-off views).
-- In r22 the global-route database differs from r21's in 8,667 bytes that
-  no dump of its instances, pins, guides and nets shows and that change no
-  result read from it; what they hold is not found.
-- The search array's soft region guide is not applied: this OpenROAD's
-  global placement diverges with a region (SR-12).
+- *Galago-IVTC interface* still differs from the RTL in three small points
+  (SR-24).
+- In r22 the global-route database differed from r21's in bytes that no dump
+  shows (SR-17), and the search array's soft region guide is not applied
+  (SR-12).
 
 ## Using the repository
 
@@ -119,27 +144,31 @@ command, required), OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys
 with read_slang, Verilator, Icarus Verilog, KLayout and the sky130A PDK with
 sky130_sram_macros in `$PDK_ROOT`.
 
-The test command is `bash .ci/run`: the model's self-test, `signoff run
-signoff/galago_ivtc.toml --only lock,design,bench,coverage,mutants`, the flow
-through placement, `signoff run --early` on the placed database, and the
-floorplan and scan check. It passed on fresh clones of a380ed3 in 23 minutes,
-332d6e0 in 31, cf7886f in 29, 22652d4 in 32, c976a12 in 35, abf6abf in 34, 11fd74d in 29, 9acee89 in 36, b228906 in 29, f764d7c in 29 and aa96ee4 in 22 (the spread is the machine's
-speed, as each step's time shows; *Galago-IVTC
-status*, Test command and CI timings). It does not run the clock tree, routing
+The test command is `bash .ci/run`: the model's self-test, the status
+transfer latency bench, `signoff run signoff/galago_ivtc.toml --only
+lock,design,bench,coverage,mutants`, the flow through placement, `signoff run
+--early` on the placed database, and the floorplan and scan check. It passed
+on fresh clones of a380ed3 in 23 minutes, 332d6e0 in 31, cf7886f in 29,
+22652d4 in 32, c976a12 in 35, abf6abf in 34, 11fd74d in 29, 9acee89 in 36,
+b228906 in 29, f764d7c in 29, aa96ee4 in 22 and 283849e in 17, and on
+f0d1664, with the status bench and the new supply checks, in 23 minutes at 4
+and 3 threads beside a layout run (the spread is the machine's speed, as each
+step's time shows; *Galago-IVTC status*, Test command and CI timings). It does not run the clock tree, routing
 or the whole sign-off run, which `make signoff` does in 135 to 182 minutes (runs r20
-to r22). The Makefile pins the thread counts (`NUM_CORES` 8, `CTS_CORES` 6,
+to r22; 158 minutes in r23, with other runs beside it). The Makefile pins the thread counts (`NUM_CORES` 8, `CTS_CORES` 6,
 `ROUTE_CORES` 7), since the router's result depends on them.
 
 | Command | What it does |
 |---|---|
 | `make synth`, `make place` | Technology set-up and synthesis; floorplan, power grid, scan and placement |
-| `make check-floorplan` | Floorplan and scan targets on the placed database |
+| `make check-floorplan` | Floorplan, supply and scan targets on the placed database; `make check-floorplan-bad` must fail on three bad inputs |
+| `make status-latency` | Status transfer latency bench (`tests/status_sync_tb.sv`); `make status-latency-bad` must fail on a crossing that drops a status |
 | `make cts route finish` | Clock tree, routing, fill and GDS |
 | `make signoff` | Everything, then the whole sign-off run and the own checks |
 | `make own-checks` | The own checks on the routed, extracted database (each also as its own target: `fourstate`, `scan-shift`, `cap-correlation`, `rc-fit`, `rc-fit-global`, `cap-ceiling`, `rc-fit-placement`, `slack-correlation`, `clock-report`, `sram-capture`, `idle-power`) |
-| `make handoff` | Hand-off views in `build/handoff`, checked and listed in a manifest |
+| `make handoff` | Hand-off package in `build/handoff`: views, technology set-up, the own checks' records and margins, checked and listed in a manifest (run `make own-checks` first) |
 | `make layout-picture` | The picture above, from the final GDS |
-| `make eco` | ECO round on the routed database with sign-off's extraction |
+| `make eco` | ECO round on the routed database with sign-off's extraction; outside the build and CI, last run at c748172 on r15's database |
 | `make formal` | Split proof of mutant 109, about 29 minutes |
 | `make spacing-trial`, `make region-trial` | Trials t1 (spacing rule) and the region guide; not among the own checks |
 | `python3 model/gen_cases.py` | Regenerates the bench scenarios from the reference model |
