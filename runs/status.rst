@@ -194,7 +194,8 @@ sends a status that met a transfer in flight once the transfer is free
   that the proof sees reaches a port (clean clone of b536db0,
   ``runs/formal/observable_b536db0.txt``; SR-14). ``make formal`` passed all 25 tasks and the witness
   in clean clones of 910018c, add9c91 and ba0f16a in 29, 24 and 24
-  minutes, and the observable mutant failed the ``clean`` task in 36 s, 26 s
+  minutes, and again in a clean clone of f0d1664, with the RTL of run r23,
+  in 44 minutes beside other runs (``runs/formal/make_formal_f0d1664.txt``), and the observable mutant failed the ``clean`` task in 36 s, 26 s
   and (at b536db0) 24 s
   (``runs/formal/make_formal_910018c.txt``,
   ``runs/formal/make_formal_add9c91.txt``,

@@ -97,7 +97,7 @@ Closed:
 - Hand-off package (`make handoff`) with the set-up, the records and the
   SRAM pin-slew exception stated (*Galago-IVTC integration notes*, Hand-off
   views), and the proof that the one surviving mutant (109) reaches no port
-  (`make formal`).
+  (`make formal`, passed again on r23's RTL at f0d1664).
 
 Open:
 
