@@ -383,7 +383,9 @@ of f0d1664, which adds the status bench and the new bench runs and judges
 every supply pin in the floorplan check, it passed in 1,380 s (23 minutes)
 at ``CI_THREADS=4`` and ``CI_SIDE_THREADS=3``, beside run r23's placement
 and tree on the same machine (status bench 7 s, function checks 376 s,
-early check 161 s). Before a380ed3 the steps
+early check 161 s). On a fresh clone of a38b166, which adds only run r23's
+records and documents, with nothing else running, it passed in 1,626 s (27
+minutes; placement 1,474 s, function checks 236 s). Before a380ed3 the steps
 ran one after another, and CI passed in 18 to 31 minutes from 7a67e06 to
 72190df. The 31 minutes on 72190df came from a slow machine rather than from
 the flow, since every step took 29% to 52% longer than on 8746d65

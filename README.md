@@ -152,7 +152,8 @@ on fresh clones of a380ed3 in 23 minutes, 332d6e0 in 31, cf7886f in 29,
 22652d4 in 32, c976a12 in 35, abf6abf in 34, 11fd74d in 29, 9acee89 in 36,
 b228906 in 29, f764d7c in 29, aa96ee4 in 22 and 283849e in 17, and on
 f0d1664, with the status bench and the new supply checks, in 23 minutes at 4
-and 3 threads beside a layout run (the spread is the machine's speed, as each
+and 3 threads beside a layout run, and on a38b166, which adds only run r23's
+records, in 27 (the spread is the machine's speed, as each
 step's time shows; *Galago-IVTC status*, Test command and CI timings). It does not run the clock tree, routing
 or the whole sign-off run, which `make signoff` does in 135 to 182 minutes (runs r20
 to r22; 158 minutes in r23, with other runs beside it). The Makefile pins the thread counts (`NUM_CORES` 8, `CTS_CORES` 6,
