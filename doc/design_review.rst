@@ -205,7 +205,7 @@ Findings of this project
      - Each SRAM supply pin is judged on its own net and vias, and every instance's supply pins are checked against ``VPWR`` and ``VGND``, a pin without a net by the stored global connections
      - ``make check-floorplan-bad``: the new bad input fails both supply items, and passed the previous script
    * - SR-24
-     - *Galago-IVTC interface* still differs from the RTL in three places found while checking it: a targeted write takes effect when the node passes beat 3 on, so it waits while the next node stalls, not when beat 3 arrives; ``STATUS`` [0] falls 2 to 3 ``ring_clk`` cycles after the core reset, not from it; and the line flush lasts at most 12 cycles at ``SEARCH_WIDTH`` 25, well within the stated 32
+     - *Galago-IVTC interface* differed from the RTL in three places: a targeted write takes effect when the node passes beat 3 on, so it waits while the next node stalls, not when beat 3 arrives; ``STATUS`` [0] falls 2 to 3 ``ring_clk`` cycles after the core reset, not from it; and a start after two abandonments stalls line 0 twice, 25 to 29 cycles in all against the stated 15
      - low
-     - None yet. Listed open
-     - None
+     - The text states what the block does: the write at the edge from which ``ring_out`` offers beat 3, ``STATUS`` [0] at 0 from at most 3 ``ring_clk`` cycles after ``core_rst_n`` falls (the two-stage synchronizer and the read edge), and in line 0 at most 15 cycles low at a time and 30 in all (two abandonments at most, one in the block and one in the two-beat input buffer). The stated 32-cycle line flush holds (12 cycles at ``SEARCH_WIDTH`` 25) and stays
+     - None run. The bounds are derived from the RTL

@@ -190,9 +190,9 @@ low for at most 32 cycles from the cycle after the last beat of a line. The
 1080i line period (2,400 cycles for 1,920 pixels) leaves 480 cycles, so the
 line flush never stalls a DMA that sends each line in one burst.
 
-In line 0, ``s_axis_tready`` stays low for at most 15 cycles after an early
-start or a start that arrives before an abandonment is complete (see Errors
-on the stream). If a commit reaches the core in the cycle before a start beat
+In line 0, ``s_axis_tready`` stays low for at most 15 cycles at a time, and
+at most 30 cycles in all, after an early start or a start that arrives before
+an abandonment is complete (see Errors on the stream). If a commit reaches the core in the cycle before a start beat
 is taken, ``s_axis_tready`` is low for the one cycle after that beat, and the
 field runs on the new commit.
 
@@ -243,10 +243,13 @@ An abandoned field gives no map and no history entry, and does not advance
 the field count. After an abandonment caused by a line length error, the
 following beats are discarded without ``NO_SOF`` until the next start of
 field. For an early start, or a start that arrives before an abandonment is
-complete, the block takes the start beat and the next beat, then holds
-``s_axis_tready`` low for at most 15 cycles until the abandonment is complete
-and any waiting commit is applied. The new field then begins with the start
-beat, and no beat is lost. A start-of-field beat with ``s_axis_tlast`` = 1
+complete, the block takes the start beat, then holds ``s_axis_tready`` low
+for at most 15 cycles for each abandonment still in progress, taking the next
+beat between two such stalls, until the abandonments are complete and any
+waiting commit is applied. At most two abandonments can be in progress when a
+start beat is taken, one in the block and one start beat waiting ahead of it
+in the two-beat input buffer. The new field then begins with the start beat,
+and no beat is lost. A start-of-field beat with ``s_axis_tlast`` = 1
 starts a field whose line 0 is short, so the field is abandoned at once with
 ``LINE_LENGTH``. It still counts as a field that started, for its own
 ``PARITY`` check and as the parity that the next field is compared with. The
@@ -531,7 +534,8 @@ It changes the beats as follows:
 * For a read that targets this node, beats 2 and 3 are replaced by the
   register's value, read at the ``ring_clk`` edge from which ``ring_out``
   offers beat 2.
-* A write that targets this node takes effect when beat 3 arrives.
+* A write that targets this node takes effect at the ``ring_clk`` edge from
+  which ``ring_out`` offers beat 3, so a stalled next node delays it.
 
 A beat with ``start`` = 1 that arrives while a frame is incomplete abandons
 the incomplete frame, whose write (if any) does not happen, and opens a new
@@ -687,8 +691,10 @@ crossing that the domain must clear.
 Core reset alone. The core returns to idle and holds ``s_axis_tready`` low
 until it has applied a configuration from the ring. The ring sees the core
 leave reset and commits the last snapshot on its own, so the core and the ring
-agree on the configuration after the reset. ``STATUS`` [0] reads 0 from the
-core's reset until the core has applied that commit. While the ring is held
+agree on the configuration after the reset. ``STATUS`` [0] reads 0 from at
+most 3 ``ring_clk`` cycles after ``core_rst_n`` falls until the core has
+applied that commit. A fall inside the synchronizer's setup or hold time at a
+``ring_clk`` edge can add one cycle. While the ring is held
 in reset the core therefore also holds off the stream. A transfer in flight
 when the core reset arrives is completed or repeated, never half applied,
 and the first field after the reset can run on it. A snapshot committed

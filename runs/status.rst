@@ -298,11 +298,6 @@ Open
 - The ECO round (``make eco``) is outside the build and CI. It last ran at
   c748172 on r15's database, and its hold repair, now through
   ``flow/hold_repair.tcl``, has not run on a routed database.
-- *Galago-IVTC interface* still differs from the RTL in three points found
-  while checking it (SR-24): a targeted ring write takes effect when the
-  node passes beat 3 on, so it waits while the next node stalls; ``STATUS``
-  [0] falls 2 to 3 ``ring_clk`` cycles after the core reset, not from it;
-  and the stated 32-cycle line flush is a loose bound for 12 flush steps.
 - The ECO round's retry after DRT-1231 has not met a case. Its clock-net
   split places the clone by estimate and adds hold buffers on an estimate
   without wire for the nets that it changed, so its result rests on the

@@ -131,8 +131,6 @@ Open:
   `flow/hold_repair.tcl` has not run on a routed database.
 - Hand-off Liberty views carry no derate, and the abstract LEF obstructs met5
   over the whole block (*Galago-IVTC integration notes*, Hand-off views).
-- *Galago-IVTC interface* still differs from the RTL in three small points
-  (SR-24).
 - In r22 the global-route database differed from r21's in bytes that no dump
   shows (SR-17), and the search array's soft region guide is not applied
   (SR-12).
