@@ -288,8 +288,8 @@ handoff-views:
 	  sed -nE 's/^export (SLEW_MARGIN|CAP_MARGIN) *= *([^ ]+).*/\1=\2/p' flow/config.mk | grep . && echo && \
 	  echo "Repair margins in percent and slack margins in ns, clock tree to finishing (Makefile, flow/backend.mk)" && \
 	  printf '%s\n' $(HANDOFF_FLOW_MARGINS) && echo && \
-	  echo "Slew margin of the clock tree step's own repair, in percent (flow/cts.tcl)" && \
-	  sed -nE 's/^set (tree_slew_margin) ([0-9.]+).*/\1=\2/p' flow/cts.tcl | grep . && echo && \
+	  echo "Slew margin in percent and setup margin in ns of the clock tree step's own repair (flow/cts.tcl)" && \
+	  sed -nE 's/^set (tree_slew_margin|tree_setup_margin) ([0-9.]+).*/\1=\2/p' flow/cts.tcl | grep . && echo && \
 	  echo "Derates, clock uncertainty and slew limit of both modes" && \
 	  ( cd $(HANDOFF)/sdc && grep -E '^(set_clock_uncertainty|set_timing_derate|set_max_transition)' func.sdc shift.sdc ); \
 	} > $(HANDOFF)/records/margins.txt

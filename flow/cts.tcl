@@ -36,7 +36,19 @@ source $::env(PROJECT_SDC)
 estimate_parasitics -placement
 
 # Repair setup and hold against propagated clocks
-repair_timing_helper
+# The setup margin is 0.4 ns here, against 0.1 ns at global route. In run
+# r23 the tree step left _72586_/GATE at +0.21 ns, the global-route estimate
+# put it inside the 0.1 ns margin, and that repair took out a placement
+# buffer (place6649) behind u_stream_in.pixel_x[0]. The 100 worst post-tree
+# endpoints were then timed on another netlist than the routed one, 0.256 ns
+# apart on the mean. Repairing to the wider margin here leaves the later
+# repair little to change.
+set tree_setup_margin 0.4
+set flow_setup_margin $::env(SETUP_SLACK_MARGIN)
+set ::env(SETUP_SLACK_MARGIN) $tree_setup_margin
+repair_setup_helper
+set ::env(SETUP_SLACK_MARGIN) $flow_setup_margin
+repair_hold_cells -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 # Repair the nets that the hold buffers loaded
 # On the r13 placement they left 462 nets within the margin.

@@ -24,13 +24,11 @@ proc repair_hold_cells {args} {
   }
 }
 
-# Replace the flow's timing repair, which the stock global-route step also
-# calls, with setup repair under the full list and then the hold repair above
-proc repair_timing_helper {args} {
-  set margins {}
-  append_env_var margins SETUP_SLACK_MARGIN -setup_margin 1
-  append_env_var margins HOLD_SLACK_MARGIN -hold_margin 1
-  set setup_settings $margins
+# Setup repair under the full list
+proc repair_setup_helper {args} {
+  set setup_settings {}
+  append_env_var setup_settings SETUP_SLACK_MARGIN -setup_margin 1
+  append_env_var setup_settings HOLD_SLACK_MARGIN -hold_margin 1
   append_env_var setup_settings SETUP_MOVE_SEQUENCE -sequence 1
   append_env_var setup_settings TNS_END_PERCENT -repair_tns 1
   append_env_var setup_settings SKIP_PIN_SWAP -skip_pin_swap 0
@@ -41,5 +39,14 @@ proc repair_timing_helper {args} {
   append_env_var setup_settings SKIP_CRIT_VT_SWAP -skip_crit_vt_swap 0
   append_env_var setup_settings MATCH_CELL_FOOTPRINT -match_cell_footprint 0
   log_cmd repair_timing -setup {*}$setup_settings {*}$args -verbose
+}
+
+# Replace the flow's timing repair, which the stock global-route step also
+# calls, with the setup repair and then the hold repair above
+proc repair_timing_helper {args} {
+  set margins {}
+  append_env_var margins SETUP_SLACK_MARGIN -setup_margin 1
+  append_env_var margins HOLD_SLACK_MARGIN -hold_margin 1
+  repair_setup_helper {*}$args
   repair_hold_cells {*}$margins {*}$args -verbose
 }

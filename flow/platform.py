@@ -67,11 +67,12 @@ VIA_R = {
 # per-layer lengths and the layer table above, since a via sits in series
 # with one pin and adds no delay along the wire: 1.235 ohm per Steiner um
 # at the median, against met2's 1.223, the same in both directions.
-# Clock nets keep the routed-length values of met3. Their fit gives 0.161 fF
-# per um (16% under these), but the tree step's targets (flow/port_skew.tcl)
-# were set against them, and launch and capture clocks move together.
+# Clock nets: fitted the same way on run r23 (1,056 clock nets). With met3's
+# values in their place (0.166 ohm and 0.191 fF per um), every port register
+# of core_clk read 0.14 to 0.31 ns later on the r23 tree database than
+# routed at the slow corner, and 0.02 to 0.15 ns later with these.
 SIGNAL_WIRE_RC = (1.235e-03, 1.889e-04, 1.304e-04)
-CLOCK_WIRE_RC = (1.6554e-04, 1.91027e-04)
+CLOCK_WIRE_RC = (5.5786e-04, 1.64432e-04)
 
 # Layer limits
 MIN_ROUTING_LAYER = "met1"

@@ -517,6 +517,118 @@ proc port_skew_early {clock registers ports register_target port_target} {
   return $inserted
 }
 
+# Move early port registers to later leaf nets
+#
+# A stage is one clkbuf_16, about 0.22 ns at the slow corner, so the early
+# phase leaves a port register that lies less than a stage below the latest
+# one where it is. In run r23 it stopped at 0.215 ns over the port registers
+# with u_line_store.gather_f1[20] 0.21 ns early, and routing widened that to
+# 0.330 ns. Such a register is moved instead to a leaf net of its own gated
+# branch, within PORT_SKEW_MOVE_REACH um, whose registers arrive at the
+# middle of the target window. Only the leaf's load changes, so the other
+# registers keep their arrivals within a few ps.
+
+# The net at the top of a branch: the output of its clock gate, or the port
+proc port_skew_branch {net} {
+  for {set depth 0} {$depth < 100} {incr depth} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} { set driver $candidate }
+    }
+    if {$driver eq ""} { return [$net getName] }
+    set inst [$driver getInst]
+    if {![regexp {__clkbuf_} [[$inst getMaster] getName]]} { return [$net getName] }
+    set net [[$inst findITerm A] getNet]
+  }
+  port_skew_fail "branch of [$net getName] deeper than 100 cells"
+}
+
+proc port_skew_moves {ports target} {
+  set block [ord::get_db_block]
+  set reach [expr {[port_skew_setting PORT_SKEW_MOVE_REACH 120] * [$block getDefUnits]}]
+  set rounds [port_skew_setting PORT_SKEW_MOVE_ROUNDS 4]
+
+  # Leaf nets: clock buffer outputs that drive flops
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {![regexp {__clkbuf_} [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL"} continue
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isSequential] && ![string match *dlclkp* [$master getName]]} {
+        lappend sinks "[[$iterm getInst] getName]/CLK"
+      }
+    }
+    if {[llength $sinks]} {
+      dict set leaves [$net getName] [list $inst [port_skew_branch $net] $sinks]
+    }
+  }
+
+  set moved 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set arrivals {}
+    foreach name $ports { dict set arrivals $name [port_skew_arrival $name] }
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set spread [port_skew_spread_of $arrivals $ports]
+    puts [format "port skew: move round %d, port spread %.3f ns" $round $spread]
+    if {$spread <= $target} break
+    set bound [expr {$latest - $target}]
+    set goal [expr {$latest - $target / 2.0}]
+
+    # Each early register to the leaf of its branch nearest the window's middle
+    set times {}
+    set count 0
+    foreach {name value} [lsort -real -stride 2 -index 1 $arrivals] {
+      if {$value >= $bound} break
+      set iterm [[$block findInst [file dirname $name]] findITerm CLK]
+      set own [$iterm getNet]
+      set branch [port_skew_branch $own]
+      lassign [$iterm getAvgXY] ok x y
+      set best ""; set best_error 1e9
+      dict for {leaf entry} $leaves {
+        lassign $entry driver leaf_branch sinks
+        if {$leaf eq [$own getName] || $leaf_branch ne $branch || ![llength $sinks]} continue
+        lassign [$driver getLocation] dx dy
+        if {abs($dx - $x) + abs($dy - $y) > $reach} continue
+        if {![dict exists $times $leaf]} {
+          set values [lmap sink $sinks {port_skew_arrival $sink}]
+          dict set times $leaf [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+        }
+        lassign [dict get $times $leaf] low high
+        if {$low <= $value + 0.02 || $high > $latest + 0.005} continue
+        set error [expr {abs(($low + $high) / 2.0 - $goal)}]
+        if {$error < $best_error} { set best $leaf; set best_error $error; set best_low $low; set best_high $high }
+      }
+      if {$best eq ""} {
+        puts [format "port skew: no leaf within reach lifts %s (%.3f ns)" $name $value]
+        continue
+      }
+
+      # Move the register's clock pin to that leaf
+      $iterm disconnect
+      $iterm connect [$block findNet $best]
+      dict set leaves $best [lreplace [dict get $leaves $best] 2 2 [concat [lindex [dict get $leaves $best] 2] [list $name]]]
+      if {[dict exists $leaves [$own getName]]} {
+        set own_entry [dict get $leaves [$own getName]]
+        dict set leaves [$own getName] [lreplace $own_entry 2 2 [lsearch -all -inline -not -exact [lindex $own_entry 2] $name]]
+      }
+      puts [format "port skew: %s moved from %s to %s (%.3f to %.3f-%.3f ns)" \
+        $name [$own getName] $best $value $best_low $best_high]
+      incr count
+    }
+    if {!$count} break
+    incr moved $count
+    sta::network_changed
+    estimate_parasitics -placement
+  }
+  set arrivals {}
+  foreach name $ports { dict set arrivals $name [port_skew_arrival $name] }
+  puts [format "port skew: %d port registers moved, port spread %.3f ns" $moved [port_skew_spread_of $arrivals $ports]]
+}
+
 set ::port_skew_inserted 0
 if {[port_skew_setting PORT_SKEW_EARLY 1]} {
   set ::port_skew_stage [port_skew_setting PORT_SKEW_STAGE 0.22]
@@ -527,6 +639,9 @@ if {[port_skew_setting PORT_SKEW_EARLY 1]} {
   if {![info exists register_pins]} { port_skew_fail "the early phase needs the register phase's list" }
   port_skew_early $port_skew_clock $register_pins $port_skew_pins \
     [port_skew_setting EARLY_REGISTER_TARGET 0.30] [port_skew_setting EARLY_PORT_TARGET 0.16]
+  if {[port_skew_setting PORT_SKEW_MOVES 1]} {
+    port_skew_moves $port_skew_pins [port_skew_setting EARLY_PORT_TARGET 0.16]
+  }
   # The ring clock: its port registers only, its registers held to their spread
   set ring_registers {}
   set ring_ports {}
