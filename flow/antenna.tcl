@@ -62,7 +62,20 @@ puts "antenna drivers: $antenna_heavy nets with $antenna_limit or more diodes, $
 check_placement -verbose
 
 # The rerouted nets are checked again
+# The short SRAM nets of flow/macro_buffers.tcl are dont_touch, and a diode
+# on one stops the repair with ODB-0373, as on u_region_stats.read_data[11]
+# in the first trial of run r24. A diode neither removes their buffer nor
+# lengthens them, so the mark is lifted for this repair and set again.
 if {[check_antennas]} {
+  set antenna_kept {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} {
+      lappend antenna_kept $net
+      $net setDoNotTouch 0
+    }
+  }
   repair_antennas -iterations 3 -ratio_margin 30
+  foreach net $antenna_kept { $net setDoNotTouch 1 }
+  puts "antenna drivers: dont_touch lifted on [llength $antenna_kept] nets for the last repair"
 }
 estimate_parasitics -global_routing
