@@ -1,5 +1,19 @@
 # Antenna repair after global route, then stronger drivers on diode-laden nets
 
+# Lift dont_touch on the short SRAM nets while diodes go in
+# flow/macro_buffers.tcl marks them so that timing repair keeps their
+# buffers. A diode on one stopped the repair with ODB-0373 in the first trial
+# of run r24 (u_region_stats.read_data[11]). A diode neither removes the
+# buffer nor lengthens the net, so the mark is set again after the repair.
+set antenna_kept {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isDoNotTouch]} {
+    lappend antenna_kept $net
+    $net setDoNotTouch 0
+  }
+}
+puts "antenna drivers: dont_touch lifted on [llength $antenna_kept] nets"
+
 repair_antennas -iterations 5 -ratio_margin 30
 
 # In run r3 the diodes loaded nine long nets of weak drivers (buf_2 among
@@ -62,20 +76,8 @@ puts "antenna drivers: $antenna_heavy nets with $antenna_limit or more diodes, $
 check_placement -verbose
 
 # The rerouted nets are checked again
-# The short SRAM nets of flow/macro_buffers.tcl are dont_touch, and a diode
-# on one stops the repair with ODB-0373, as on u_region_stats.read_data[11]
-# in the first trial of run r24. A diode neither removes their buffer nor
-# lengthens them, so the mark is lifted for this repair and set again.
 if {[check_antennas]} {
-  set antenna_kept {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isDoNotTouch]} {
-      lappend antenna_kept $net
-      $net setDoNotTouch 0
-    }
-  }
   repair_antennas -iterations 3 -ratio_margin 30
-  foreach net $antenna_kept { $net setDoNotTouch 1 }
-  puts "antenna drivers: dont_touch lifted on [llength $antenna_kept] nets for the last repair"
 }
+foreach net $antenna_kept { $net setDoNotTouch 1 }
 estimate_parasitics -global_routing
