@@ -181,8 +181,11 @@ $(RESULTS)/6_final.gds: $(STAMPS)/finish.sha256
 # finishing again (flow/eco.tcl). It runs once for each routed database: the
 # stamp holds the hashes of the database it wrote and of its scripts.
 # Not in the sign-off chain, since runs r6 to r11 left no violation for it.
+# ECO_PORT_STAGES=1 adds the port-register stages of flow/port_stages.tcl on
+# sign-off's parasitics; on a copy of r23's databases that round's route
+# left 476 violations (runs/r24/eco_port_trial.txt).
 ECO_SIGNOFF ?= build/signoff/eco_extraction
-ECO_HASH = sha256sum $(RESULTS)/5_route.odb flow/eco.tcl flow/hold_repair.tcl flow/backend.mk | sha256sum
+ECO_HASH = sha256sum $(RESULTS)/5_route.odb flow/eco.tcl flow/port_stages.tcl flow/hold_repair.tcl flow/backend.mk | sha256sum
 
 .PHONY: eco
 

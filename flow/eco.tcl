@@ -72,6 +72,12 @@ foreach inst [$block getInsts] {
   set placed([$inst getName]) "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
 }
 
+# Port-register stages on sign-off's parasitics (flow/port_stages.tcl)
+if {[info exists ::env(ECO_PORT_STAGES)] && $::env(ECO_PORT_STAGES)} {
+  source $::env(FLOW_DIR)/port_stages.tcl
+  port_stage_insert
+}
+
 # Nets over the slew or load limit, by the report's pin names
 proc eco_limit_nets {} {
   with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
