@@ -115,15 +115,6 @@ HOLD_CELLS = [
 
 SRAM_ANTENNA_GATE_AREA = 0.06
 
-# Drain diffusion on every SRAM output pin, in um2. The kit's LEF gives none,
-# so the antenna checks took each read-data net as unprotected. In run r24
-# the repair at global route put eight diodes on the short net from
-# u_region_stats's dout0[11] to its buffer, the net ended on a 440 um
-# detour, and the pin read 80 fF against its 27.56 fF limit. Every
-# output is driven by a transistor, so the value is that of the smallest
-# output in the cell library (sky130_fd_sc_hd__inv_1, pin Y), a lower bound.
-SRAM_OUTPUT_DIFF_AREA = 0.429
-
 
 def inputs():
     files = [Path(__file__).resolve(), STOCK / "config.mk", STOCK / "make_tracks.tcl", SLOW_LIB, FAST_LIB]
@@ -155,13 +146,8 @@ def sram_lef(text):
     def add(match):
         return match.group(0) + f"      ANTENNAGATEAREA {SRAM_ANTENNA_GATE_AREA} ;\n"
 
-    # Give every output pin its drain diffusion, so that nets out of the macro count as protected
-    def add_diffusion(match):
-        return match.group(0) + f"      ANTENNADIFFAREA {SRAM_OUTPUT_DIFF_AREA} ;\n"
-
     text = re.sub(r"^VERSION 5\.4 ;", "VERSION 5.7 ;", text, flags=re.M)
     text = re.sub(r"^NAMESCASESENSITIVE ON ;\n", "", text, flags=re.M)
-    text = re.sub(r"^(\s*PIN \S+\s*\n\s*DIRECTION OUTPUT ;[ \t]*\n)", add_diffusion, text, flags=re.M)
     return re.sub(r"^(\s*PIN \S+\s*\n\s*DIRECTION INPUT ;[ \t]*\n)", add, text, flags=re.M)
 
 
@@ -239,12 +225,7 @@ def check(out):
         areas = len(re.findall(r"ANTENNAGATEAREA", lef))
         if inputs_count == 0 or areas != inputs_count:
             sys.exit(f"platform: {name}.lef has {areas} gate areas for {inputs_count} inputs")
-        outputs_count = len(re.findall(r"DIRECTION OUTPUT ;", lef))
-        diffusions = len(re.findall(r"ANTENNADIFFAREA", lef))
-        if outputs_count == 0 or diffusions != outputs_count:
-            sys.exit(f"platform: {name}.lef has {diffusions} diffusion areas for {outputs_count} outputs")
-        print(f"platform: {name}: {inputs_count} inputs with gate area, {outputs_count} outputs with "
-              f"diffusion, pin slew limit removed")
+        print(f"platform: {name}: {inputs_count} inputs with gate area, pin slew limit removed")
 
 
 def main():
