@@ -142,6 +142,7 @@ include flow/backend.mk
 BACK_END := $(BACK_END_SETTINGS) SKIP_CTS_REPAIR_TIMING=1 POST_CTS_TCL=$(CURDIR)/flow/cts.tcl \
   PROJECT_SDC=$(CURDIR)/constraints/func.sdc PRE_CTS_TCL=$(CURDIR)/flow/pre_cts.tcl \
   PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/global_route.tcl POST_GLOBAL_ROUTE_TCL=$(CURDIR)/flow/antenna.tcl \
+  PRE_DETAIL_ROUTE_TCL=$(CURDIR)/flow/detail_route_pre.tcl POST_DETAIL_ROUTE_TCL=$(CURDIR)/flow/detail_route_post.tcl \
   HOLD_SLACK_MARGIN=0.15 SETUP_SLACK_MARGIN=0.1 SKIP_REPORT_METRICS=1
 
 .PHONY: cts route finish signoff
@@ -150,7 +151,8 @@ CTS_INPUTS := $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc constraints/func.sdc
   flow/cts.tcl flow/pre_cts.tcl flow/padding.tcl flow/clock_roots.tcl flow/macro_buffers.tcl \
   flow/port_buffers.tcl flow/clock_nets.tcl flow/port_skew.tcl flow/hold_repair.tcl flow/backend.mk $(PLATFORM_STAMP)
 ROUTE_INPUTS := $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/config.mk flow/global_route.tcl \
-  flow/hold_repair.tcl flow/antenna.tcl flow/backend.mk $(PLATFORM_STAMP)
+  flow/hold_repair.tcl flow/antenna.tcl flow/detail_route_pre.tcl flow/detail_route_post.tcl \
+  flow/backend.mk $(PLATFORM_STAMP)
 FINISH_INPUTS := $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/config.mk flow/backend.mk $(PLATFORM_STAMP)
 
 $(STAMPS)/cts.sha256: $(RESULTS)/3_place.odb FORCE

@@ -14,7 +14,15 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "antenna drivers: dont_touch lifted on [llength $antenna_kept] nets"
 
-repair_antennas -iterations 5 -ratio_margin 30
+# The repair works to the rule itself, as the stock repair before it does.
+# With a 30% margin, kept since run r3, it added 1,032 diodes to the stock
+# repair's 682 in run r24; their legalization moved the buffer of
+# u_region_stats.read_data[11] up a row, global routing sent that short SRAM
+# net round a 440 um detour, and the net drew eight diodes of its own and
+# left 80 fF on the macro's pin (limit 27.56 fF). Without the margin the
+# same database took no diodes here and kept the net short. What detailed
+# routing breaks, the route stage's own antenna repair mends.
+repair_antennas -iterations 5
 
 # In run r3 the diodes loaded nine long nets of weak drivers (buf_2 among
 # them) with 15 to 23 diodes each, and their 141 diode pins reached 0.857 ns
@@ -77,7 +85,7 @@ check_placement -verbose
 
 # The rerouted nets are checked again
 if {[check_antennas]} {
-  repair_antennas -iterations 3 -ratio_margin 30
+  repair_antennas -iterations 3
 }
 foreach net $antenna_kept { $net setDoNotTouch 1 }
 estimate_parasitics -global_routing
