@@ -252,10 +252,15 @@ design still meets the period.
        apart (r15, r16) placement reads +1.45 ns and routing +0.558 and
        +0.596 ns, a loss of 0.85 to 0.89 ns.
    * - Clock tree, after the SDC is read again
-     - 0.1 ns (``SETUP_SLACK_MARGIN``)
+     - 0.4 ns (``tree_setup_margin`` in ``flow/cts.tcl``)
      - 0.15 ns (``HOLD_SLACK_MARGIN``)
      - Placement parasitics and the clock latencies both change at global
-       route. Hold repair runs against the slow and fast corners in one
+       route. In run r23 the tree step repaired setup to 0.1 ns, left the
+       enable of clock gate ``_72586_`` at +0.21 ns, and the global-route
+       repair then took a placement buffer out of ``u_stream_in.pixel_x[0]``'s
+       fanout, so the post-CTS figures were those of another netlist
+       (0.256 ns mean offset against routed). At 0.4 ns the global-route
+       repair removes no buffer (run r24). Hold repair runs against the slow and fast corners in one
        session, while sign-off reads the fast corner alone with minimum RC.
        It inserts and sizes only the hold cells of the technology set-up
        (four delay cells), which every other step is barred from.

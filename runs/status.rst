@@ -380,7 +380,11 @@ at ``CI_THREADS=4`` and ``CI_SIDE_THREADS=3``, beside run r23's placement
 and tree on the same machine (status bench 7 s, function checks 376 s,
 early check 161 s). On a fresh clone of a38b166, which adds only run r23's
 records and documents, with nothing else running, it passed in 1,626 s (27
-minutes; placement 1,474 s, function checks 236 s). Before a380ed3 the steps
+minutes; placement 1,474 s, function checks 236 s). On a fresh clone of
+8a38eff, which changes the tree step, the technology set-up's clock wire RC
+and the antenna repair (runs r24 and r26), it passed in 1,338 s (22
+minutes) beside run r26's routing (placement 1,150 s, function checks
+227 s, early check 182 s). Before a380ed3 the steps
 ran one after another, and CI passed in 18 to 31 minutes from 7a67e06 to
 72190df. The 31 minutes on 72190df came from a slow machine rather than from
 the flow, since every step took 29% to 52% longer than on 8746d65

@@ -150,9 +150,11 @@ on fresh clones of a380ed3 in 23 minutes, 332d6e0 in 31, cf7886f in 29,
 22652d4 in 32, c976a12 in 35, abf6abf in 34, 11fd74d in 29, 9acee89 in 36,
 b228906 in 29, f764d7c in 29, aa96ee4 in 22 and 283849e in 17, and on
 f0d1664, with the status bench and the new supply checks, in 23 minutes at 4
-and 3 threads beside a layout run, and on a38b166, which adds only run r23's
-records, in 27 (the spread is the machine's speed, as each
-step's time shows; *Galago-IVTC status*, Test command and CI timings). It does not run the clock tree, routing
+and 3 threads beside a layout run, on a38b166, which adds only run r23's
+records, in 27, and on 8a38eff, with the tree-step and antenna changes of
+runs r24 and r26, in 22 beside run r26's routing (the spread is the
+machine's speed, as each step's time shows; *Galago-IVTC status*, Test
+command and CI timings). It does not run the clock tree, routing
 or the whole sign-off run, which `make signoff` does in 135 to 182 minutes (runs r20
 to r22; 158 minutes in r23, with other runs beside it). The Makefile pins the thread counts (`NUM_CORES` 8, `CTS_CORES` 6,
 `ROUTE_CORES` 7), since the router's result depends on them.
@@ -167,7 +169,7 @@ to r22; 158 minutes in r23, with other runs beside it). The Makefile pins the th
 | `make own-checks` | The own checks on the routed, extracted database (each also as its own target: `fourstate`, `scan-shift`, `cap-correlation`, `rc-fit`, `rc-fit-global`, `cap-ceiling`, `rc-fit-placement`, `slack-correlation`, `clock-report`, `sram-capture`, `idle-power`) |
 | `make handoff` | Hand-off package in `build/handoff`: views, technology set-up, the own checks' records and margins, checked and listed in a manifest (run `make own-checks` first) |
 | `make layout-picture` | The picture above, from the final GDS |
-| `make eco` | ECO round on the routed database with sign-off's extraction; outside the build and CI, last run at c748172 on r15's database |
+| `make eco` | ECO round on the routed database with sign-off's extraction; outside the build and CI, last run at c748172 on r15's database; `ECO_PORT_STAGES=1` adds the port-register stages of `flow/port_stages.tcl`, tried in an earlier form on a copy of r23's databases (476 routing violations left) |
 | `make formal` | Split proof of mutant 109, about 29 minutes |
 | `make spacing-trial`, `make region-trial` | Trials t1 (spacing rule) and the region guide; not among the own checks |
 | `python3 model/gen_cases.py` | Regenerates the bench scenarios from the reference model |
