@@ -3,7 +3,7 @@ Design review
 
 The findings DR-1 to DR-11 are those of *Galago-IVTC design review*, which
 checked the plan against the block implementation specification. Each was
-fixed in the plan before the RTL was written. The findings SR-1 to SR-24
+fixed in the plan before the RTL was written. The findings SR-1 to SR-27
 came up later in this project, in the specification and interface work, in
 the runs and in the proof of mutant 109; each is fixed or listed as open.
 The covering test is a bench run (``+test=NAME``), a flow check, a proof
@@ -209,3 +209,18 @@ Findings of this project
      - low
      - The text states what the block does: the write at the edge from which ``ring_out`` offers beat 3, ``STATUS`` [0] at 0 from at most 3 ``ring_clk`` cycles after ``core_rst_n`` falls (the two-stage synchronizer and the read edge), and in line 0 at most 15 cycles low at a time and 30 in all (two abandonments at most, one in the block and one in the two-beat input buffer). The stated 32-cycle line flush holds (12 cycles at ``SEARCH_WIDTH`` 25) and stays
      - None run. The bounds are derived from the RTL
+   * - SR-25
+     - The tree step timed clock nets with met3's wire RC (0.166 ohm, 0.191 fF per um), so its port figures read every port register of ``core_clk`` 0.14 to 0.31 ns late against routed, and the spread that it left (0.215 ns) routed to 0.330 ns in r23
+     - medium
+     - Clock wire RC per Steiner um fitted to r23's extraction (0.558 ohm, 0.164 fF). The tree step's own port-register moves changed no figure on r24's tree and stay in
+     - Own clock report on runs r24 and r26: port-register spread of ``core_clk`` 0.281 ns and 0.293 ns at the slow corner against the 0.3 ns bar
+   * - SR-26
+     - The tree step repaired setup to 0.1 ns and the global-route repair then changed paths that the post-CTS slack correlation compares: in r23 it took a placement buffer out of ``u_stream_in.pixel_x[0]``'s fanout, and the 100 worst endpoints sat 0.256 ns apart on the mean
+     - low
+     - The tree step repairs setup to 0.4 ns (*Galago-IVTC specification*, Stage setup margins)
+     - Runs r24 and r26: the global-route repair removes no buffer, mean offset +0.130 and +0.095 ns; the 17 and 16 endpoints still beyond 0.4 ns are listed open
+   * - SR-27
+     - The antenna repair at global route worked to a 30% margin with the short SRAM nets dont_touch: on r24's tree it stopped with ODB-0373 on ``u_region_stats.read_data[11]``, and with the mark lifted its 1,032 extra diodes moved that net's buffer up a row, global routing took the net round a 440 um detour with eight diodes, and the SRAM pin read 80 fF against 27.56 fF
+     - high
+     - The repair works to the rule without margin, and the route stage's own repair runs with the marks lifted and sets them again after it
+     - Run r26: the net keeps its 15 um route with no diode; sign-off's load check had not run on r26 at this commit

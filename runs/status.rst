@@ -11,7 +11,9 @@ Figures and their runs
 ----------------------
 
 Figures come from the runs named, on the files of the commit named (runs are
-recorded in *Runs*). The README's figures are those of run r23, ``make
+recorded in *Runs*). The flow's present layout is run r26 at e4e16d9 (*Runs*,
+r24 to r26); its clock report and slack correlation are in the README, and
+its whole sign-off run had not run at this commit. The README's other figures are those of run r23, ``make
 signoff`` in a clean clone of fb208ce into which 18a5478 was pulled during
 placement. That commit changes only ``flow/hold_repair.tcl``, which the tree
 stage reads first, so the run is that of a clean clone of 18a5478. Against
@@ -225,23 +227,23 @@ sends a status that met a transfer in flight once the transfer is free
 Open
 ----
 
-- Post-CTS slack correlation on r23 (``runs/r23/slack_correlation.txt``,
-  row in ``signoff/pending``): 20 of the 100 worst endpoints differ from
-  their routed, extracted slack by more than 0.4 ns, at worst 0.928 ns,
-  mean offset +0.256 ns (r20 to r22: all within, worst 0.256 ns). The
-  twenty are comb-unit registers on paths from ``u_stream_in.pixel_x``
-  through chains of ``buf_2`` and ``buf_4`` from placement, whose nets the
-  placement estimate loads about 20% above extraction, with 0.40 to 0.48 ns
-  of slew at the slow corner against 0.14 to 0.23 ns routed, so
-  ``u_comb_prev.extreme[0][0]`` reads 15.59 ns of arrival after the tree
-  against 14.47 ns routed (slack +2.43 ns routed). No attempt has followed
-  this run, so the design is not signed off.
-- Port-register spread of ``core_clk`` at the slow corner on r23
-  (``runs/r23/clock_report.txt``, row in ``signoff/pending``): 0.330 ns
-  against the project's 0.3 ns bar (r22: 0.267 ns), from
-  ``u_line_store.gather_f1[20]`` to ``u_stream_in.slot[0][9]``. Sign-off's
-  limit, 0.5 ns from the mean, passes at 0.162 ns. No attempt has followed
-  this run.
+- Post-CTS slack correlation on r26 (``runs/r26/slack_correlation.txt``,
+  row in ``signoff/pending``): 16 of the 100 worst endpoints differ from
+  their routed, extracted slack by more than 0.4 ns, at worst 0.789 ns,
+  mean offset +0.095 ns (r24: 17, 0.873 ns; r23: 20, 0.928 ns, +0.256 ns).
+  All are comb-unit registers on long nets from ``u_stream_in.pixel_x``, to
+  which extraction gives 0.59 to 0.92 of the placement estimate's C. The
+  three attempts (the tree step's 0.4 ns setup repair, the fitted clock
+  wire RC, global-route parasitics after the tree) and their figures are in
+  *Runs*, r24, and ``runs/r24/slack_attempts.txt``. It stays listed with
+  this figure and cause.
+- Run r26's whole sign-off run, its other own checks (four-state, scan
+  shift, capacitance correlation, RC fits, SRAM capture, idle power) and its
+  hand-off views had not run at this commit. Run r24 failed sign-off's load
+  check on one SRAM pin and the figure record (SR-27).
+- The port-register spread of ``core_clk`` meets the 0.3 ns bar again on r24
+  and r26 (0.281 and 0.293 ns at the slow corner,
+  ``runs/r26/clock_report.txt``), with 7 ps to spare on r26.
 - The worst setup path of r23 (+0.288 ns, against +0.610 ns in r22) ends at
   the enable of an inferred clock gate (``_72586_``), one of those that the
   tree builder moves away from their enable logic (below).

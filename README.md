@@ -8,34 +8,34 @@ for every field. Configuration and status travel on a daisy-chained register
 ring with its own 25 MHz clock. The core runs at 81 MHz on sky130hd, as one
 flat block (`galago_ivtc`) with seven SRAM macros.
 
-<img src="runs/img/r23_layout.png" width="640" alt="Final GDS of run r23, met1 to met5">
+<img src="runs/img/r24_layout.png" width="640" alt="Final GDS of run r24, met1 to met5">
 
-*Final GDS of run r23 (commit 18a5478), met1 to met5: the six line-store
+*Final GDS of run r24 (commit 6568a28; r26 differs in its route only), met1 to met5: the six line-store
 macros in the north and south rows, the statistics macro on the east edge, and
 the search array's wire between them. Drawn by `make layout-picture`
 (`flow/layout_picture.py`).*
 
 ## Status
 
-**The design is not signed off.** Run r23, `make signoff` in a clean clone of
-18a5478, lays out the RTL with the status transfer and start-beat parity
-fixes, hold repair with the hold cells and the crossing hold cuts that start
-at registers. Its whole sign-off run passed 28 groups and failed only the
-figure record, whose figures those changes moved (setup, cell area, wire
-length, power, excepted endpoints). The record was written again from r23's
-databases (`signoff run --record`, `runs/signoff.csv`), and a second whole
-run against it ended in **SIGNOFF PASS** (29 groups, both modes, every
-corner). Three of the project's own checks miss their bars on r23 and stand
-in `signoff/pending` and under Open below: net capacitance from global
-routing against extraction (51.7% of nets within 10%, 90% required), the
-post-CTS slack of the 100 worst endpoints (20 beyond 0.4 ns of routed) and
-the port-register spread of `core_clk` (0.330 ns against the project's 0.3
-ns). Every other own check passes. Later commits change documents, records
-and `scripts/hold_cells.py` only, which the build does not read.
+**The design is not signed off.** The flow at e4e16d9 lays out run r26:
+the tree step times clock nets with a wire RC fitted to extraction and
+repairs setup to 0.4 ns, and the antenna repair at global route works to the
+rule without margin. Run r26 is r24's tree database, which a rebuild at
+e4e16d9 wrote again byte for byte, routed and finished at e4e16d9. On r26
+the port-register spread of `core_clk` meets the project's 0.3 ns bar
+again (0.293 ns), and the post-CTS slack correlation still misses (16 of the
+100 worst endpoints beyond 0.4 ns, worst 0.789 ns) after three attempts.
+**r26's whole sign-off run, its other own checks and its hand-off views had
+not run at this commit.** Run r24, the same tree with the previous antenna
+margin, failed sign-off's load check on one SRAM pin (80 fF against 27.56
+fF), which r26's antenna change addresses, and the figure record. The last
+whole sign-off run with SIGNOFF PASS is r23's (18a5478), whose layout the
+flow no longer builds, and the figures below are r23's unless the row names
+another run.
 
 ## Targets and results
 
-Figures are those of run r23 at 18a5478 unless the row names another run.
+Figures are those of run r23 at 18a5478 unless the row names another run; r23 signed off, and r26, the flow's present layout, has not had its whole sign-off run.
 *Galago-IVTC status* (Figures and their runs) says which files each run
 used; *Runs* holds the run records.
 
@@ -58,9 +58,9 @@ used; *Runs* holds the run records.
 | Power, workload at tt | reported | 83.66 mW | r23 |
 | Idle standard-cell power | at most 15% of full load | 7.32% (2.611 mW against 35.660 mW) | r23 |
 | SRAM capture margin | >= 0 | 0.686 ns (estimate: typical-only SRAM model) | r23 |
-| Clock skew, project bars | 0.5 ns over registers, 0.3 ns port-register spread | 0.408 ns; **port spread 0.330 ns `core_clk`: miss**, 0.164 ns `ring_clk` | r23 |
+| Clock skew, project bars | 0.5 ns over registers, 0.3 ns port-register spread | 0.381 ns; port spread 0.293 ns `core_clk`, 0.217 ns `ring_clk` (r23: 0.330 ns, a miss) | r26 e4e16d9 |
 | **Net capacitance, global route against extracted** | **90% of nets over 100 um within 10%** | **51.7%: miss** (signal nets 53.4%, clock nets 47.7%) | r23 |
-| **Post-CTS slack of the 100 worst endpoints against routed** | **within 0.4 ns** | **20 beyond, worst 0.928 ns: miss** (r20 to r22: all within, worst 0.256 ns) | r23 |
+| **Post-CTS slack of the 100 worst endpoints against routed** | **within 0.4 ns** | **16 beyond, worst 0.789 ns: miss** (r24: 17, 0.873 ns; r23: 20, 0.928 ns; r20 to r22: all within) | r26 e4e16d9 |
 | Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | r23 |
 | Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | r23 |
 | Hand-off | GDS, LEF, Liberty, netlist, SPEF, SDC, with the generated technology set-up and its correlation and margin records | GDS, abstract LEF, four Liberty views, two netlists, three SDCs, two SPEFs, the technology set-up (eight files) and nine records, checked and listed (`runs/r23/handoff_manifest.txt`) | r23 |
@@ -109,16 +109,16 @@ Open:
   long nets (trial t1) gave 64.1% at nine times the router's first-pass
   time. More than three attempts missed, so it stays listed with this
   figure and cause.
-- **Post-CTS slack correlation (r23): 20 of the 100 worst endpoints beyond
-  0.4 ns, worst 0.928 ns.** The placement estimate reads about 20% more
-  load and twice the slew on chains of placement buffers from
-  `u_stream_in.pixel_x` into the comb units than extraction does, so those
-  paths read 1.1 ns slower after the tree than routed. No attempt has
-  followed this run.
-- **Port-register spread of `core_clk` at the slow corner, 0.330 ns against
-  the project's 0.3 ns bar (r23; 0.267 ns in r22).** Sign-off's own limit,
-  0.5 ns from the mean, passes at 0.162 ns. No attempt has followed this
-  run.
+- **Post-CTS slack correlation (r26): 16 of the 100 worst endpoints beyond
+  0.4 ns, worst 0.789 ns.** All are comb-unit registers on long nets from
+  `u_stream_in.pixel_x`, to which extraction gives 0.59 to 0.92 of the
+  placement estimate's C. Three attempts missed: the tree step's setup
+  repair to 0.4 ns (mean offset +0.256 to +0.095 ns), the fitted clock wire
+  RC, and global-route parasitics after the tree (worse). It stays listed
+  with this figure and cause (`signoff/pending`, *Runs*, r24).
+- **r26's whole sign-off run, its other own checks and its hand-off views
+  have not run.** r24 failed sign-off's load check on
+  `u_region_stats.u_sram.u_macro/dout0[11]` (SR-27) and the figure record.
 - The proof's cover of a complete field after the mutant's handoff
   (`cover_field`) has no solver result; one simulated field stands in.
 - The clock-net step's guard holds no buffer back (SR-9); the ECO round's
