@@ -223,4 +223,4 @@ Findings of this project
      - The antenna repair at global route worked to a 30% margin with the short SRAM nets dont_touch: on r24's tree it stopped with ODB-0373 on ``u_region_stats.read_data[11]``, and with the mark lifted its 1,032 extra diodes moved that net's buffer up a row, global routing took the net round a 440 um detour with eight diodes, and the SRAM pin read 80 fF against 27.56 fF
      - high
      - The repair works to the rule without margin, and the route stage's own repair runs with the marks lifted and sets them again after it
-     - Run r26: the net keeps its 15 um route with no diode; sign-off's load check had not run on r26 at this commit
+     - Run r26: the net keeps its 15 um route with no diode, and sign-off's load check passes with no pin over its limit (the worst SRAM pin load 6.144 fF against 27.56 fF)

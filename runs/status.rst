@@ -11,20 +11,22 @@ Figures and their runs
 ----------------------
 
 Figures come from the runs named, on the files of the commit named (runs are
-recorded in *Runs*). The flow's present layout is run r26 at e4e16d9 (*Runs*,
-r24 to r26); its clock report and slack correlation are in the README, and
-its whole sign-off run had not run at this commit. The README's other figures are those of run r23, ``make
+recorded in *Runs*). The README's figures are those of run r26 at e4e16d9
+(*Runs*, r24 to r26): r24's databases through the tree step, whose inputs
+no later commit changes (a rebuild at e4e16d9 wrote the tree database again
+byte for byte), with global routing, detailed routing and finishing at
+e4e16d9. Its placed database is r23's byte for byte. ``signoff run
+--record`` with the groups that write figures, the whole sign-off run,
+``make own-checks``, ``make status-latency``, ``make check-floorplan`` and
+``make handoff-views`` ran in the checkout of e4e16d9 that built r26
+(``runs/r26/``). The commits after e4e16d9 change documents and run records
+only. Run r23 is ``make
 signoff`` in a clean clone of fb208ce into which 18a5478 was pulled during
 placement. That commit changes only ``flow/hold_repair.tcl``, which the tree
 stage reads first, so the run is that of a clean clone of 18a5478. Against
 r22 (b754bfa) it changes ``rtl/status_sync.sv`` and ``rtl/stream_in.sv``
 (SR-18, SR-19), the hold cuts of ``constraints/func.sdc`` and their renewal
-around the scan swap (SR-22), and the hold repair (SR-21). The commits after
-18a5478 change documents, records and ``scripts/hold_cells.py``, which the
-build does not read. ``signoff run --record`` and the whole run that
-compared the new record ran in a second clean clone of 18a5478 with r23's
-results copied in, and ``make handoff-views`` ran in r23's clone after its
-own checks (*Runs*, r23). The rest of this section describes the runs before
+around the scan swap (SR-22), and the hold repair (SR-21). The rest of this section describes the runs before
 it.
 
 Run r20 is ``make signoff`` in a clean clone of
@@ -237,23 +239,21 @@ Open
   wire RC, global-route parasitics after the tree) and their figures are in
   *Runs*, r24, and ``runs/r24/slack_attempts.txt``. It stays listed with
   this figure and cause.
-- Run r26's whole sign-off run, its other own checks (four-state, scan
-  shift, capacitance correlation, RC fits, SRAM capture, idle power) and its
-  hand-off views had not run at this commit. Run r24 failed sign-off's load
-  check on one SRAM pin and the figure record (SR-27).
 - The port-register spread of ``core_clk`` meets the 0.3 ns bar again on r24
   and r26 (0.281 and 0.293 ns at the slow corner,
   ``runs/r26/clock_report.txt``), with 7 ps to spare on r26.
-- The worst setup path of r23 (+0.288 ns, against +0.610 ns in r22) ends at
-  the enable of an inferred clock gate (``_72586_``), one of those that the
-  tree builder moves away from their enable logic (below).
+- The worst setup path of r26 (+0.389 ns) ends at the enable of an inferred
+  clock gate (``_72585_``), as r23's did (+0.288 ns at ``_72586_``), one of
+  those that the tree builder moves away from their enable logic (below).
 - The own check that has had more than three attempts (excerpts in
   ``runs/r23/``, ``runs/r20/``, ``runs/r19/`` and ``runs/spacing/``, row in
   ``signoff/pending``). It stays listed with its best figure and cause:
 
   Net capacitance, global route against OpenRCX: 90% of nets over 100 um
-  within 10% required; r23 gives 51.7% of 4,080 nets within, median error
-  9.6% (r20 to r22: 51.3%; r19: 43.7%), a FAIL. The best layer model found
+  within 10% required; r26 gives 50.7% of 4,013 nets within, median error
+  9.8%, a FAIL, a point below r23's 51.7% of 4,080 (median 9.6%) with the
+  same layer table, and one C per layer reaches at best 51.7% on r26's nets
+  (``runs/r26/cap_correlation.txt``; r20 to r22: 51.3%; r19: 43.7%). The best layer model found
   on r23's nets gives 52.4%, 66.8% with each gcell's route count and 78.4%
   with the routed wire's lengths and counts.
 

@@ -8,62 +8,60 @@ for every field. Configuration and status travel on a daisy-chained register
 ring with its own 25 MHz clock. The core runs at 81 MHz on sky130hd, as one
 flat block (`galago_ivtc`) with seven SRAM macros.
 
-<img src="runs/img/r24_layout.png" width="640" alt="Final GDS of run r24, met1 to met5">
+<img src="runs/img/r26_layout.png" width="640" alt="Final GDS of run r26, met1 to met5">
 
-*Final GDS of run r24 (commit 6568a28; r26 differs in its route only), met1 to met5: the six line-store
+*Final GDS of run r26 (commit e4e16d9), met1 to met5: the six line-store
 macros in the north and south rows, the statistics macro on the east edge, and
 the search array's wire between them. Drawn by `make layout-picture`
 (`flow/layout_picture.py`).*
 
 ## Status
 
-**The design is not signed off.** The flow at e4e16d9 lays out run r26:
-the tree step times clock nets with a wire RC fitted to extraction and
-repairs setup to 0.4 ns, and the antenna repair at global route works to the
-rule without margin. Run r26 is r24's tree database, which a rebuild at
-e4e16d9 wrote again byte for byte, routed and finished at e4e16d9. On r26
-the port-register spread of `core_clk` meets the project's 0.3 ns bar
-again (0.293 ns), and the post-CTS slack correlation still misses (16 of the
-100 worst endpoints beyond 0.4 ns, worst 0.789 ns) after three attempts.
-**r26's whole sign-off run, its other own checks and its hand-off views had
-not run at this commit.** Run r24, the same tree with the previous antenna
-margin, failed sign-off's load check on one SRAM pin (80 fF against 27.56
-fF), which r26's antenna change addresses, and the figure record. The last
-whole sign-off run with SIGNOFF PASS is r23's (18a5478), whose layout the
-flow no longer builds, and the figures below are r23's unless the row names
-another run.
+**Run r26 (e4e16d9) is signed off: SIGNOFF PASS** in the whole sign-off run
+against its renewed figure record, 29 groups passed and five not applicable
+(`runs/r26/signoff_whole.txt`). The flow at e4e16d9 times clock nets in the
+tree step with a wire RC fitted to extraction, repairs setup there to
+0.4 ns, and repairs antennas at global route to the rule without margin.
+Of the project's own checks, two miss on r26 and stay listed in
+`signoff/pending`: the post-CTS slack correlation (16 of the 100 worst
+endpoints beyond 0.4 ns, worst 0.789 ns, after three attempts) and the
+capacitance correlation (50.7% of nets within 10%, a point below r23's
+51.7%). The port-register spread of `core_clk` meets the project's 0.3 ns
+bar again (0.293 ns), and every other own check, the hold cells, the
+supply and floorplan check, the status latency and the hand-off package
+pass on r26.
 
 ## Targets and results
 
-Figures are those of run r23 at 18a5478 unless the row names another run; r23 signed off, and r26, the flow's present layout, has not had its whole sign-off run.
+Figures are those of run r26 at e4e16d9 unless the row names another run.
 *Galago-IVTC status* (Figures and their runs) says which files each run
 used; *Runs* holds the run records.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Setup at ss 1.60 V 100 C, 5% OCV, 0.37 ns uncertainty | WNS >= 0 at 12.35 ns | +0.288 ns routed and extracted, both modes (worst `u_stream_in.pixel_x[0]` into the enable of the clock gate `_72586_`) | r23 18a5478 |
-| Hold | >= 0 | +0.081 ns, fast corner | r23 |
-| Line throughput | at most 1,920 cycles | 1,920 | r23 |
-| Map latency | at most 4,000 cycles | 387 | r23 |
-| Status registers after a map, abandonment or error | within the interface's 15 `ring_clk` cycles (17 from a ring reset release) | 11.2 cycles at worst (11.5) in `make status-latency`; the `status` bench run reads them 1,000 and 2,000 cycles after | b4e74d6, r23 |
-| Starting utilization (cells, taps, macros) | 46% | 46.5% | floorplan check on r23's placement at f0d1664 |
-| Placed cells | about 36,000 planned | 44,682 in r23's placement at `SEARCH_WIDTH` 25, the smallest allowed (41,750 synthesized; 54,122 placed at 33); sign-off counts 40,973 without buffers and ties | r23, p1 74a6227 |
-| Scan chains | 7 on `core_clk` within 10%, 1 on `ring_clk` | 638 to 639 flops, ring chain 276; shift simulation of the final netlist passes | r23 |
-| Global route overflow, met1 to met4 | 0 | 0 | r23 |
-| DRC, LVS, antennas | clean | 0 violations, LVS clean, 0 antenna nets | r23 |
-| Slew, load, fanout | Liberty and SDC limits | all pass | r23 |
-| Port-register clock arrival | within 0.5 ns of the mean at every corner | 0.162 ns | r23 |
-| Clock-pin slew at tt | at most 150 ps | 127.1 ps | r23 |
-| Static IR drop | 3% per rail | 0.238%, fed at the met5 strap ends | r23 |
-| Power, workload at tt | reported | 83.66 mW | r23 |
-| Idle standard-cell power | at most 15% of full load | 7.32% (2.611 mW against 35.660 mW) | r23 |
-| SRAM capture margin | >= 0 | 0.686 ns (estimate: typical-only SRAM model) | r23 |
-| Clock skew, project bars | 0.5 ns over registers, 0.3 ns port-register spread | 0.381 ns; port spread 0.293 ns `core_clk`, 0.217 ns `ring_clk` (r23: 0.330 ns, a miss) | r26 e4e16d9 |
-| **Net capacitance, global route against extracted** | **90% of nets over 100 um within 10%** | **51.7%: miss** (signal nets 53.4%, clock nets 47.7%) | r23 |
-| **Post-CTS slack of the 100 worst endpoints against routed** | **within 0.4 ns** | **16 beyond, worst 0.789 ns: miss** (r24: 17, 0.873 ns; r23: 20, 0.928 ns; r20 to r22: all within) | r26 e4e16d9 |
-| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | r23 |
-| Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | r23 |
-| Hand-off | GDS, LEF, Liberty, netlist, SPEF, SDC, with the generated technology set-up and its correlation and margin records | GDS, abstract LEF, four Liberty views, two netlists, three SDCs, two SPEFs, the technology set-up (eight files) and nine records, checked and listed (`runs/r23/handoff_manifest.txt`) | r23 |
+| Setup at ss 1.60 V 100 C, 5% OCV, 0.37 ns uncertainty | WNS >= 0 at 12.35 ns | +0.389 ns routed and extracted, both modes (worst `u_stream_in.pixel_x[0]` into the enable of the clock gate `_72585_`) | r26 e4e16d9 |
+| Hold | >= 0 | +0.124 ns, fast corner | r26 |
+| Line throughput | at most 1,920 cycles | 1,920 | r26 |
+| Map latency | at most 4,000 cycles | 387 | r26 |
+| Status registers after a map, abandonment or error | within the interface's 15 `ring_clk` cycles (17 from a ring reset release) | 11.2 cycles at worst (11.5) in `make status-latency`; the `status` bench run reads them 1,000 and 2,000 cycles after | r26 |
+| Starting utilization (cells, taps, macros) | 46% | 46.5% | floorplan check on r26's placement, which is r23's byte for byte |
+| Placed cells | about 36,000 planned | 44,682 in the placement at `SEARCH_WIDTH` 25, the smallest allowed (41,750 synthesized; 54,122 placed at 33); sign-off counts 40,973 without buffers and ties | r26, p1 74a6227 |
+| Scan chains | 7 on `core_clk` within 10%, 1 on `ring_clk` | 638 to 639 flops, ring chain 276; shift simulation of the final netlist passes | r26 |
+| Global route overflow, met1 to met4 | 0 | 0 | r26 |
+| DRC, LVS, antennas | clean | 0 violations, LVS clean, 0 antenna nets | r26 |
+| Slew, load, fanout | Liberty and SDC limits | all pass; worst SRAM pin load 6.144 fF against 27.56 fF | r26 |
+| Port-register clock arrival | within 0.5 ns of the mean at every corner | 0.168 ns | r26 |
+| Clock-pin slew at tt | at most 150 ps | 113.0 ps | r26 |
+| Static IR drop | 3% per rail | 0.228%, fed at the met5 strap ends | r26 |
+| Power, workload at tt | reported | 81.95 mW | r26 |
+| Idle standard-cell power | at most 15% of full load | 6.95% (2.361 mW against 33.987 mW) | r26 |
+| SRAM capture margin | >= 0 | 0.917 ns (estimate: typical-only SRAM model) | r26 |
+| Clock skew, project bars | 0.5 ns over registers, 0.3 ns port-register spread | 0.381 ns; port spread 0.293 ns `core_clk`, 0.217 ns `ring_clk` (r23: 0.330 ns, a miss) | r26 |
+| **Net capacitance, global route against extracted** | **90% of nets over 100 um within 10%** | **50.7%: miss** (signal nets 52.4%, clock nets 46.7%; r23: 51.7%) | r26 |
+| **Post-CTS slack of the 100 worst endpoints against routed** | **within 0.4 ns** | **16 beyond, worst 0.789 ns: miss** (r24: 17, 0.873 ns; r23: 20, 0.928 ns; r20 to r22: all within) | r26 |
+| Mutants | 26 of 30 and 14 of 20 | 30 of 30 and 19 of 20 | r26 |
+| Coverage | 90% of lines and branches | 100% of lines, 99.6% of branches | r26 |
+| Hand-off | GDS, LEF, Liberty, netlist, SPEF, SDC, with the generated technology set-up and its correlation and margin records | GDS, abstract LEF, four Liberty views, two netlists, three SDCs, two SPEFs, the technology set-up (eight files) and nine records, checked and listed (`runs/r26/handoff_manifest.txt`) | r26 |
 
 ## Closed and open
 
@@ -87,11 +85,12 @@ Closed:
   is repaired; technology set-up, synthesis, floorplan, power grid, scan,
   placement, clock tree, hold repair with the hold cells alone, routing,
   antenna repair, fill, GDS.
-- Whole sign-off runs with SIGNOFF PASS: r23 against its new record, and
-  r22, r21, r20, r19 and r18 (`make signoff` in clean clones of b754bfa,
+- Whole sign-off runs with SIGNOFF PASS: r26 and r23, each against its
+  new record, and r22, r21, r20, r19 and r18 (`make signoff` in clean clones of b754bfa,
   a380ed3, 834a4d2, 6fd5d9b and ac6eab1), and r16, r14, r12, r11, r9, r7 and r6.
-- Own checks other than the three below: four-state simulation, scan shift,
-  SRAM capture, idle power, the RC fits, the register skew, and the floorplan
+- Own checks other than the two below, on r26: four-state simulation, scan
+  shift, SRAM capture, idle power, the RC fits, the clock report with the
+  port-register spread, and the floorplan
   check with every supply pin judged on its own (`make check-floorplan-bad`
   fails on three bad inputs).
 - Hand-off package (`make handoff`) with the set-up, the records and the
@@ -101,14 +100,15 @@ Closed:
 
 Open:
 
-- **Net capacitance correlation, 51.7% against 90% (r23; 51.3% in r20 to
-  r22).** OpenROAD estimates global-route parasitics with one C per layer,
-  while coupling, 40% of a net's extracted C at the median, varies from net
-  to net. The best layer model found on r23's nets gives 52.4%, 78.4% even
-  with the routed wire's lengths and gcell counts; a spacing rule on the
-  long nets (trial t1) gave 64.1% at nine times the router's first-pass
-  time. More than three attempts missed, so it stays listed with this
-  figure and cause.
+- **Net capacitance correlation, 50.7% against 90% (r26; 51.7% in r23,
+  51.3% in r20 to r22).** OpenROAD estimates global-route parasitics with
+  one C per layer, while coupling, 40% of a net's extracted C at the median,
+  varies from net to net. On r26's nets one C per layer reaches at best
+  51.7% and even the routed wire's lengths and gcell counts 77.9%
+  (`make cap-ceiling`); a spacing rule on the long nets (trial t1) gave
+  64.1% at nine times the router's first-pass time. More than three
+  attempts missed, so it stays listed with this figure and cause; r26 is a
+  point below the figure listed before it, with the same layer table.
 - **Post-CTS slack correlation (r26): 16 of the 100 worst endpoints beyond
   0.4 ns, worst 0.789 ns.** All are comb-unit registers on long nets from
   `u_stream_in.pixel_x`, to which extraction gives 0.59 to 0.92 of the
@@ -116,9 +116,6 @@ Open:
   repair to 0.4 ns (mean offset +0.256 to +0.095 ns), the fitted clock wire
   RC, and global-route parasitics after the tree (worse). It stays listed
   with this figure and cause (`signoff/pending`, *Runs*, r24).
-- **r26's whole sign-off run, its other own checks and its hand-off views
-  have not run.** r24 failed sign-off's load check on
-  `u_region_stats.u_sram.u_macro/dout0[11]` (SR-27) and the figure record.
 - The proof's cover of a complete field after the mutant's handoff
   (`cover_field`) has no solver result; one simulated field stands in.
 - The clock-net step's guard holds no buffer back (SR-9); the ECO round's
