@@ -149,7 +149,8 @@ b228906 in 29, f764d7c in 29, aa96ee4 in 22 and 283849e in 17, and on
 f0d1664, with the status bench and the new supply checks, in 23 minutes at 4
 and 3 threads beside a layout run, on a38b166, which adds only run r23's
 records, in 27, and on 8a38eff, with the tree-step and antenna changes of
-runs r24 and r26, in 22 beside run r26's routing (the spread is the
+runs r24 and r26, in 22 beside run r26's routing, and on 4e7e450, which
+adds run r26's sign-off records, in 23 (the spread is the
 machine's speed, as each step's time shows; *Galago-IVTC status*, Test
 command and CI timings). It does not run the clock tree, routing
 or the whole sign-off run, which `make signoff` does in 135 to 182 minutes (runs r20
