@@ -243,10 +243,11 @@ An abandoned field gives no map and no history entry, and does not advance
 the field count. After an abandonment caused by a line length error, the
 following beats are discarded without ``NO_SOF`` until the next start of
 field. For an early start, or a start that arrives before an abandonment is
-complete, the block takes the start beat, then holds ``s_axis_tready`` low
-for at most 15 cycles for each abandonment still in progress, taking the next
-beat between two such stalls, until the abandonments are complete and any
-waiting commit is applied. At most two abandonments can be in progress when a
+complete, the block takes the start beat and the next beat, and holds
+``s_axis_tready`` low for at most 15 cycles for each abandonment still in
+progress, after the next beat when one is in progress and before and after it
+when two are, until the abandonments are complete and any waiting commit is
+applied. At most two abandonments can be in progress when a
 start beat is taken, one in the block and one start beat waiting ahead of it
 in the two-beat input buffer. The new field then begins with the start beat,
 and no beat is lost. A start-of-field beat with ``s_axis_tlast`` = 1

@@ -17,19 +17,20 @@ the search array's wire between them. Drawn by `make layout-picture`
 
 ## Status
 
-**Run r26 (e4e16d9) is signed off: SIGNOFF PASS** in the whole sign-off run
-against its renewed figure record, 29 groups passed and five not applicable
-(`runs/r26/signoff_whole.txt`). The flow at e4e16d9 times clock nets in the
-tree step with a wire RC fitted to extraction, repairs setup there to
-0.4 ns, and repairs antennas at global route to the rule without margin.
-Of the project's own checks, two miss on r26 and stay listed in
-`signoff/pending`: the post-CTS slack correlation (16 of the 100 worst
-endpoints beyond 0.4 ns, worst 0.789 ns, after three attempts) and the
-capacitance correlation (50.7% of nets within 10%, a point below r23's
-51.7%). The port-register spread of `core_clk` meets the project's 0.3 ns
-bar again (0.293 ns), and every other own check, the hold cells, the
-supply and floorplan check, the status latency and the hand-off package
-pass on r26.
+**The design is not signed off.** The whole sign-off run gives SIGNOFF PASS
+on run r26 (e4e16d9) against its renewed figure record, 29 groups passed and
+five not applicable (`runs/r26/signoff_whole.txt`), but r26 was built stage
+by stage on r24's tree database rather than by `make signoff` from a clean
+checkout. The flow at e4e16d9 times clock nets in the tree step with a wire
+RC fitted to extraction, repairs setup there to 0.4 ns, and repairs antennas
+at global route to the rule without margin. Of the project's own checks, two
+miss on r26 and stand in `signoff/pending`: the post-CTS slack correlation
+(16 of the 100 worst endpoints beyond 0.4 ns, worst 0.789 ns, after three
+attempts) and the capacitance correlation (50.7% of nets within 10% against
+90%, a point below r23's 51.7%). The port-register spread of `core_clk`
+meets the project's 0.3 ns bar again (0.293 ns), and every other own check,
+the hold cells, the supply and floorplan check, the status latency and the
+hand-off package pass on r26.
 
 ## Targets and results
 
