@@ -386,7 +386,10 @@ minutes; placement 1,474 s, function checks 236 s). On a fresh clone of
 8a38eff, which changes the tree step, the technology set-up's clock wire RC
 and the antenna repair (runs r24 and r26), it passed in 1,338 s (22
 minutes) beside run r26's routing (placement 1,150 s, function checks
-227 s, early check 182 s). Before a380ed3 the steps
+227 s, early check 182 s). On a fresh clone of f319bdc, which changes the
+README and the interface text only, with nothing else running, it passed in
+1,550 s (26 minutes; placement 1,332 s, function checks 234 s, early check
+211 s). Before a380ed3 the steps
 ran one after another, and CI passed in 18 to 31 minutes from 7a67e06 to
 72190df. The 31 minutes on 72190df came from a slow machine rather than from
 the flow, since every step took 29% to 52% longer than on 8746d65

@@ -151,7 +151,8 @@ f0d1664, with the status bench and the new supply checks, in 23 minutes at 4
 and 3 threads beside a layout run, on a38b166, which adds only run r23's
 records, in 27, and on 8a38eff, with the tree-step and antenna changes of
 runs r24 and r26, in 22 beside run r26's routing, and on 4e7e450, which
-adds run r26's sign-off records, in 23 (the spread is the
+adds run r26's sign-off records, in 23, and on f319bdc, which changes
+the README and the interface text only, in 26 (the spread is the
 machine's speed, as each step's time shows; *Galago-IVTC status*, Test
 command and CI timings). It does not run the clock tree, routing
 or the whole sign-off run, which `make signoff` does in 135 to 182 minutes (runs r20
